@@ -1,0 +1,135 @@
+# Blanding-ATR functional mode, in ps and fF
+
+source /opt/signoff/sdc.tcl
+
+# Clocks
+create_clock -name core_clk -period 1000 [get_ports core_clk]
+create_clock -name rxa_clk -period 1000 [get_ports rxa_clk]
+create_clock -name rxb_clk -period 1000 [get_ports rxb_clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+
+set_clock_uncertainty -setup 30 [get_clocks {core_clk rxa_clk rxb_clk}]
+set_clock_uncertainty -hold 8 [get_clocks {core_clk rxa_clk rxb_clk}]
+set_clock_uncertainty -setup 300 [get_clocks ring_clk]
+set_clock_uncertainty -hold 8 [get_clocks ring_clk]
+
+# Test controls
+# The flow reads this file too (ORFS sets SCRIPTS_DIR) and leaves both controls free there, so that the shift
+# paths between scan flops get hold repair. Sign-off holds them here and times shift in its own mode.
+if {![info exists ::env(SCRIPTS_DIR)]} {
+  # Scan shift is off in functional mode
+  set_case_analysis 0 [get_ports scan_en]
+  # Reset synchronizers are in use and the scan outputs are gated off, so scan_out is constant
+  set_case_analysis 0 [get_ports test_mode]
+  # The scan inputs count only while scan_en is 1, so holding them removes only paths into deselected scan inputs
+  set_case_analysis 0 [get_ports scan_in*]
+}
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {core_clk rxa_clk rxb_clk ring_clk}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_load 10 [all_outputs]
+
+# Derates
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The macros have a typical view only, so their delays carry twice the margin
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram7_64x256 */fakeregfile_32x46 */fakeregfile_64x64}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_64x256 */fakeregfile_32x46 */fakeregfile_64x64}]
+
+# core_clk: trigger port
+set outside [at_mean_arrival core_clk]
+set_output_delay {*}$outside -max 450 [get_ports trig_*]
+set_output_delay {*}$outside -min 0 [get_ports trig_*]
+
+# rxa_clk: tap A
+set outside [at_mean_arrival rxa_clk]
+set_input_delay {*}$outside -max 400 [get_ports tapa_*]
+set_input_delay {*}$outside -min 0 [get_ports tapa_*]
+
+# rxb_clk: tap B
+set outside [at_mean_arrival rxb_clk]
+set_input_delay {*}$outside -max 400 [get_ports tapb_*]
+set_input_delay {*}$outside -min 0 [get_ports tapb_*]
+
+# ring_clk: ring
+set outside [at_mean_arrival ring_clk]
+set_input_delay {*}$outside -max 5000 [get_ports ring_in*]
+set_input_delay {*}$outside -min 0 [get_ports ring_in*]
+set_output_delay {*}$outside -max 5000 [get_ports ring_out*]
+set_output_delay {*}$outside -min 0 [get_ports ring_out*]
+
+# rxa_clk to core_clk: FIFO A
+set write_pointer_sync [get_cells u_fifo_a*u_sync_write_pointer*sync_first*]
+set sideband_capture [get_cells {u_fifo_a?beat_dw_valid* u_fifo_a?beat_start* u_fifo_a?beat_end*}]
+# The Gray write pointer moves one bit a beat, so with 1000 ps a sample sees at most one bit in flight
+set_max_delay -ignore_clock_latency 1000 -from [get_clocks rxa_clk] -to $write_pointer_sync
+set_false_path -hold -from [get_clocks rxa_clk] -to $write_pointer_sync ;# no hold relation between asynchronous clocks
+# A slot's sideband is written with the pointer move and read three core edges after the pointer's first sample
+set_max_delay -ignore_clock_latency 1000 -from [get_clocks rxa_clk] -to $sideband_capture
+set_false_path -hold -from [get_clocks rxa_clk] -to $sideband_capture ;# stable whenever the core samples it
+
+# core_clk to rxa_clk: FIFO A
+set read_pointer_sync [get_cells u_fifo_a*u_sync_read_pointer*sync_first*]
+# The Gray read pointer moves one bit a beat, so with 1000 ps a sample sees at most one bit in flight
+set_max_delay -ignore_clock_latency 1000 -from [get_clocks core_clk] -to $read_pointer_sync
+set_false_path -hold -from [get_clocks core_clk] -to $read_pointer_sync ;# no hold relation between asynchronous clocks
+
+# rxb_clk to core_clk: FIFO B
+set write_pointer_sync [get_cells u_fifo_b*u_sync_write_pointer*sync_first*]
+set sideband_capture [get_cells {u_fifo_b?beat_dw_valid* u_fifo_b?beat_start* u_fifo_b?beat_end*}]
+# The Gray write pointer moves one bit a beat, so with 1000 ps a sample sees at most one bit in flight
+set_max_delay -ignore_clock_latency 1000 -from [get_clocks rxb_clk] -to $write_pointer_sync
+set_false_path -hold -from [get_clocks rxb_clk] -to $write_pointer_sync ;# no hold relation between asynchronous clocks
+# A slot's sideband is written with the pointer move and read three core edges after the pointer's first sample
+set_max_delay -ignore_clock_latency 1000 -from [get_clocks rxb_clk] -to $sideband_capture
+set_false_path -hold -from [get_clocks rxb_clk] -to $sideband_capture ;# stable whenever the core samples it
+
+# core_clk to rxb_clk: FIFO B
+set read_pointer_sync [get_cells u_fifo_b*u_sync_read_pointer*sync_first*]
+# The Gray read pointer moves one bit a beat, so with 1000 ps a sample sees at most one bit in flight
+set_max_delay -ignore_clock_latency 1000 -from [get_clocks core_clk] -to $read_pointer_sync
+set_false_path -hold -from [get_clocks core_clk] -to $read_pointer_sync ;# no hold relation between asynchronous clocks
+
+# ring_clk to core_clk: register ring request
+set request_sync [get_cells u_bridge*u_sync_request*sync_first*]
+set request_capture [get_cells {u_bridge?address* u_bridge?write*}]
+# The request is a four-phase handshake level into a synchronizer, bounded like the fields it qualifies
+set_max_delay -ignore_clock_latency 1000 -from [get_clocks ring_clk] -to $request_sync
+set_false_path -hold -from [get_clocks ring_clk] -to $request_sync ;# no hold relation between asynchronous clocks
+# Address, write flag and write data settle a ring cycle before the request rises and hold while it is high
+set_max_delay -ignore_clock_latency 1000 -from [get_clocks ring_clk] -to $request_capture
+set_false_path -hold -from [get_clocks ring_clk] -to $request_capture ;# stable whenever the bridge samples it
+
+# core_clk to ring_clk: register ring acknowledge
+set acknowledge_sync [get_cells u_ring*u_sync_acknowledge*sync_first*]
+set response [get_cells u_bridge?response_*]
+# The acknowledge is a four-phase handshake level into a synchronizer, bounded like the fields it qualifies
+set_max_delay -ignore_clock_latency 1000 -from [get_clocks core_clk] -to $acknowledge_sync
+set_false_path -hold -from [get_clocks core_clk] -to $acknowledge_sync ;# no hold relation between asynchronous clocks
+# Read data and status hold while the acknowledge is high, and the ring node takes them two ring edges after the
+# acknowledge's first sample
+set_max_delay -ignore_clock_latency 1000 -from $response -to [get_clocks ring_clk]
+set_false_path -hold -from $response -to [get_clocks ring_clk] ;# stable whenever the ring node samples it
+
+# Reset pins
+set core_reset_sync [get_cells u_reset_*_from_core?async_*]
+set rxa_reset_sync [get_cells u_reset_*_from_rxa?async_*]
+set rxb_reset_sync [get_cells u_reset_*_from_rxb?async_*]
+set ring_reset_sync [get_cells u_reset_*_from_ring?async_*]
+# core_rst_n is asserted asynchronously and released through the reset synchronizers of all four domains. One
+# core period bounds its arrival at each of them.
+set_max_delay -ignore_clock_latency 1000 -from [get_ports core_rst_n] -to $core_reset_sync
+set_false_path -hold -from [get_ports core_rst_n] -to $core_reset_sync ;# asynchronous release, bounded above
+# rxa_rst_n reaches the synchronizers of rxa_clk and core_clk
+set_max_delay -ignore_clock_latency 1000 -from [get_ports rxa_rst_n] -to $rxa_reset_sync
+set_false_path -hold -from [get_ports rxa_rst_n] -to $rxa_reset_sync ;# asynchronous release, bounded above
+# rxb_rst_n reaches the synchronizers of rxb_clk and core_clk
+set_max_delay -ignore_clock_latency 1000 -from [get_ports rxb_rst_n] -to $rxb_reset_sync
+set_false_path -hold -from [get_ports rxb_rst_n] -to $rxb_reset_sync ;# asynchronous release, bounded above
+# ring_rst_n reaches the synchronizer of ring_clk only
+set_max_delay -ignore_clock_latency 1000 -from [get_ports ring_rst_n] -to $ring_reset_sync
+set_false_path -hold -from [get_ports ring_rst_n] -to $ring_reset_sync ;# asynchronous release, bounded above

@@ -1,0 +1,158 @@
+==============================
+Blanding-ATR integration notes
+==============================
+
+The analyzer chip carries two Blanding-ATR instances, each tapping both directions of one PCIe 5.0 x8 link. Both
+sit on the chip's register ring and drive the capture buffer's trigger inputs. No layout figures are measured yet,
+and they will be added here with the hand-off views.
+
+
+Parameters
+==========
+
+ENTRIES, the number of entries in each lane, is 16 in the plan and will be fixed between 12 and 24 by the first
+synthesis. The value chosen will be stated here, and software can read it from bits 7:0 of the ID register.
+``SCAN_CHAINS`` is 24 until the first scan insertion fixes it. Neither is overridden at instantiation.
+
+
+Register ring and hop counts
+============================
+
+The ring runs from the master's output to ``ring_in`` of the first instance (west edge), from its ``ring_out``
+(east edge) to ``ring_in`` of the second instance, and from there back to the master. The hop count of a request
+is the number of nodes it passes before its target. The first instance is reached with hop count 0 and the second
+with hop count 1. The first instance forwards a hop-1 request with hop count 0, one ring cycle later. Each
+instance forwards responses unchanged. The first instance's response passes through the second to the master, and
+the second does not perform it. The ring carries one transaction at a time. The master must wait for each response
+before it sends the next packet, and it may use a time-out of 16 ring cycles plus one cycle for each node that
+the request or the response passes on its way.
+
+For example, a read of the ID register of the second instance is the request 0x11, 0x00, 0x00, 0x00, 0x00, 0x00,
+0x00, 0x00. The first instance passes it on as 0x01 followed by the same bytes, and the second answers with 0x09,
+0x00, 0x00, ENTRIES, 0x52, 0x54, 0x41, 0x00. The packet format and status codes are given in the interface
+description, section Register ring.
+
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 55
+
+   * - Clock
+     - Period
+     - Source
+   * - ``core_clk``
+     - 1.0 ns
+     - chip PLL through the clock spine, pin at the middle of the north edge
+   * - ``rxa_clk``, ``rxb_clk``
+     - 1.0 ns
+     - each direction's PCS, with spread-spectrum downspread only
+   * - ``ring_clk``
+     - 10 ns
+     - register ring
+
+The four clocks are asynchronous to each other. An rx clock must not run faster than ``core_clk``, because the
+block takes one beat per rx cycle and reads one per core cycle, and its FIFO would otherwise overflow and drop
+TLPs. Each reset is active low and may be asserted and released at any time, because the block synchronizes each
+reset in each domain it acts on. Each clock must run at least four cycles while its reset pin is low.
+
+
+Taps and trigger
+================
+
+Each tap delivers at most one beat per rx cycle, a beat holds at most one TLP, and a TLP begins at dword 0 of a
+beat. The block cannot stall a tap. A stream of short TLPs at full link rate needs more than one beat per
+nanosecond, and the tap must absorb that excess by buffering. The specification works this out in section
+Throughput. The tap word is given in the interface description, section Tap word.
+
+The trigger outputs are flops on ``core_clk``. ``trig_valid`` is high for one cycle per trigger step, and its
+latency from the beat that caused it stays within the capture buffer's bound of 12 core cycles (specification,
+section Pipeline and latency).
+
+
+Port budgets
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Ports
+     - Mode ``func``
+     - Mode ``shift``
+   * - ``tapa_*``, ``tapb_*``
+     - input delay 400 ps
+     - 5.0 ns
+   * - ``trig_*``
+     - output delay 450 ps
+     - 5.0 ns
+   * - ``ring_in``, ``ring_out``
+     - 5.0 ns
+     - 5.0 ns
+   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - constant
+     - 5.0 ns
+
+Ports are timed with a ``BUFx2_ASAP7_75t_R`` driver and clocks with a ``BUFx4_ASAP7_75t_R``, and each output
+drives 10 fF.
+
+
+Scan
+====
+
+Scan is full, with chains of at most 500 flops, each within one clock domain. ``scan_in`` and ``scan_out`` are
+``SCAN_CHAINS`` bits wide, one bit per chain. ``test_mode`` and ``scan_en`` are static inputs and set the mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 15 50
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Behaviour
+   * - ``func``
+     - 0
+     - 0
+     - ``scan_out`` is 0
+   * - ``shift``
+     - 1
+     - 1
+     - all clocks at 10 ns, clock gates held open, reset synchronizers bypassed so each reset pin acts directly
+
+Only these two modes have constraints.
+
+
+Power
+=====
+
+The block holds its static IR drop within 3% of the supply on each rail, measured at the block's supply pins on
+the M8 and M9 mesh. The chip grid's drop adds to it, and the chip's budget must therefore leave that share to the
+block.
+
+
+Hand-off views
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - View
+     - Content
+   * - GDS
+     - layout of the routed block
+   * - LEF
+     - abstract with pins and blockages, for placement at the chip level
+   * - Liberty
+     - timing model of the block at the sign-off corners
+   * - Netlist
+     - gate-level Verilog with scan chains stitched
+   * - SPEF
+     - extracted parasitics of the routed block
+   * - SDC
+     - constraints for mode ``func`` and for mode ``shift``
+
+The trunk latency and skew of each clock region at each corner will come with these views.

@@ -1,0 +1,504 @@
+==========================
+Blanding-ATR specification
+==========================
+
+Blanding-ATR is the address-range data-pattern trigger of a PCIe 5.0 x8 protocol analyzer. It watches both
+directions of one link and raises a trigger when memory writes leave a programmed data pattern in a programmed
+64-byte block. Tap A (direction 0) feeds match lane A and tap B (direction 1) feeds match lane B. A lane decodes
+each memory-write header, gives each payload byte its address, and compares the bytes that land in a watched block
+against that block's pattern. A match vector for each watched block records which bytes hold the pattern at
+present. A pattern written by several TLPs is therefore found by address alone. A sequencer chains the entries of
+both lanes into a trigger program of up to four ordered steps, and a byte-wide register ring reaches all
+registers.
+
+The block only observes the link. It sends nothing to the taps, applies no back-pressure, and implements none of
+the link's flow-control, ordering or replay rules.
+
+Each lane holds ENTRIES entries. ENTRIES is a parameter of the top, 16 in the plan and settable from 12 to 24
+after the first synthesis, and the integration notes state the value chosen. Throughput does not depend on it. The
+ports, the tap format, the register map and the ring packet are given in the interface description, and this
+document points there instead of repeating its tables.
+
+
+Units
+=====
+
+Each lane is a ``tap_capture`` and a ``beat_fifo`` in front of one ``match_lane``. The ``trigger_sequencer``, the
+``config_bridge``, the ``ring_node`` and three regional clock gates serve both lanes. Memories, clock gates and
+synchronizers sit behind the wrappers ``sram_64x256_sp``, ``regfile_32x46_2p``, ``regfile_64x64_2c``,
+``clock_gate``, ``sync_cell`` and ``reset_sync``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - Unit
+     - Clock
+     - Job
+   * - ``tap_capture``
+     - rx
+     - Registers the tap word at the pins. The data registers are clocked only when the tap's valid is high.
+   * - ``beat_fifo``
+     - rx to core
+     - Holds 16 beats. The 256 data bits go into four 64x64 register files (rows 0 to 15) and the 10 sideband
+       bits (dword valids, start, end) into flops in the rx domain. Gray pointers cross through two-flop
+       synchronizers. The stage-0 register is part of it.
+   * - ``header_decoder``
+     - core
+     - Finds memory writes, skips prefixes, and gives each beat its two block tags and 64 byte enables.
+   * - ``dword_rotator``
+     - core
+     - Rotates the payload dwords so that each lands at its offset within its half-block.
+   * - ``entry_table``
+     - core
+     - Holds each entry's tag (address bits 63:6), 64-bit byte mask and enable in flops, and compares each
+       tag with both halves of the beat.
+   * - ``pattern_store``
+     - core
+     - Four 64x256 SRAMs hold pattern value and pattern mask for the low and the high half, one row per entry.
+       A 256-bit staging register serves register writes.
+   * - ``byte_compare``
+     - core
+     - Makes the 64 masked byte compares of a beat.
+   * - ``match_state``
+     - core
+     - Keeps the match bits in two 32x46 register files, merges each update with forwarding, and decides which
+       entries fire.
+   * - ``trigger_sequencer``
+     - core
+     - Steps through the trigger program and drives the trigger port.
+   * - ``config_bridge``
+     - core
+     - Performs the register accesses that the ring node passes to it.
+   * - ``ring_node``
+     - ring
+     - Receives, forwards and answers ring packets.
+
+
+Pipeline and latency
+====================
+
+A beat crosses from its rx clock into the core through the lane's FIFO and then moves one stage per core cycle. We
+count edges from E0, the core edge at which the stage-0 register captures the beat, and stage n's result is
+registered at edge E0 + n.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Work
+   * - 0
+     - The beat leaves the FIFO. Register-file read data and sideband are captured in the stage-0 register
+       (in ``beat_fifo``, on the lane's gated clock).
+   * - 1
+     - Header decode, byte enables, low and high block tags. The lane's armed flag is sampled into the beat.
+   * - 2
+     - Tag compares for both halves against all entries, dword rotation.
+   * - 3
+     - Hit encode for each half with collision detect. Read addresses reach the pattern SRAMs and the state
+       register files, which sample them at E0 + 3.
+   * - 4
+     - Byte compares against the 512-bit pattern read of each bank (value and mask).
+   * - 5
+     - Merge with forwarding and stale bits, state write-back at E0 + 5, half-complete flops.
+   * - 6
+     - Fire register.
+   * - 7
+     - Sequencer step decision register.
+   * - 8
+     - Trigger port register. The ``trig_*`` outputs are these flops.
+
+``trig_valid`` therefore rises at E0 + 8. The latency is 8 core cycles against the bound of 12 in the requirements
+(section Targets), which is fixed by the capture buffer's delay line. We keep the four spare cycles for long-path
+fixes found after placement. The lane gate adds no wake-up cycle to this count, because it is already open while
+the FIFO holds a beat.
+
+The testbench needs the FIFO crossing to the cycle. ``tap_capture`` captures the tap word at rx edge r0. At the
+next rx edge, r1, the word is written into the register files and the Gray write pointer advances. The first
+synchronizer flop samples the pointer at c1, the first core edge after r1, and the second flop at c2. In
+simulation a core edge at the same instant as r1 still samples the old pointer. The register files are read at c3,
+and the stage-0 register captures the beat at c4, which is E0. When the FIFO already holds beats, the earlier ones
+go first at one per core cycle.
+
+A beat touches at most two 32-byte half-blocks, one with address bit 5 at 0 and one with it at 1. Each lane keeps
+its pattern and match memories as a low and a high bank for that reason, and reads each bank at most once per
+beat. The two halves can belong to different 64-byte blocks, which is why each entry has two tag comparators. The
+rotation and bank rules are given with an example in the interface description, section TLP fields.
+
+
+Throughput
+==========
+
+A lane takes one beat per core cycle, 32 bytes at 1 GHz or 32 GB/s. A PCIe 5.0 x8 link carries 31.5 GB/s (8 lanes
+at 32 GT/s with 128b/130b coding). A lane therefore keeps up with a link full of long writes. The rx clocks have
+downspread only and are not faster than ``core_clk``, and the core reads a beat in each cycle in which the FIFO is
+not empty. The FIFO holds only the few beats that pointer synchronization keeps in flight, well below its depth of
+16.
+
+The ``workload`` run of the testbench measures this. It drives a beat every cycle on both taps at 1.0 GHz and
+prints ``FIGURE throughput_gbyte_s``, which is 32 bytes times the beats that left a FIFO over the core cycles from
+the first of them to the last, inclusive, at 1 GHz, taken for the slower lane. A lane with no bubble reads 32.0.
+
+The tap format sets a limit that the tap's designers must allow for (design review, R1). A TLP always begins at
+dword 0 of a beat and a beat holds at most one TLP. A TLP of n dwords (prefixes, header, payload and digest)
+therefore occupies ``ceil(n / 8)`` beats, while on the link it takes its length plus 8 bytes of framing and LCRC.
+Short TLPs thus need more beats than the link gives cycles. Back-to-back 64-byte writes with a 3DW header take 84
+bytes on the wire, one every 2.67 ns, and three beats each, which is 1.125 beats per ns against the block's 1.0.
+Because the block cannot stall a tap, the tap must absorb such bursts by buffering them. A stream fits on average
+when its TLPs need no more beats than their time on the wire in nanoseconds. The shortfall is largest for short
+TLPs and for TLPs whose last beat carries only a few dwords.
+
+
+Matching rules
+==============
+
+An entry holds a 58-bit tag (address bits 63:6 of its block), a 64-bit byte mask (bit i for byte i of the block)
+and an enable bit. Its pattern is a row in each of the four pattern SRAMs, value and mask for the low half and for
+the high half. A beat updates half h of entry e only when all of the following hold:
+
+- the lane was armed when the beat entered stage 1 (the armed flag travels with the beat),
+- e is enabled,
+- e's tag equals the block tag of that half of the beat,
+- the beat writes at least one byte of that half.
+
+Each written byte of an updated half is compared with the pattern. Byte i matches when ``((data ^ value) & mask)``
+is zero over its 8 bits, where value and mask are bits ``8i+7:8i`` of the entry's pattern rows for that half. A
+matching byte sets its match bit, a differing byte clears it, and unwritten bytes keep their bits. This applies to
+bytes outside the byte mask as well, although they play no part in firing.
+
+Entry e fires on an update that writes at least one byte of its byte mask and after which every byte in the mask
+has its match bit set, counting this beat's updates of both halves. A beat that updates both halves of one entry
+makes one update and fires the entry at most once. Writes outside the mask do not fire an entry, and an entry with
+an empty byte mask does not fire. An entry fires again on each later update that writes a masked byte and leaves
+the whole mask matching. A beat without the armed flag neither reads nor writes the match state, does not forward
+and does not fire. What happens when two enabled entries of a lane share a tag is given in the interface
+description, section Where requests meet.
+
+We keep the match bits in one 32x46 register file per bank. The row is the entry number, bits 31:0 hold the match
+bits of the 32 bytes of that half, and bits 45:32 are written 0 and not used. A beat's read is sampled at E0 + 3
+and its write-back happens at E0 + 5. A beat one cycle younger reads at E0 + 4, before that write-back, and a beat
+two cycles younger reads at E0 + 5, the same edge, when the register file still returns the old row. The merge in
+stage 5 therefore forwards the two write-backs that the register file has not yet taken, the newer one first.
+
+Arming a lane must start all its entries with no matching bytes, and we want no clear cycle for the memory. Each
+entry and half has a stale bit that is set when the lane is armed, and the first read of each row then takes
+zeros. The stale bit clears on the write-back of its half, and forwarded data takes precedence over it. Each entry
+and half also has a half-complete flop, which is set when every byte of that half's byte mask has its match bit
+set. It is loaded at arming with "this half's byte mask is zero" and updated at each write-back, and the fire
+decision uses it for a half that the beat does not update.
+
+A lane's configuration (entry writes, pattern reads and writes, arming) is carried out only while the lane is
+disarmed and no beat carrying the armed flag is in stages 1 to 6. The bridge waits for those beats, at most 6
+cycles. Because only armed beats read the pattern SRAMs, stage-3 reads and configuration accesses do not meet on
+the SRAMs' single port. Entry reads are allowed while the lane is armed, since the entries are flops.
+
+
+Sequencer
+=========
+
+The sequencer holds one program of up to four steps. Step s names a set of entries in each lane (ENTRIES bits per
+lane), and the last step L is 0 to 3. Arming the sequencer sets it running at step 0. In each cycle while it runs,
+if any entry of the current step fires (fire vectors from stage 6 of both lanes), the step advances by one and the
+trigger port reports it for one cycle. ``trig_step`` gives the step that advanced, and ``trig_dir`` and
+``trig_entry`` give the entry that fired. When step L advances, the sequencer stops until it is armed again. Fires
+of entries outside the current step, and all fires while the sequencer is stopped, are ignored. Several fires in
+one cycle, restarts and stops are covered in the interface description, sections Register map and Where requests
+meet.
+
+
+Register access
+===============
+
+The ring packet, its forwarding rules and the register map are given in the interface description. Inside the
+block the ring node (``ring_clk``) passes each access that it takes to the config bridge (``core_clk``) through a
+four-phase request and acknowledge, each through a two-flop ``sync_cell``. Address, write flag and write data stay
+stable while the request is high, and read data and status stay stable while the acknowledge is high, so these are
+qualified crossings. The node raises a request only when it sees the acknowledge low, and after its reset the
+bridge takes a request only once it has seen the request low. Together these keep a reset of either side from
+starting an access twice or performing one late.
+
+Pattern writes go through the 256-bit staging register of the lane's pattern store. The bridge reads the row into
+it, replaces one word and writes the row back, because the SRAM has no write mask.
+
+
+Resets
+======
+
+Each reset pin is asserted asynchronously. In each domain that a reset acts on it passes through a ``reset_sync``.
+It consists of two flops with asynchronous clear (``DFFASRHQNx1_ASAP7_75t_R`` class, not scanned), which catch a
+pulse shorter than a clock cycle, followed by two plain flops in the receiving domain. The reset that logic sees
+is thus synchronous at both edges. Only this final output is used for resets, gate enables and state machines. In
+``test_mode`` the output is the pin itself. All other flops reset synchronously, because no ASAP7 scan flop has an
+asynchronous reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Domain
+     - Synchronized copies of
+   * - ``rxa_clk``
+     - ``rxa_rst_n``, ``core_rst_n``
+   * - ``rxb_clk``
+     - ``rxb_rst_n``, ``core_rst_n``
+   * - ``core_clk``
+     - ``core_rst_n``, ``rxa_rst_n``, ``rxb_rst_n``
+   * - ``ring_clk``
+     - ``ring_rst_n``, ``core_rst_n``
+
+A synchronous reset needs clock edges. Every clock-gate enable, the tap-valid gates included, is therefore forced
+on while a reset of its domain is asserted, and each clock must run at least four cycles while its reset pin is
+low. The table gives the state that each reset clears and keeps when it is asserted alone. What the ports show
+during each reset, and the outcome of the first access after it, are given in the interface description, section
+Resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 47 35
+
+   * - Reset alone
+     - Clears
+     - Keeps
+   * - ``rxa_rst_n`` (``rxb_rst_n`` alike)
+     - Lane A's FIFO write side (write pointer 0, captured valid 0). Through its core copy, the FIFO read side
+       (read pointer 0, no read in flight) and the header decoder's open TLP. After release the write side
+       discards beats until the next start.
+     - Beats in stages 1 to 6, which complete. Entries, patterns, armed state, match state, beat counter.
+   * - ``core_rst_n``
+     - Entry enables, armed state of both lanes, the sequencer (stopped at step 0 with an all-zero program),
+       trigger outputs, the bridge, collision bits, beat counters. Through its rx copies, both FIFO write sides,
+       which stay flushed and drop tap beats until the core is out of reset and then resume at the next start.
+     - Tags, byte masks, patterns, match state.
+   * - ``ring_rst_n``
+     - The ring node, with any partial packet and any response it was sending.
+     - An access in flight in the core, which completes. Its response is dropped.
+
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 8 22 22
+
+   * - Use
+     - Macro (wrapper)
+     - Count
+     - Rows used
+     - Clocks
+   * - Pattern value and mask, low and high half, each lane
+     - ``fakeram7_64x256`` (``sram_64x256_sp``)
+     - 8
+     - Row e for entry e, ENTRIES of 64
+     - ``core_clk`` behind the lane gate
+   * - Match state, low and high half, each lane
+     - ``fakeregfile_32x46`` (``regfile_32x46_2p``)
+     - 4
+     - Row e for entry e, ENTRIES of 32
+     - ``core_clk`` behind the lane gate, both ports
+   * - FIFO data, 64 bits of the beat each (dword pairs 0-1, 2-3, 4-5, 6-7), each lane
+     - ``fakeregfile_64x64`` (``regfile_64x64_2c``)
+     - 8
+     - One row per FIFO slot, 16 of 64
+     - Write on the rx clock behind the write-port gate, read on ``core_clk`` behind the lane gate
+
+The register-file wrappers tie the write masks to all ones. Each wrapper instantiates exactly one macro. The kit
+ships no simulation model for ``fakeram7_64x256``, and its register-file model has other ports. We therefore write
+the models to the LEF pins. The SRAM model, at a clock edge with ``ce_in`` high, writes ``wd_in`` (replacing the
+row) when ``we_in`` is high and otherwise loads ``rd_out`` from the row. The register-file models write the bits
+whose mask is 1 at a write-clock edge with ``wen_in`` high, and load ``rdata_out`` at a read-clock edge with
+``ren_in`` high. A read at the same edge as a write to that row returns the old data, which is what the forwarding
+in stage 5 relies on. All read outputs hold between reads.
+
+Each macro ships Liberty with a single typical view (clock to output 218 ps, setup and hold 50 ps). Paths through
+the macros therefore carry a 10% derate, and all timing figures that rest on these views are estimates.
+
+
+Floorplan
+=========
+
+The outline is 4:1, wide along the north and south edges, between the PCS taps to the north and the capture buffer
+to the south. Its size follows from the first synthesis at a starting utilization of 53%, which in the plan gives
+a core of about 400 by 100 um (see Main sizes). The outline is fixed at RTL freeze.
+
+Lane A sits in the west half and lane B mirrors it in the east half. The FIFO register files of each lane sit in
+the north row as two face-to-face pairs (MY and R0) with a pin channel between the two macros of each pair. Their
+pins are on the left edge on M4 and would run the wrong way after a 90-degree turn. The read data turns south out
+of the pin channels instead. The pattern SRAMs stand flush with the south core edge. The value and mask macros of
+one half face each other across a compare channel, which also holds that half's state register file. With 521
+signal pins on each SRAM, a facing pair brings about 1,040 into its channel, and the channel width is set from
+that count. The eight SRAMs take 8 x 33.25 = 266 um of the 400 um width, which leaves about 134 um for the four
+compare channels and the centre column. In height the SRAMs (46.8 um) and the register files (28 um) leave about
+25 um between them for the decoders, rotators and entry tables.
+
+The centre column holds the clock spine, the config bridge, the sequencer and the trigger pins. Pin sides are
+listed in the interface description, section Ports. Signals route on M1 to M7, and M8 and M9 carry power only. The
+power grid has M1 rails with M2 followpins, M5 and M6 straps, and an M8 and M9 mesh that carries the supply pins.
+The SRAMs get M5 straps over their M4 supply pins.
+
+
+Clocking
+========
+
+``core_clk`` enters at the middle of the north edge. A spine runs south to mid-height, and a trunk runs east and
+west from there to the centre of each lane. The three regional gates (lane A, lane B, configuration) are
+``clock_gate`` instances, each an ``ICGx2_ASAP7_75t_R``, placed on the trunk. The tree builder makes a balanced
+subtree below each gate, and the SRAM and register-file clock pins hang on the same subtrees as the flops. The
+configuration subtree is smaller than the lane subtrees and is padded to their delay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Gate
+     - Enabled while any of these holds
+     - Clocks
+   * - Lane d
+     - core reset asserted, lane d's rx reset (core copy) asserted, FIFO d not empty, a register-file read in
+       flight, a beat in any of the lane's stages 0 to 6, a configuration access to lane d pending (held by the
+       bridge from decode until the access has completed, arm, disarm and collision clear included)
+     - Stage-0 register, all ``match_lane`` flops, pattern SRAM and state register-file clocks, FIFO
+       register-file read clocks
+   * - Configuration
+     - core reset asserted, synchronized request high, acknowledge high
+     - The bridge's address, write data, read data and status registers, the sequencer's program and last step
+   * - None
+     - 
+     - FIFO read pointers and in-flight flags, write-pointer synchronizers, the bridge's request synchronizer and
+       state machine, the sequencer's running and step state, the step decision and trigger registers, reset
+       synchronizers
+
+About 100 of the roughly 8,150 ``core_clk`` flops stay ungated, which puts well over the required 85% behind the
+three gates. A lone beat on an idle lane shows why the read-in-flight term is needed. The FIFO is empty again in
+the cycle after the beat is read, and without that term the gate would close before the stage-0 register captures
+it (design review, R3).
+
+The flops that compute the enables are ordinary sinks on balanced leaves. Clocked early from the trunk they would
+sit 150 ps or more from the lane flops around them and break the skew limit (design review, R4). We plan 130 ps of
+insertion delay from the pin to the gates and 190 ps below them, gate delay included, which gives 320 ps against
+the limit of 350 ps and leaves 30 ps. Skew is held within 80 ps across the whole domain, macro clock pins
+included.
+
+A core stage has 1,000 ps. Taking off 30 ps of setup uncertainty and 80 ps of skew leaves 890 ps. The 5% derate
+adds about 16 ps on each of the two 320 ps clock paths and stretches the data path by 5%, so (890 - 32) / 1.05,
+about 820 ps, remain for clock to output, logic and setup. On paths through a macro the macro's delays carry the
+10% derate of its timing view instead. An enable path starts at a leaf flop about 190 ps after its gate has seen
+the same edge. Because the trunk is common to both ends, only the 190 ps below the gate is derated (about 10 ps),
+and (1,000 - 30 - 190 - 10) / 1.05 leaves about 730 ps from the leaf to the gate. That closes without a timing
+exception.
+
+``rxa_clk``, ``rxb_clk`` and ``ring_clk`` have separate trees. In each rx domain the tap data registers (data,
+dword valids, start, end) sit behind a gate enabled by the tap's valid port or a reset of that domain, and the
+FIFO write port (register-file write clock and sideband flops) sits behind a gate enabled by the captured valid or
+a reset. The captured-valid flop and the write-pointer logic are ungated. Because each tap register is on a port
+path and must lie within the port-skew band, the gated and free branches of each rx tree are balanced. All gates
+take ``scan_en`` as their test enable.
+
+
+Power
+=====
+
+Standard-cell power with both links idle must stay at or below 18% of full load. With both taps idle the tap,
+write-port and lane gates close, and what still toggles is the spine and trunk up to the gates, the ungated flops
+listed above, the captured-valid and pointer flops of the rx domains and the ring node. Full load is the
+``workload`` run with a beat every cycle on both taps, which also gives the switching activity for the power
+analysis. SLVT cells may make up at most 35% of all cells, and LVT is unrestricted.
+
+Static IR drop must stay within 3% on each rail. For that analysis each ``fakeram7_64x256`` draws 8 mW, each
+``fakeregfile_32x46`` 2 mW and each ``fakeregfile_64x64`` 4 mW, which is 104 mW for the 20 macros.
+
+
+Scan
+====
+
+Scan is full. Every flop except the asynchronous-clear flops of the reset synchronizers becomes a scan flop (SDFH
+class). Chains stay within one clock domain and hold at most 500 flops, and we aim at 450 so that later changes
+have room. No chain ends on a synchronizer's first stage (``sync_first``). In shift mode ``test_mode`` and
+``scan_en`` are 1, the clock gates are held open through their test enable, and the reset synchronizers are
+bypassed, which lets each reset pin drive its domain's logic directly. The chain count, ``SCAN_CHAINS``, is fixed
+by the first scan insertion, and the estimate below is 22.
+
+
+Main sizes
+==========
+
+The flop count is set mostly by the entry tables, whose tags, byte masks and enables are flops. The table gives
+the estimate at ENTRIES = 16.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 35 20
+
+   * - Group
+     - Size
+     - Flops
+   * - Entry tables
+     - 2 x ENTRIES x (58 + 64 + 1)
+     - 3,936
+   * - Lane pipeline registers, stages 0 to 6, stale and half-complete flops
+     - about 1,650 per lane
+     - about 3,300
+   * - Pattern staging registers
+     - 2 x 256
+     - 512
+   * - Tap capture and FIFO sideband (rx domains)
+     - 2 x (267 + 16 x 10 + pointers)
+     - about 900
+   * - Sequencer, bridge, ring node, beat counters, trigger, synchronizers
+     - 
+     - about 550
+   * - Total
+     - 
+     - about 9,200
+
+Chains are counted for each domain separately at 450 flops per chain, which gives about 22.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Domain
+     - Flops
+     - Chains
+   * - ``core_clk``
+     - about 8,150
+     - 19
+   * - ``rxa_clk``
+     - about 450
+     - 1
+   * - ``rxb_clk``
+     - about 450
+     - 1
+   * - ``ring_clk``
+     - about 150
+     - 1
+
+The macro area follows from the LEF sizes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 45 20
+
+   * - Macro
+     - Count x width x height (um)
+     - Area (um²)
+   * - ``fakeram7_64x256``
+     - 8 x 33.25 x 46.8
+     - 12,448.8
+   * - ``fakeregfile_32x46``
+     - 4 x 6.08 x 16.8
+     - 408.6
+   * - ``fakeregfile_64x64``
+     - 8 x 8.36 x 28
+     - 1,872.6
+   * - Total
+     - 
+     - 14,730.0
+
+The core area is (cell area + 14,730 um²) / 0.53, with the cell area taken from the first synthesis. At the plan's
+estimate of 6,500 um² of cells that is about 40,060 um², or 400 by 100 um at 4:1.
+
+The macros' 50 ps hold time applies at about 3,000 data, address and enable pins, since the tied write masks have
+no hold path. Hold fixing at the fast corner therefore adds several thousand buffers, which the cell estimate
+includes.

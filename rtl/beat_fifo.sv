@@ -1,0 +1,141 @@
+// Elastic buffer from a tap's rx clock to its lane's core clock, one slot per beat. The write side stores a
+// captured beat in four register files and in sideband flops and advances a Gray write pointer, which reaches the
+// core through a two-flop synchronizer. The read side reads one slot per core cycle while the FIFO is not empty,
+// and the stage-0 register captures the read data and the slot's sideband on the next lane clock edge.
+module beat_fifo (
+  input  logic         write_clk,
+  input  logic         write_gated_clk,
+  input  logic         write_reset_n,
+  input  logic         captured_valid,
+  input  logic [255:0] captured_data,
+  input  logic [7:0]   captured_dw_valid,
+  input  logic         captured_start,
+  input  logic         captured_end,
+  input  logic         read_clk,
+  input  logic         lane_clk,
+  input  logic         read_reset_n,
+  output logic         not_empty,
+  output logic         read_in_flight,
+  output logic         beat_valid,
+  output logic [255:0] beat_data,
+  output logic [7:0]   beat_dw_valid,
+  output logic         beat_start,
+  output logic         beat_end
+);
+
+  localparam int DEPTH = 16;
+
+  logic [4:0]             write_pointer;
+  logic [4:0]             write_pointer_next;
+  logic [4:0]             write_gray;
+  logic [4:0]             write_gray_synced;
+  logic                   discarding;
+  logic                   full;
+  logic                   write_beat;
+  logic [DEPTH-1:0][9:0]  sideband;
+  logic [4:0]             read_pointer;
+  logic [4:0]             read_pointer_next;
+  logic [4:0]             read_gray;
+  logic [4:0]             read_gray_synced;
+  logic [3:0]             read_slot;
+  logic [255:0]           read_data;
+
+  // Write pointer and discard flag
+  sync_cell #(.WIDTH(5)) u_sync_read_pointer (
+    .clk      (write_clk),
+    .data_in  (read_gray),
+    .data_out (read_gray_synced)
+  );
+
+  assign full = write_gray == {~read_gray_synced[4:3], read_gray_synced[2:0]};
+  assign write_beat = write_reset_n & captured_valid & !full & (captured_start | !discarding);
+  assign write_pointer_next = write_pointer + 5'd1;
+
+  // A beat dropped on full also drops the rest of its TLP
+  always_ff @(posedge write_clk) begin
+    if (!write_reset_n) begin
+      write_pointer <= '0;
+      write_gray <= '0;
+      discarding <= 1'b1;
+    end else begin
+      if (write_beat) begin
+        write_pointer <= write_pointer_next;
+        write_gray <= write_pointer_next ^ (write_pointer_next >> 1);
+      end
+      if (captured_valid) begin
+        discarding <= full | (discarding & !captured_start);
+      end
+    end
+  end
+
+  // Sideband slots, written whenever the slot is free because a discarded beat is never read
+  always_ff @(posedge write_gated_clk) begin
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      if (captured_valid && !full && write_pointer[3:0] == slot[3:0]) begin
+        sideband[slot] <= {captured_end, captured_start, captured_dw_valid};
+      end
+    end
+  end
+
+  // Data register files, two dwords each
+  for (genvar bank = 0; bank < 4; bank++) begin : gen_regfile
+    regfile_64x64_2c u_regfile (
+      .write_clk     (write_gated_clk),
+      .write_enable  (write_beat),
+      .write_address ({2'b00, write_pointer[3:0]}),
+      .write_data    (captured_data[64*bank +: 64]),
+      .read_clk      (lane_clk),
+      .read_enable   (not_empty),
+      .read_address  ({2'b00, read_pointer[3:0]}),
+      .read_data     (read_data[64*bank +: 64])
+    );
+  end
+
+  // Read pointer and read in flight
+  sync_cell #(.WIDTH(5)) u_sync_write_pointer (
+    .clk      (read_clk),
+    .data_in  (write_gray),
+    .data_out (write_gray_synced)
+  );
+
+  assign not_empty = write_gray_synced != read_gray;
+  assign read_pointer_next = read_pointer + 5'd1;
+
+  always_ff @(posedge read_clk) begin
+    if (!read_reset_n) begin
+      read_pointer <= '0;
+      read_gray <= '0;
+      read_in_flight <= 1'b0;
+    end else begin
+      read_in_flight <= not_empty;
+      if (not_empty) begin
+        read_pointer <= read_pointer_next;
+        read_gray <= read_pointer_next ^ (read_pointer_next >> 1);
+      end
+    end
+  end
+
+  // Slot and register-file read need no reset, because nothing in flight is taken then
+  always_ff @(posedge read_clk) begin
+    if (not_empty) begin
+      read_slot <= read_pointer[3:0];
+    end
+  end
+
+  // Stage-0 register
+  always_ff @(posedge lane_clk) begin
+    if (!read_reset_n) begin
+      beat_valid <= 1'b0;
+    end else begin
+      beat_valid <= read_in_flight;
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    beat_data <= read_data;
+    if (read_in_flight) begin
+      {beat_end, beat_start, beat_dw_valid} <= sideband[read_slot];
+    end
+  end
+
+endmodule

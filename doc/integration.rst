@@ -10,9 +10,9 @@ and they will be added here with the hand-off views.
 Parameters
 ==========
 
-ENTRIES, the number of entries in each lane, is 16 in the plan and will be fixed between 12 and 24 by the first
-synthesis. The value chosen will be stated here, and software can read it from bits 7:0 of the ID register.
-``SCAN_CHAINS`` is 24 until the first scan insertion fixes it. Neither is overridden at instantiation.
+ENTRIES, the number of entries in each lane, is 12. The first synthesis set it (specification, section Main
+sizes), and software can read it from bits 7:0 of the ID register. ``SCAN_CHAINS`` is 24 until the first scan
+insertion fixes it. Neither is overridden at instantiation.
 
 
 Register ring and hop counts
@@ -29,7 +29,7 @@ the request or the response passes on its way.
 
 For example, a read of the ID register of the second instance is the request 0x11, 0x00, 0x00, 0x00, 0x00, 0x00,
 0x00, 0x00. The first instance passes it on as 0x01 followed by the same bytes, and the second answers with 0x09,
-0x00, 0x00, ENTRIES, 0x52, 0x54, 0x41, 0x00. The packet format and status codes are given in the interface
+0x00, 0x00, 0x0C, 0x52, 0x54, 0x41, 0x00. The packet format and status codes are given in the interface
 description, section Register ring.
 
 
@@ -102,7 +102,7 @@ drives 10 fF.
 Scan
 ====
 
-Scan is full, with chains of at most 500 flops, each within one clock domain. ``scan_in`` and ``scan_out`` are
+Scan is full, with chains of at most 450 flops, each within one clock domain. ``scan_in`` and ``scan_out`` are
 ``SCAN_CHAINS`` bits wide, one bit per chain. ``test_mode`` and ``scan_en`` are static inputs and set the mode.
 
 .. list-table::

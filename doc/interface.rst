@@ -216,7 +216,8 @@ than four has no effect. The header follows them, and its fields are read at the
      - 7:0, 15:8, 23:16, 31:26
 
 A 3DW header has address bits 63:32 at zero. Only memory writes act, that is Fmt 010 (3DW) or 011 (4DW) with Type
-00000 and EP = 0. All other TLPs, and poisoned writes, have no effect.
+00000 and EP = 0. All other TLPs, and poisoned writes, have no effect. A start beat whose header dwords do not
+all have ``dw_valid`` set has no effect either.
 
 The payload starts at dword p = prefixes + 3 (3DW) or prefixes + 4 (4DW). Thus p ranges from 3 to 8, and p = 8
 means dword 0 of the next beat. Payload dword i (0 to Length - 1) is at address A + 4i, where A is the header's
@@ -276,10 +277,10 @@ to 0x2F are 0xA0 to 0xAB.
 One prefix and a 3DW header give p = 4. The base is B_0 = 0x1000_0024 - 16 = 0x1000_0014 with B_0[4:2] = 5, and
 the payload dwords 4, 5 and 6 rotate to positions 1, 2 and 3. Positions below 5 belong to half-block H + 1, which
 starts at 0x1000_0020. Its address bit 5 is 1, and the payload therefore goes to the high bank with tag
-B_0[63:6], which is 0x40_0000, the block at 0x1000_0000. The low bank gets rotated positions 5 to 7, which hold the prefix and
-header, and has no byte enabled. Within the high half, position 1 holds bytes 4 to 7 (addresses 0x24 to 0x27).
-With the byte enables, the beat writes high bytes 5 to 13 (byte-enable vector 0x0000_3FE0), that is block bytes 37
-to 45 with the values 0xA1 to 0xA9.
+B_0[63:6], which is 0x40_0000, the block at 0x1000_0000. The low bank gets rotated positions 5 to 7, which hold
+the prefix and header, and has no byte enabled. Within the high half, position 1 holds bytes 4 to 7 (addresses
+0x24 to 0x27). With the byte enables, the beat writes high bytes 5 to 13 (byte-enable vector 0x0000_3FE0), that is
+block bytes 37 to 45 with the values 0xA1 to 0xA9.
 
 To make entry 0 of lane A fire on this write, we set its TAG_LO to 0x0040_0000, TAG_HI to 0, MASK_LO to 0, MASK_HI
 to 0x0000_3FE0 and ENABLE to 1. Its high value row gets words 1 to 3 = 0xA3A2_A100, 0xA7A6_A5A4 and 0x0000_A9A8
@@ -293,9 +294,9 @@ Trigger port
 
 ``trig_valid`` is high for one core cycle for each step that advances, and step advances can follow in consecutive
 cycles. In that cycle ``trig_step`` is the step that advanced, and ``trig_dir`` and ``trig_entry`` name the entry
-reported. While ``trig_valid`` is low the other three outputs carry no meaning. All four are flops and are 0
-during core reset. The latency from a beat to its trigger is given in the specification, section Pipeline and
-latency.
+reported. ``trig_dir``, ``trig_entry`` and ``trig_step`` are 0 whenever ``trig_valid`` is 0. All four are flops
+and are 0 during core reset. The latency from a beat to its trigger is given in the specification, section
+Pipeline and latency.
 
 
 Register ring
@@ -329,7 +330,7 @@ A node handles each packet as follows.
 - A request with hop count 0 is taken. Nothing of it is forwarded (``ring_out`` stays idle), the access is
   performed, and the node then sends an 8-byte response. Its byte 0 is ``{4'h0, operation | 4'h8}``,
   bytes 1 and 2 repeat the address, bytes 3 to 6 carry the read data of a read or the written data of a write,
-  and byte 7 is the status. The data bytes have meaning only when the status is 0x00.
+  and byte 7 is the status.
 - A request at hop count 0 with an operation other than 1 or 2 is taken and answered with operation | 8 and
   status 0x03, without reaching the core.
 
@@ -339,7 +340,7 @@ Forwarding has one ring cycle of latency. ``ring_out`` is a register, and byte n
 The master sends a packet only after the response to the previous one has arrived.
 
 For example, a read of ID from the first node on the ring is the request 0x01, 0x00, 0x00, 0x00, 0x00, 0x00, 0x00,
-0x00. With ENTRIES = 16 the response is 0x09, 0x00, 0x00, 0x10, 0x52, 0x54, 0x41, 0x00.
+0x00. With ENTRIES = 12 the response is 0x09, 0x00, 0x00, 0x0C, 0x52, 0x54, 0x41, 0x00.
 
 .. list-table::
    :header-rows: 1
@@ -358,7 +359,10 @@ For example, a read of ID from the first node on the ring is the request 0x01, 0
        ENTRIES
 
 When more than one status applies, the node's check of the operation comes first (0x03), then core reset (0x02),
-then the bridge's check of the address and access (0x03), and last the refusal (0x01).
+then the bridge's check of the address and access (0x03), and last the refusal (0x01). The node itself gives the
+responses with 0x02 and those with 0x03 for an unknown operation, and these echo the request's data bytes. A read
+that the bridge refuses or answers with 0x03 returns data 0. A write response returns the written data whatever
+its status.
 
 
 Register map
@@ -396,7 +400,8 @@ means not changed by core reset and unknown after power-up.
      - SEQ_CONTROL
      - RW
      - A write loads the last step L from bits 5:4 and then starts the sequencer at step 0 (bit 0 = 1) or
-       stops it (bit 0 = 0). A read returns running in bit 0, L in bits 5:4 and the current step in bits 9:8.
+       stops it (bit 0 = 0), always with status 0x00. A read returns running in bit 0, L in bits 5:4 and the
+       current step in bits 9:8.
      - 0
    * - 0x0004
      - STATUS
@@ -473,15 +478,14 @@ rises (see Clocks and modes).
      - While asserted
      - First access after release
    * - ``rxa_rst_n`` (``rxb_rst_n`` alike)
-     - Tap A beats are dropped. Beats in stages 1 to 6 complete and can still fire, beats still in the FIFO are
-       dropped, and a beat in stage 0 may complete or be dropped. Ring accesses to lane A, and everything in
-       lane B, go on as usual.
+     - Tap A beats are dropped. Beats in stages 1 to 6 complete and can still fire, while a beat in stage 0 and
+       beats still in the FIFO are dropped. Ring accesses to lane A, and everything in lane B, go on as usual.
      - The first beat with ``start`` after release is taken, and beats without ``start`` before it are
        dropped. If the rx copy releases before the core copy, beats wait in the FIFO and none is lost. Lane A
        keeps its entries, patterns and armed state, and the TLP matches as it would have before the reset.
    * - ``core_rst_n``
-     - Tap beats of both lanes are dropped. A request taken at hop count 0 is answered at once with status
-       0x02 and does not reach the core. Forwarding goes on.
+     - Tap beats of both lanes are dropped, and so are beats in every lane stage. A request taken at hop count 0
+       is answered at once with status 0x02 and does not reach the core. Forwarding goes on.
      - A request taken once the ring copy has released is performed, and for example arming a lane that was
        armed before the reset succeeds, because the reset disarmed it. Each tap is taken again from its first
        ``start`` beat after its rx copy has released.
@@ -495,7 +499,7 @@ rises (see Clocks and modes).
 A core reset that interrupts an access, or that begins while the node waits for the acknowledge, makes the node
 drop its request and answer with status 0x02. The exception is an acknowledge already seen high, in which case the
 bridge's status is sent. The register targeted holds either its old or its new value, and a pattern row holds
-either its old or its new contents.
+either its old or its new contents (see Known limits).
 
 
 Where requests meet
@@ -519,7 +523,7 @@ Where requests meet
      - Only step s advances. The fire of step s + 1 does not count.
    * - SEQ_CONTROL write while the sequencer runs
      - Allowed. Bit 0 = 1 restarts at step 0 with the L just written, and bit 0 = 0 stops. Lane match state is
-       unchanged. Fires in the cycle of the write are ignored.
+       unchanged. A fire in the cycle of the write advances no step and raises no trigger.
    * - SEQ_STEP write while the sequencer runs
      - Refused with 0x01, nothing changes. Reads are allowed.
    * - Entry write, pattern read or pattern write to an armed lane
@@ -535,7 +539,7 @@ Where requests meet
    * - Arm while beats are in flight
      - Beats that entered stage 1 before the arm carry no armed flag and have no effect. The beat counter is
        cleared, and a beat leaving the FIFO in the cycle of the arm is not counted.
-   * - Pattern SRAM port, stage-3 read against a configuration access
+   * - Pattern SRAM port, stage-4 read against a configuration access
      - They do not meet. Configuration waits until the lane is disarmed and no armed beat is in stages 1 to 6,
        and only armed beats read the SRAMs.
    * - Ring request that straddles a short core reset
@@ -543,12 +547,12 @@ Where requests meet
        high. The next request is performed as usual.
    * - Response packet with hop count 0 at a node
      - Forwarded unchanged. A second instance does not perform it as a request.
-   * - Packet arriving while the node sends its response
-     - Dropped.
+   * - Packet whose byte 0 arrives while the node sends a response, or in the cycle the response starts
+     - Dropped whole.
    * - Request with hop count 0 arriving while the node is busy with an access
      - Dropped, with no response.
    * - Response ready while the node forwards a packet
-     - The response starts after the forwarded packet's last byte.
+     - The response waits and starts after the forwarded packet's last byte.
    * - Frame falling before 8 bytes
      - The partial packet is dropped. Bytes already forwarded stay forwarded, because the node forwards byte by
        byte. A partial request at hop count 0 is not performed.
@@ -557,3 +561,11 @@ Where requests meet
        dropped.
    * - Each reset alone, and the first access after it
      - See section Resets.
+
+
+Known limits
+============
+
+A core reset that comes after the bridge has performed a write, but before its acknowledge reaches the ring node,
+is answered with 0x02 although the write took effect. A 0x02 response to a write therefore does not show whether
+the write was performed.

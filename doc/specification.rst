@@ -14,10 +14,10 @@ registers.
 The block only observes the link. It sends nothing to the taps, applies no back-pressure, and implements none of
 the link's flow-control, ordering or replay rules.
 
-Each lane holds ENTRIES entries. ENTRIES is a parameter of the top, 16 in the plan and settable from 12 to 24
-after the first synthesis, and the integration notes state the value chosen. Throughput does not depend on it. The
-ports, the tap format, the register map and the ring packet are given in the interface description, and this
-document points there instead of repeating its tables.
+Each lane holds ENTRIES entries. ENTRIES is a parameter of the top, and the first synthesis set it to 12 within
+the range of 12 to 24 that the requirements accept (see Main sizes). Throughput does not depend on it. The ports,
+the tap format, the register map and the ring packet are given in the interface description, and this document
+points there instead of repeating its tables.
 
 
 Units
@@ -45,7 +45,8 @@ synchronizers sit behind the wrappers ``sram_64x256_sp``, ``regfile_32x46_2p``, 
        synchronizers. The stage-0 register is part of it.
    * - ``header_decoder``
      - core
-     - Finds memory writes, skips prefixes, and gives each beat its two block tags and 64 byte enables.
+     - Finds memory writes, skips prefixes, and gives each beat its two block tags and 32 byte enables over
+       two stages.
    * - ``dword_rotator``
      - core
      - Rotates the payload dwords so that each lands at its offset within its half-block.
@@ -92,27 +93,34 @@ registered at edge E0 + n.
      - The beat leaves the FIFO. Register-file read data and sideband are captured in the stage-0 register
        (in ``beat_fifo``, on the lane's gated clock).
    * - 1
-     - Header decode, byte enables, low and high block tags. The lane's armed flag is sampled into the beat.
+     - Prefix count, memory-write check, and selection of the header fields (address, Length, First and Last
+       BE, payload start). The lane's armed flag is sampled into the beat.
    * - 2
-     - Tag compares for both halves against all entries, dword rotation.
+     - Open TLP and running block numbers, byte enables, low and high block tags, rotation offset.
    * - 3
-     - Hit encode for each half with collision detect. Read addresses reach the pattern SRAMs and the state
-       register files, which sample them at E0 + 3.
+     - Tag compares of both halves against every entry, for armed beats only. Dword rotation, bank split, and a
+       flag for each half that the beat writes.
    * - 4
-     - Byte compares against the 512-bit pattern read of each bank (value and mask).
+     - Hit encode (lowest hit entry of each written half) with collision detect. The pattern SRAMs and the state
+       register files sample their read addresses at E0 + 4.
    * - 5
-     - Merge with forwarding and stale bits, state write-back at E0 + 5, half-complete flops.
+     - Byte compares against the 512-bit pattern read (value and mask of both banks). The state read data is
+       merged with the older forwarded write-back and the stale bits.
    * - 6
-     - Fire register.
+     - Merge with the newest forwarded write-back, state write-back at E0 + 6, half-complete and stale flops,
+       fire register.
    * - 7
      - Sequencer step decision register.
    * - 8
      - Trigger port register. The ``trig_*`` outputs are these flops.
 
-``trig_valid`` therefore rises at E0 + 8. The latency is 8 core cycles against the bound of 12 in the requirements
-(section Targets), which is fixed by the capture buffer's delay line. We keep the four spare cycles for long-path
-fixes found after placement. The lane gate adds no wake-up cycle to this count, because it is already open while
-the FIFO holds a beat.
+The header decode takes two stages because selecting the header fields by the prefix count alone used most of a
+cycle in a placed estimate. Stage 1 therefore only selects and registers the fields, and stage 2 derives the tags
+and byte enables from them. The lane's fire vector leaves stage 6, the sequencer decides in stage 7, and
+``trig_valid`` rises at E0 + 8. The latency is 8 core cycles against the bound of 12 in the requirements (section
+Targets), which is fixed by the capture buffer's delay line. We keep the four spare cycles for long-path fixes
+found after placement. The lane gate adds no wake-up cycle to this count, because it is already open while the
+FIFO holds a beat.
 
 The testbench needs the FIFO crossing to the cycle. ``tap_capture`` captures the tap word at rx edge r0. At the
 next rx edge, r1, the word is written into the register files and the Gray write pointer advances. The first
@@ -176,10 +184,11 @@ and does not fire. What happens when two enabled entries of a lane share a tag i
 description, section Where requests meet.
 
 We keep the match bits in one 32x46 register file per bank. The row is the entry number, bits 31:0 hold the match
-bits of the 32 bytes of that half, and bits 45:32 are written 0 and not used. A beat's read is sampled at E0 + 3
-and its write-back happens at E0 + 5. A beat one cycle younger reads at E0 + 4, before that write-back, and a beat
-two cycles younger reads at E0 + 5, the same edge, when the register file still returns the old row. The merge in
-stage 5 therefore forwards the two write-backs that the register file has not yet taken, the newer one first.
+bits of the 32 bytes of that half, and bits 45:32 are written 0 and not used. A beat's read is sampled at its
+E0 + 4 and its write-back happens at its E0 + 6. The beat two cycles ahead writes back at the same edge as the read,
+when the register file still returns the old row, and the beat one cycle ahead writes back one edge after the
+read. Both write-backs are therefore forwarded. Stage 5 merges the read data with the older one and with the stale
+bits, and stage 6 merges the result with the newer one, which takes precedence.
 
 Arming a lane must start all its entries with no matching bytes, and we want no clear cycle for the memory. Each
 entry and half has a stale bit that is set when the lane is armed, and the first read of each row then takes
@@ -190,8 +199,10 @@ decision uses it for a half that the beat does not update.
 
 A lane's configuration (entry writes, pattern reads and writes, arming) is carried out only while the lane is
 disarmed and no beat carrying the armed flag is in stages 1 to 6. The bridge waits for those beats, at most 6
-cycles. Because only armed beats read the pattern SRAMs, stage-3 reads and configuration accesses do not meet on
-the SRAMs' single port. Entry reads are allowed while the lane is armed, since the entries are flops.
+cycles. Because only armed beats read the pattern SRAMs, stage-4 reads and configuration accesses do not meet on
+the SRAMs' single port. Entry reads are allowed while the lane is armed, since the entries are flops. The bridge
+issues one lane command at a time, and the armed flop would in any case take a disarm over an arm in the same
+cycle.
 
 
 Sequencer
@@ -261,14 +272,15 @@ Resets.
      - Clears
      - Keeps
    * - ``rxa_rst_n`` (``rxb_rst_n`` alike)
-     - Lane A's FIFO write side (write pointer 0, captured valid 0). Through its core copy, the FIFO read side
-       (read pointer 0, no read in flight) and the header decoder's open TLP. After release the write side
-       discards beats until the next start.
+     - Lane A's tap capture and FIFO write side (captured valid 0, write pointer 0). Through its core copy, the
+       FIFO read side (read pointer 0, no read in flight), the beat in stage 0 and the header decoder's open TLP.
+       After release the write side discards beats until the next start.
      - Beats in stages 1 to 6, which complete. Entries, patterns, armed state, match state, beat counter.
    * - ``core_rst_n``
-     - Entry enables, armed state of both lanes, the sequencer (stopped at step 0 with an all-zero program),
-       trigger outputs, the bridge, collision bits, beat counters. Through its rx copies, both FIFO write sides,
-       which stay flushed and drop tap beats until the core is out of reset and then resume at the next start.
+     - Entry enables, armed state of both lanes, beats in all lane stages, the sequencer (stopped at step 0 with
+       an all-zero program), trigger outputs, the bridge, collision bits, beat counters. Through its rx copies,
+       both tap captures and FIFO write sides, which stay flushed and drop tap beats until the core is out of
+       reset and then resume at the next start.
      - Tags, byte masks, patterns, match state.
    * - ``ring_rst_n``
      - The ring node, with any partial packet and any response it was sending.
@@ -308,8 +320,8 @@ ships no simulation model for ``fakeram7_64x256``, and its register-file model h
 the models to the LEF pins. The SRAM model, at a clock edge with ``ce_in`` high, writes ``wd_in`` (replacing the
 row) when ``we_in`` is high and otherwise loads ``rd_out`` from the row. The register-file models write the bits
 whose mask is 1 at a write-clock edge with ``wen_in`` high, and load ``rdata_out`` at a read-clock edge with
-``ren_in`` high. A read at the same edge as a write to that row returns the old data, which is what the forwarding
-in stage 5 relies on. All read outputs hold between reads.
+``ren_in`` high. A read at the same edge as a write to that row returns the old data, which the forwarding allows
+for. All read outputs hold between reads.
 
 Each macro ships Liberty with a single typical view (clock to output 218 ps, setup and hold 50 ps). Paths through
 the macros therefore carry a 10% derate, and all timing figures that rest on these views are estimates.
@@ -369,7 +381,7 @@ configuration subtree is smaller than the lane subtrees and is padded to their d
        state machine, the sequencer's running and step state, the step decision and trigger registers, reset
        synchronizers
 
-About 100 of the roughly 8,150 ``core_clk`` flops stay ungated, which puts well over the required 85% behind the
+About 120 of the roughly 8,150 ``core_clk`` flops stay ungated, which puts well over the required 85% behind the
 three gates. A lone beat on an idle lane shows why the read-in-flight term is needed. The FIFO is empty again in
 the cycle after the beat is read, and without that term the gate would close before the stage-0 register captures
 it (design review, R3).
@@ -413,66 +425,52 @@ Scan
 ====
 
 Scan is full. Every flop except the asynchronous-clear flops of the reset synchronizers becomes a scan flop (SDFH
-class). Chains stay within one clock domain and hold at most 500 flops, and we aim at 450 so that later changes
-have room. No chain ends on a synchronizer's first stage (``sync_first``). In shift mode ``test_mode`` and
+class). Chains stay within one clock domain and hold at most 450 flops, which leaves later changes room below the
+limit of 500. No chain ends on a synchronizer's first stage (``sync_first``). In shift mode ``test_mode`` and
 ``scan_en`` are 1, the clock gates are held open through their test enable, and the reset synchronizers are
 bypassed, which lets each reset pin drive its domain's logic directly. The chain count, ``SCAN_CHAINS``, is fixed
-by the first scan insertion, and the estimate below is 22.
+by the first scan insertion.
 
 
 Main sizes
 ==========
 
-The flop count is set mostly by the entry tables, whose tags, byte masks and enables are flops. The table gives
-the estimate at ENTRIES = 16.
+The first synthesis in OpenROAD-flow-scripts (ASAP7, hierarchical, without ABC, LVT, RVT and SLVT cells) counted
+62,360 standard cells at ENTRIES = 16 and about 55,470 at ENTRIES = 12. The requirements estimate about 50,000
+cells and accept ENTRIES from 12 to 24, so we set ENTRIES to 12, the value in that range nearest the estimate. One
+lane comes to about 24,600 generic cells at ENTRIES = 12, well above the 16,000 of the plan. Its size is set by the
+2 x 12 tag comparators of 58 bits, about 1,500 entry flops with their load enables, and about 1,000 flops of the
+data pipeline.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 45 35 20
-
-   * - Group
-     - Size
-     - Flops
-   * - Entry tables
-     - 2 x ENTRIES x (58 + 64 + 1)
-     - 3,936
-   * - Lane pipeline registers, stages 0 to 6, stale and half-complete flops
-     - about 1,650 per lane
-     - about 3,300
-   * - Pattern staging registers
-     - 2 x 256
-     - 512
-   * - Tap capture and FIFO sideband (rx domains)
-     - 2 x (267 + 16 x 10 + pointers)
-     - about 900
-   * - Sequencer, bridge, ring node, beat counters, trigger, synchronizers
-     - 
-     - about 550
-   * - Total
-     - 
-     - about 9,200
-
-Chains are counted for each domain separately at 450 flops per chain, which gives about 22.
+The same synthesis counted the flops of each clock domain at ENTRIES = 16. Each entry table holds ENTRIES x 123
+flops (58 tag bits, 64 byte-mask bits and the enable), so ENTRIES = 12 removes 2 x 4 x 123 = 984 of them. The hit,
+select, stale, half-complete and fire flops of each entry and the sequencer's entry sets account for 34 flops per
+entry, which removes 136 more. The other domains do not depend on ENTRIES.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 35 35
 
    * - Domain
-     - Flops
-     - Chains
+     - Flops at ENTRIES = 16 (first synthesis)
+     - Flops at ENTRIES = 12
    * - ``core_clk``
+     - 9,271
      - about 8,150
-     - 19
    * - ``rxa_clk``
-     - about 450
-     - 1
+     - 455
+     - 455
    * - ``rxb_clk``
-     - about 450
-     - 1
+     - 455
+     - 455
    * - ``ring_clk``
-     - about 150
-     - 1
+     - 93
+     - 93
+   * - Total
+     - 10,274
+     - about 9,150
+
+Scan insertion sets the number of chains from these counts (see Scan).
 
 The macro area follows from the LEF sizes:
 
@@ -500,5 +498,5 @@ The core area is (cell area + 14,730 um²) / 0.53, with the cell area taken from
 estimate of 6,500 um² of cells that is about 40,060 um², or 400 by 100 um at 4:1.
 
 The macros' 50 ps hold time applies at about 3,000 data, address and enable pins, since the tied write masks have
-no hold path. Hold fixing at the fast corner therefore adds several thousand buffers, which the cell estimate
-includes.
+no hold path. Hold fixing at the fast corner therefore adds several thousand buffers, which the synthesis count
+does not include yet.

@@ -83,3 +83,8 @@ reason = "scan flops are swapped in at the floorplan and stitched after global p
 what = "constant_output"
 names = ["trig_entry[4]"]
 reason = "entry numbers of a 16-entry lane fit in four bits, and the port has five for up to 24 entries"
+
+[power]
+workload = "test=workload"
+from_ns = "traffic_start_ns"
+to_ns = "traffic_end_ns"

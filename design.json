@@ -40,7 +40,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=resets", "+test=collisions", "+test=review", "+test=ring", "+test=tlp", "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3 +downspread=1"]
+    "plusargs": ["+test=workload", "+test=resets", "+test=collisions", "+test=review", "+test=ring", "+test=tlp", "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3 +downspread=1", "+test=entries", "+test=fields"]
   },
   "spec": "doc/specification.rst",
   "model": "model/atr_model.sv",

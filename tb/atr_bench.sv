@@ -13,6 +13,10 @@ package atr_bench_pkg;
   localparam int WORKLOAD_BEATS = 12000;
   localparam bit [63:0] FILLER_BASE = 64'h0000_0000_7F00_0000;
   localparam bit [63:0] LANE_BASE[2] = '{64'h0000_0000_4000_0000, 64'h0000_0012_8000_0000};
+  localparam bit [63:0] TOP_BLOCK = 64'hFFFF_FFFF_FFFF_FFC0;
+  localparam bit [63:0] TOP_BLOCK_3DW = 64'h0000_0000_FFFF_FFC0;
+  localparam bit [63:0] LONG_ADDRESS[3] = '{64'h0000_0000_5555_5554, 64'h5555_5555_AAAA_AAA8, 64'h0000_0000_3333_3330};
+  localparam int LONG_LENGTH[3] = '{1023, 682, 341};
 
   typedef struct {
     bit [3:0] op;
@@ -1688,6 +1692,454 @@ package atr_bench_pkg;
                "upper address differs in TAG_LO");
     endtask
 
+    // Sequencer running with at least this many steps left
+    task keep_running(int steps);
+      if (!model.running || model.last_step - model.step + 1 < steps) run_sequencer(3);
+    endtask
+
+    // Blocks of the entry tests
+    function bit [63:0] entry_block(int direction, int entry);
+      return LANE_BASE[direction] + 64'h5000 + 64'(64 * entry);
+    endfunction
+
+    // Every ENTRIES-th byte from byte e, so that the entries share out the 64 byte positions
+    function bit [63:0] spread_mask(int entry);
+      bit [63:0] byte_mask = '0;
+      for (int i = entry; i < 64; i += model.entries) byte_mask[i] = 1'b1;
+      return byte_mask;
+    endfunction
+
+    function int first_masked(int entry, int half);
+      bit [63:0] byte_mask = spread_mask(entry);
+      for (int i = 32 * half; i < 32 * half + 32; i++) begin
+        if (byte_mask[i]) return i;
+      end
+      return -1;
+    endfunction
+
+    // Next masked byte of the entry after byte i, within i's half
+    function int next_masked(int entry, int i);
+      bit [63:0] byte_mask = spread_mask(entry);
+      int half = i / 32;
+      for (int step = 1; step < 32; step++) begin
+        int candidate = 32 * half + (i + step) % 32;
+        if (byte_mask[candidate]) return candidate;
+      end
+      return i;
+    endfunction
+
+    task program_spread(int direction, int entry);
+      bit [511:0] value;
+      bit [511:0] mask;
+      for (int i = 0; i < 16; i++) value[32*i+:32] = stimulus.word();
+      for (int i = 0; i < 64; i++) begin
+        bit [7:0] octet = stimulus.octet();
+        mask[8*i+:8] = (octet == 0 || i % 2 == 0) ? 8'hFF : octet;
+      end
+      program_entry(direction, entry, entry_block(direction, entry), spread_mask(entry), value, mask);
+
+      // Rest of the rows, so that every byte compare is known
+      for (int word = 0; word < 8; word++) begin
+        for (int row = 0; row < 4; row++) begin
+          bit [511:0] source = (row < ROW_MASK_LOW) ? value : mask;
+          if (!model.lane[direction].pattern_known[entry][row][word])
+            write_ok(pattern_register(direction, entry, row, word), source[256*(row%2)+32*word+:32]);
+        end
+      end
+    endtask
+
+    // One-byte write whose disabled bytes carry data that does not match
+    function tlp byte_write(int direction, bit [63:0] address, bit want_match);
+      tlp packet = new();
+      packet.write({address[63:2], 2'b00}, 1, 0);
+      packet.first_be = 4'b0001 << address[1:0];
+      for (int b = 0; b < 4; b++)
+        packet.payload.push_back(model.lane[direction].data_for({address[63:2], 2'(b)}, want_match && b == address[1:0],
+                                                                stimulus.octet()));
+      return packet;
+    endfunction
+
+    function tlp matching_write(int direction, bit [63:0] address, int length);
+      tlp packet = new();
+      packet.write(address, length, 0);
+      fill(direction, packet, 100);
+      return packet;
+    endfunction
+
+    task test_entries();
+      bit [31:0] every;
+      bit [31:0] data;
+      int mark;
+
+      start_up();
+      every = model.entry_bits();
+      for (int direction = 0; direction < 2; direction++) begin
+        for (int entry = 0; entry < model.entries; entry++) program_spread(direction, entry);
+      end
+      for (int step = 0; step < 4; step++) set_step(step, every, every);
+      arm(2'b11);
+      run_sequencer(3);
+
+      // Every entry complete
+      for (int direction = 0; direction < 2; direction++) begin
+        send(direction, matching_write(direction, entry_block(direction, 0), 16 * model.entries));
+        wait_quiet(10);
+      end
+
+      // Each byte position i of both halves, with a second masked byte c of its half. Byte i differs, c differs, i
+      // matches, and c then completes the entry. The last write finds the match bit of i in the state register file
+      // in the first pass. In the others it comes forwarded from one or two beats ahead, or must not come from a
+      // write of byte i to the next entry's block one or two beats ahead.
+      for (int pass = 0; pass < 5; pass++) begin
+        for (int direction = 0; direction < 2; direction++) begin
+          for (int i = 0; i < 64; i++) begin
+            int entry = i % model.entries;
+            bit [63:0] block = entry_block(direction, entry);
+            bit [63:0] next_block = entry_block(direction, (entry + 1) % model.entries);
+            int other = next_masked(entry, i);
+            int order = (i + pass) % 4;
+            keep_running(1);
+            mark = trigger_mark();
+            send(direction, byte_write(direction, block + 64'(i), 0));
+            send(direction, byte_write(direction, block + 64'(other), 0));
+            send(direction, byte_write(direction, block + 64'(i), 1));
+            if (pass == 0 || order >= 2) wait_quiet(4);
+            if (pass != 0 && order >= 2) send(direction, byte_write(direction, next_block + 64'(i), 0));
+            if (pass != 0 && order % 2 == 1) send_idle(direction, 1);
+            send(direction, byte_write(direction, block + 64'(other), 1));
+            wait_quiet(4);
+            expect_triggers(mark, 1, $sformatf("lane %0d byte %0d, pass %0d", direction, i, pass));
+          end
+        end
+      end
+
+      // Re-arming over complete rows. One half written in part and the other in full fire no entry until the rest
+      // of the first half is rewritten.
+      for (int half = 0; half < 2; half++) begin
+        disarm(2'b11);
+        arm(2'b11);
+        keep_running(1);
+        mark = trigger_mark();
+        for (int direction = 0; direction < 2; direction++) begin
+          for (int entry = 0; entry < model.entries; entry++) begin
+            bit [63:0] block = entry_block(direction, entry);
+            send(direction, byte_write(direction, block + 64'(first_masked(entry, half)), 1));
+            send(direction, matching_write(direction, block + 64'(32 * (1 - half)), 8));
+          end
+        end
+        wait_quiet(4);
+        expect_triggers(mark, 0, $sformatf("half %0d written in part after re-arming", half));
+        for (int direction = 0; direction < 2; direction++) begin
+          for (int entry = 0; entry < model.entries; entry++) begin
+            keep_running(1);
+            mark = trigger_mark();
+            send(direction, matching_write(direction, entry_block(direction, entry) + 64'(32 * half), 8));
+            wait_quiet(4);
+            expect_triggers(mark, 1, $sformatf("lane %0d entry %0d half %0d rewritten", direction, entry, half));
+          end
+        end
+      end
+
+      // Entry registers and pattern rows read back entry by entry and bank by bank after the lanes have matched
+      // against them
+      disarm(2'b11);
+      for (int direction = 0; direction < 2; direction++) begin
+        for (int entry = 0; entry < model.entries; entry++) begin
+          for (int field = FIELD_TAG_LO; field <= FIELD_ENABLE; field++)
+            read_register(entry_register(direction, entry, field), data);
+          for (int row = 0; row < 4; row++)
+            read_register(pattern_register(direction, entry, row, (entry + 3 * row) % 8), data);
+        end
+      end
+
+      // Rows still match after the reads
+      arm(2'b11);
+      for (int direction = 0; direction < 2; direction++) begin
+        for (int entry = 0; entry < model.entries; entry++) begin
+          keep_running(1);
+          mark = trigger_mark();
+          send(direction, matching_write(direction, entry_block(direction, entry), 16));
+          wait_quiet(4);
+          expect_triggers(mark, 1, $sformatf("lane %0d entry %0d after the row reads", direction, entry));
+        end
+      end
+      read_register(REG_BEATS_A, data);
+      read_register(REG_BEATS_B, data);
+    endtask
+
+    // Header fields, truncated beats and beats outside a TLP
+    function bit [63:0] block_of(bit [63:0] address);
+      return {address[63:6], 6'b0};
+    endfunction
+
+    function bit [63:0] long_end(int kind);
+      return LONG_ADDRESS[kind] + 64'(4 * (LONG_LENGTH[kind] - 1));
+    endfunction
+
+    // Bytes of the block that the packet's payload enables
+    function bit [63:0] enabled_bytes(tlp packet, bit [63:0] block);
+      bit [63:0] bytes = '0;
+      for (int i = 0; i < packet.length; i++) begin
+        bit [3:0] enables = payload_enables(packet, i);
+        for (int b = 0; b < 4; b++) begin
+          bit [63:0] address = packet.address + 64'(4 * i + b);
+          if (enables[b] && address[63:6] == block[63:6]) bytes[address[5:0]] = 1'b1;
+        end
+      end
+      return bytes;
+    endfunction
+
+    // Whole-block write that leaves the given bytes differing and every other byte matching
+    function tlp prime_write(int direction, bit [63:0] block, bit [63:0] differing);
+      tlp packet = new();
+      packet.write(block, 16, 0);
+      for (int i = 0; i < 64; i++)
+        packet.payload.push_back(model.lane[direction].data_for(block + 64'(i), !differing[i], stimulus.octet()));
+      return packet;
+    endfunction
+
+    function bit [63:0] watched_bytes(int direction, bit [63:0] block);
+      for (int e = 0; e < model.entries; e++) begin
+        if (model.lane[direction].enable[e] && model.lane[direction].tag[e] == block[63:6])
+          return model.lane[direction].byte_mask[e];
+      end
+      return '0;
+    endfunction
+
+    // Each block is first left matching except for the bytes that the write enables there. The enabled bytes of the
+    // write match and its disabled bytes and the dwords after its payload do not, so each block fires once only when
+    // the header fields are taken right.
+    task field_case(int direction, tlp packet, bit [63:0] blocks[$], int gap, string label);
+      beat_t beats[$];
+      int mark;
+      foreach (blocks[k]) begin
+        bit [63:0] differing = enabled_bytes(packet, blocks[k]);
+        if ((differing & watched_bytes(direction, blocks[k])) == 0)
+          fail({label, ": the case writes no masked byte"});
+        send(direction, prime_write(direction, blocks[k], differing));
+      end
+      wait_quiet(4);
+      keep_running(blocks.size());
+      case_data(direction, blocks[0], blocks[0], packet, 1);
+      packet.to_beats(stimulus, beats);
+      mark = trigger_mark();
+      foreach (beats[i]) begin
+        send_beat(direction, beats[i]);
+        if (i == 0) send_idle(direction, gap);
+      end
+      wait_quiet(4);
+      expect_triggers(mark, blocks.size(), label);
+    endtask
+
+    // Blocks for truncated TLPs and for first byte enables after idle tap cycles
+    function bit [63:0] cut_block(int direction);
+      return LANE_BASE[direction] + 64'h7000;
+    endfunction
+
+    function bit [63:0] late_block(int direction);
+      return LANE_BASE[direction] + 64'h7400;
+    endfunction
+
+    function int payload_start_of(tlp packet);
+      return packet.prefixes + packet.header_dwords();
+    endfunction
+
+    // Payload start of a write to the cut block without prefixes
+    function int cut_start(int direction);
+      bit [63:0] block = cut_block(direction);
+      return (block[63:32] != 0) ? 4 : 3;
+    endfunction
+
+    // Write whose given beat covers the high half of the cut block, matching in the dwords that the tap delivers
+    function tlp cut_write(int direction, int beat, int length, int delivered);
+      tlp packet = new();
+      bit [63:0] base = cut_block(direction) + 64'd32 - 64'(32 * beat);
+      int start;
+      packet.write(base, length, 0);
+      start = payload_start_of(packet);
+      packet.write(base + 64'(4 * start), length, 0);
+      for (int i = 0; i < length; i++) begin
+        for (int b = 0; b < 4; b++)
+          packet.payload.push_back(model.lane[direction].data_for(packet.address + 64'(4 * i + b),
+                                                                  start + i < delivered, stimulus.octet()));
+      end
+      return packet;
+    endfunction
+
+    // Sends the write with its last beat cut to count dwords, closed by end or left open
+    task send_cut(int direction, tlp packet, int count, bit closed);
+      beat_t beats[$];
+      packet.to_beats(stimulus, beats);
+      beats[beats.size()-1].dword_valid = 8'hFF >> (8 - count);
+      beats[beats.size()-1].tlp_end = closed;
+      foreach (beats[i]) send_beat(direction, beats[i]);
+    endtask
+
+    task cut_case(int direction, int beat, int count, bit closed, int fires, string label);
+      tlp packet;
+      int mark;
+      keep_running(1);
+      mark = trigger_mark();
+      packet = cut_write(direction, beat, 8 * beat + 8 - cut_start(direction), 8 * beat + count);
+      send_cut(direction, packet, count, closed);
+      if (!closed) send(direction, filler_write(1));
+      wait_quiet(4);
+      expect_triggers(mark, fires, label);
+    endtask
+
+    // Beat without start whose data would spoil the high half of the cut block
+    function beat_t stray_beat(int direction, bit tlp_end);
+      beat_t beat;
+      beat.data = '0;
+      for (int j = 0; j < 8; j++) begin
+        for (int b = 0; b < 4; b++)
+          beat.data[32*j+8*b+:8] = model.lane[direction].data_for(cut_block(direction) + 64'(32 + 4 * j + b), 0,
+                                                                   stimulus.octet());
+      end
+      beat.dword_valid = 8'hFF;
+      beat.start = 0;
+      beat.tlp_end = tlp_end;
+      beat.valid = 1;
+      return beat;
+    endfunction
+
+    task test_fields();
+      bit [3:0] first_be[5] = '{4'hB, 4'h6, 4'hE, 4'h1, 4'h3};
+      bit [3:0] last_be[5] = '{4'h4, 4'h9, 4'h7, 4'h8, 4'hC};
+      bit [63:0] all_ones = '1;
+      bit [31:0] data;
+      int mark;
+
+      start_up();
+      for (int direction = 0; direction < 2; direction++) begin
+        bit [63:0] cut_mask = {32'hFFFF_FFFF, 32'h0};
+        program_exact(direction, 0, TOP_BLOCK, 64'hF << 60);
+        program_exact(direction, 1, TOP_BLOCK_3DW, 64'hF << 60);
+        for (int kind = 0; kind < 3; kind++) begin
+          bit [63:0] first = LONG_ADDRESS[kind];
+          bit [63:0] last = long_end(kind);
+          program_exact(direction, 2 + 2 * kind, block_of(first), 64'hF << first[5:0]);
+          program_exact(direction, 3 + 2 * kind, block_of(last), 64'hFFFF << last[5:0]);
+        end
+        program_exact(direction, 8, cut_block(direction), cut_mask);
+        program_exact(direction, 9, late_block(direction), 64'hFF << 36);
+      end
+      for (int step = 0; step < 4; step++) set_step(step, 32'h3FF, 32'h3FF);
+      arm(2'b11);
+      run_sequencer(3);
+
+      // Every prefix count with 3DW and 4DW headers, each bit of Length, First BE, Last BE and address once at 1
+      // and once at 0. The short writes go to the last dword below 4 GB and to the last of the address space, with
+      // a Last BE that a write of Length 1 must ignore. The longer writes end in a block of their own, followed there
+      // by ECRC and two more dwords.
+      for (int direction = 0; direction < 2; direction++) begin
+        for (int prefixes = 0; prefixes <= 4; prefixes++) begin
+          for (int kind = 0; kind < 5; kind++) begin
+            tlp packet = new();
+            bit [63:0] blocks[$];
+            if (kind < 2) begin
+              bit [63:0] address = (kind == 0) ? {32'h0, all_ones[31:2], 2'b00} : {all_ones[63:2], 2'b00};
+              packet.write(address, 1, 0);
+              blocks.push_back(block_of(address));
+            end
+            else begin
+              packet.write(LONG_ADDRESS[kind-2], LONG_LENGTH[kind-2], 0);
+              blocks.push_back(block_of(LONG_ADDRESS[kind-2]));
+              blocks.push_back(block_of(long_end(kind - 2)));
+            end
+            packet.prefixes = prefixes;
+            packet.first_be = first_be[kind];
+            packet.last_be = last_be[kind];
+            packet.digest = 1;
+            packet.trailing = 2;
+            field_case(direction, packet, blocks, 0, $sformatf("lane %0d, %0d prefixes, %0dDW, Length %0d", direction,
+                                                               prefixes, packet.header_dwords(), packet.length));
+          end
+        end
+      end
+
+      // Truncated writes. The dwords past the cut carry data that would spoil the high half of the cut block, which
+      // matches throughout, so every write that delivers a masked byte fires.
+      for (int direction = 0; direction < 2; direction++) begin
+        keep_running(1);
+        mark = trigger_mark();
+        send(direction, matching_write(direction, cut_block(direction), 16));
+        wait_quiet(4);
+        expect_triggers(mark, 1, "cut block complete");
+        for (int count = 1; count < 8; count++) begin
+          cut_case(direction, 1, count, 1, 1, $sformatf("lane %0d, second beat cut to %0d dwords by end", direction,
+                                                        count));
+          cut_case(direction, 1, count, 0, 1, $sformatf("lane %0d, second beat cut to %0d dwords by a start",
+                                                        direction, count));
+        end
+        for (int count = 3; count < 8; count++)
+          cut_case(direction, 0, count, 1, int'(count > cut_start(direction)),
+                   $sformatf("lane %0d, start beat cut to %0d dwords", direction, count));
+
+        // Beats without start after a TLP that ended, whose next beat would have written the high half
+        begin
+          keep_running(1);
+          mark = trigger_mark();
+          send(direction, cut_write(direction, 1, 8 - cut_start(direction), 8));
+          send_beat(direction, stray_beat(direction, 0));
+          send_idle(direction, 2);
+          send_beat(direction, stray_beat(direction, 1));
+          send_beat(direction, stray_beat(direction, 0));
+          wait_quiet(4);
+          send(direction, byte_write(direction, cut_block(direction) + 64'd45, 1));
+          wait_quiet(4);
+          expect_triggers(mark, 1, $sformatf("lane %0d, beats without start", direction));
+        end
+      end
+
+      // Payload that begins in the beat after the start beat, with idle tap cycles between the two
+      for (int direction = 0; direction < 2; direction++) begin
+        for (int gap = 0; gap < 4; gap++) begin
+          tlp packet = new();
+          bit [63:0] blocks[$];
+          packet.write(late_block(direction) + 64'd36, 2, 1);
+          packet.prefixes = (gap == 3) ? 3 : 4;
+          packet.first_be = first_be[gap] ^ 4'hF;
+          packet.last_be = last_be[gap] ^ 4'hF;
+          packet.digest = 1;
+          blocks.push_back(late_block(direction));
+          field_case(direction, packet, blocks, gap, $sformatf("lane %0d, payload from dword %0d after %0d idle cycles",
+                                                               direction, payload_start_of(packet), gap));
+        end
+      end
+
+      // Beat counters exact after thousands of beats, cleared by arming and exact again after a few hundred
+      wait_quiet(4);
+      read_register(REG_BEATS_A, data);
+      read_register(REG_BEATS_B, data);
+      disarm(2'b11);
+      arm(2'b11);
+      read_expect(REG_BEATS_A, 32'h0);
+      read_expect(REG_BEATS_B, 32'h0);
+      for (int i = 0; i < 60; i++) begin
+        send(0, filler_write(5));
+        if (i < 52) send(1, filler_write(5));
+      end
+      send_beat(1, stray_beat(1, 1));
+      wait_quiet(4);
+      read_expect(REG_BEATS_A, 32'd300);
+      read_expect(REG_BEATS_B, 32'd261);
+
+      // Past 2^16 beats, with beats that no TLP owns
+      disarm(2'b11);
+      arm(2'b11);
+      begin
+        beat_t beat = '{data: '0, dword_valid: 8'hFF, start: 1'b0, tlp_end: 1'b0, valid: 1'b1};
+        for (int i = 0; i < 65600; i++) begin
+          send_beat(0, beat);
+          if (i < 65541) send_beat(1, beat);
+        end
+      end
+      wait_quiet(4);
+      read_expect(REG_BEATS_A, 32'd65600);
+      read_expect(REG_BEATS_B, 32'd65541);
+    endtask
+
     // Random traffic against the model
     function bit [63:0] random_region(int direction);
       return (direction == 0) ? LANE_BASE[0] + 64'h6000 : 64'hA5C3_9E00_0000_6000;
@@ -1892,6 +2344,8 @@ package atr_bench_pkg;
         "ring": test_ring();
         "tlp": test_tlp();
         "random": test_random();
+        "entries": test_entries();
+        "fields": test_fields();
         default: fail({"unknown test ", test_name});
       endcase
 

@@ -23,6 +23,13 @@ if {![info exists ::env(SCRIPTS_DIR)]} {
   set_case_analysis 0 [get_ports test_mode]
   # The scan inputs count only while scan_en is 1, so holding them removes only paths into deselected scan inputs
   set_case_analysis 0 [get_ports scan_in*]
+} else {
+  # In the flow the scan ports are timed against every clock with no outside delay, tighter than the shift
+  # budgets, so that shift paths get setup and hold repair
+  foreach clock {core_clk rxa_clk rxb_clk ring_clk} {
+    set_input_delay -clock $clock -add_delay 0 [get_ports {scan_en test_mode scan_in*}]
+    set_output_delay -clock $clock -add_delay 0 [get_ports scan_out*]
+  }
 }
 
 # Drivers and loads

@@ -1,7 +1,7 @@
 // Address-range data-pattern trigger on both directions of one PCIe 5.0 x8 link
 module blanding_atr #(
   parameter int ENTRIES = 12,
-  localparam int SCAN_CHAINS = 24
+  localparam int SCAN_CHAINS = 25
 ) (
   input  logic                   core_clk,
   input  logic                   rxa_clk,

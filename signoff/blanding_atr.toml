@@ -82,7 +82,7 @@ reason = "scan flops are swapped in at the floorplan and stitched after global p
 [[allow]]
 what = "constant_output"
 names = ["trig_entry[4]"]
-reason = "entry numbers of a 16-entry lane fit in four bits, and the port has five for up to 24 entries"
+reason = "entry numbers of a 12-entry lane fit in four bits, and the port has five for up to 24 entries"
 
 [power]
 workload = "test=workload"

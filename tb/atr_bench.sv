@@ -416,7 +416,7 @@ package atr_bench_pkg;
       end
     endtask
 
-    // Register helpers
+    // Register access
     task write_register(bit [15:0] address, bit [31:0] data);
       bit [7:0] status;
       bit [31:0] echo;
@@ -505,7 +505,7 @@ package atr_bench_pkg;
       write_ok(REG_LANE_DISARM, {30'b0, lanes});
     endtask
 
-    // Tap helpers
+    // Tap drivers
     function void fill(int direction, tlp packet, int match_percent);
       packet.payload.delete();
       for (int i = 0; i < 4 * packet.length; i++) begin

@@ -4,7 +4,7 @@ module atr_tb;
   import atr_model_pkg::*;
   import atr_bench_pkg::*;
 
-  localparam int SCAN_CHAINS = 24;
+  localparam int SCAN_CHAINS = 25;
 
   atr_bench_if pins ();
 

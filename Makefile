@@ -1,0 +1,31 @@
+# Blanding-ATR: bench, physical flow and sign-off
+
+SIGNOFF_CONFIG = signoff/blanding_atr.toml
+SIGNOFF_OUT = build/signoff
+
+include flow/flow.mk
+
+.PHONY: all test bench mutants coverage early signoff clean
+
+all: place
+
+# Continuous integration
+test: bench global_place early check_floorplan check_floorplan_fault
+
+# Function: lock, design description and bench on the RTL, then mutants
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/bench
+
+coverage:
+	signoff run $(SIGNOFF_CONFIG) --only coverage --out $(SIGNOFF_OUT)/coverage
+
+# Constraints and taps on the globally placed database
+early: global_place
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out $(SIGNOFF_OUT)/early
+
+# Full sign-off on the routed design
+signoff:
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full
+
+clean:
+	rm -rf build/flow build/signoff

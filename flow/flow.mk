@@ -1,0 +1,84 @@
+# Physical flow of blanding_atr through placement, on OpenROAD-flow-scripts
+
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_WORK ?= $(FLOW_ROOT)/build/flow
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/blanding_atr/base
+FLOW_STAMPS = $(FLOW_WORK)/stamps
+FLOW_CORES = 8
+
+# The platform sets DONT_USE_CELLS itself, so only make's command line can extend it.
+# DFFHQx4 has no scan twin.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# Sources and constraints, as design.json lists them
+FLOW_JSON_LIST = $(shell python3 -c 'import json; print(*json.load(open("$(FLOW_ROOT)/design.json"))$(1))')
+FLOW_RTL ?= $(addprefix $(FLOW_ROOT)/,$(call FLOW_JSON_LIST,["files"]))
+FLOW_SDC ?= $(addprefix $(FLOW_ROOT)/,$(firstword $(call FLOW_JSON_LIST,["flow"]["sdc"])))
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
+	WORK_HOME=$(FLOW_WORK) \
+	NUM_CORES=$(FLOW_CORES) \
+	DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	VERILOG_FILES='$(FLOW_RTL)' \
+	SDC_FILE=$(FLOW_SDC)
+
+# Stage inputs
+SYNTH_INPUTS = $(FLOW_RTL) $(FLOW_SDC) $(FLOW_ROOT)/design.json $(FLOW_ROOT)/flow/config.mk
+FLOORPLAN_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,scan_replace.tcl macro_roles.tcl macro_place.tcl pdn.tcl layer_rc.tcl)
+GLOBAL_PLACE_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,clock_domains.tcl scan_stitch.tcl pins.tcl supply_connect.tcl check_setup.tcl)
+PLACE_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,place_report.tcl layout_image.tcl)
+
+# A stage runs again when the content of its inputs, the previous stage's
+# inputs, the tools or the settings above differ from its last good run.
+# $(1) stage, $(2) previous stage, $(3) inputs, $(4) result, $(5) commands
+define flow_stage
+.PHONY: $(1)
+$(1): $(2)
+	@mkdir -p $(FLOW_STAMPS)
+	@hash=$$$$( { cat $(3) $(if $(2),$(FLOW_STAMPS)/$(2).hash); \
+	              echo '$(FLOW_DONT_USE) $(FLOW_CORES)'; \
+	              yosys -V; openroad -version; } | sha256sum | cut -c1-16 ); \
+	if [ -f $(4) ] && [ "$$$$(cat $(FLOW_STAMPS)/$(1).hash 2>/dev/null)" = "$$$$hash" ]; then \
+	  echo "$(1): up to date ($$$$hash)"; \
+	else \
+	  rm -f $(FLOW_STAMPS)/$(1).hash; \
+	  $(5) && echo $$$$hash > $(FLOW_STAMPS)/$(1).hash; \
+	fi
+endef
+
+$(eval $(call flow_stage,synth,,$(SYNTH_INPUTS),$(FLOW_RESULTS)/1_synth.odb,\
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth && \
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/synth_report.tcl RUN_LOG_NAME_STEM=1_3_synth_report))
+
+$(eval $(call flow_stage,floorplan,synth,$(FLOORPLAN_INPUTS),$(FLOW_RESULTS)/2_floorplan.odb,\
+	$(ORFS) do-floorplan))
+
+$(eval $(call flow_stage,global_place,floorplan,$(GLOBAL_PLACE_INPUTS),$(FLOW_RESULTS)/3_3_place_gp.odb,\
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp && \
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/check_setup.tcl RUN_LOG_NAME_STEM=3_3_check_setup))
+
+$(eval $(call flow_stage,place,global_place,$(PLACE_INPUTS),$(FLOW_RESULTS)/3_place.odb,\
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc && \
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/place_report.tcl RUN_LOG_NAME_STEM=3_6_place_report && \
+	$(ORFS) run OR_ARGS=-gui RUN_SCRIPT=$(FLOW_ROOT)/flow/layout_image.tcl RUN_LOG_NAME_STEM=3_7_layout_image && \
+	cp $(FLOW_WORK)/reports/asap7/blanding_atr/base/3_place_cells.png $(FLOW_WORK)/blanding_atr_placed.png))
+
+# Floorplan and scan rules on the placed database
+.PHONY: check_floorplan
+check_floorplan: global_place
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_8_check_floorplan \
+	  CHECK_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb
+
+# The check must reject a database with one macro flipped
+FAULT_ODB = $(FLOW_WORK)/faults/flipped_macro.odb
+FAULT_LOG = $(FLOW_WORK)/logs/asap7/blanding_atr/base/3_9_fault_check.log
+
+.PHONY: check_floorplan_fault
+check_floorplan_fault: global_place
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/tests/faults/flipped_macro.tcl RUN_LOG_NAME_STEM=3_9_fault_flip FAULT_ODB=$(FAULT_ODB)
+	@if $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_9_fault_check CHECK_ODB=$(FAULT_ODB); then \
+	  echo "check_floorplan accepted a flipped macro"; exit 1; fi
+	@grep -q "FAIL: Lane A value_low .* is R0, planned MY" $(FAULT_LOG) || { echo "check_floorplan failed for another reason"; exit 1; }
+	@echo "check_floorplan rejects the flipped macro, as it must."

@@ -14,10 +14,10 @@ test: bench global_place early check_floorplan check_floorplan_fault
 
 # Function: lock, design description and bench on the RTL, then mutants
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 4 --out $(SIGNOFF_OUT)/bench
 
 coverage:
-	signoff run $(SIGNOFF_CONFIG) --only coverage --out $(SIGNOFF_OUT)/coverage
+	signoff run $(SIGNOFF_CONFIG) --only coverage -j 4 --out $(SIGNOFF_OUT)/coverage
 
 # Constraints and taps on the globally placed database
 early: global_place

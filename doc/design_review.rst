@@ -5,7 +5,8 @@ Design review
 The architecture plan was reviewed against the requirements before design work, and each finding came with a
 failing case. The plan was then fixed as listed, and no requirement was eased. Rows R1 to R10 are the findings of
 that review. Rows S1 to S3 are cases found in a second reading of the plan. Bench runs are named by their
-``+test=`` plusarg, and an entry marked planned has not been run yet.
+``+test=`` plusarg. Every bench run named here passes on the RTL as committed. An entry marked planned has not
+been run yet.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +26,7 @@ that review. Rows S1 to S3 are cases found in a second reading of the plan. Benc
      - None in the block. One TLP per beat is the requirements' tap format, and the block takes each beat the
        tap delivers. The specification states the limit for the tap's designers (section Throughput).
      - ``workload`` with single-beat writes back to back on both taps, no beat lost, and the throughput figure
-       (planned)
+       (also in ``review``)
    * - R2
      - One stale bit per entry covers only one of its two state rows.
      - Entry 0 watches a whole block whose rows hold all ones from before the arm. A write to the low half
@@ -35,7 +36,7 @@ that review. Rows S1 to S3 are cases found in a second reading of the plan. Benc
      - One stale bit per entry and half, cleared by that half's write-back, with forwarded data taking
        precedence.
      - ``review``, re-arm over all-ones rows and write the halves in turn, no trigger until every masked byte
-       has been written again (planned)
+       has been written again, and ``entries``, the same for every entry and half of both lanes
    * - R3
      - The lane clock wakes one cycle too late for a lone beat.
      - On an idle lane an 8-byte write is read from the register file in cycle c. In cycle c + 1 the FIFO is
@@ -43,7 +44,7 @@ that review. Rows S1 to S3 are cases found in a second reading of the plan. Benc
      - serious
      - The lane-gate enable includes a register-file read in flight, and the stage-0 register sits behind the
        lane gate.
-     - ``review``, single-beat writes on an idle lane, each triggering at the stated latency (planned)
+     - ``review``, single-beat writes on an idle lane, each triggering at the stated latency
    * - R4
      - Gate-enable flops clocked early from the trunk break the 80 ps skew limit.
      - An enable flop clocked at the gate's 150 ps sits beside lane flops at 300 to 350 ps, a skew of 150 to
@@ -59,8 +60,8 @@ that review. Rows S1 to S3 are cases found in a second reading of the plan. Benc
      - serious
      - Every gate enable, the tap-valid gates included, is forced on while its domain's synchronized reset is
        asserted, and each clock runs at least four cycles while its reset pin is low.
-     - ``resets``, core reset on an idle armed lane with a lane access in the first cycle after release
-       (planned)
+     - ``review``, core reset with both lanes armed and idle and lane accesses in the first cycle after
+       release, and ``resets``
    * - R6
      - Resets that act in other domains were synchronized only in the domain of their pin.
      - The core reset releases asynchronously to ``rxa_clk`` while a start beat is captured. The write pointer
@@ -70,8 +71,8 @@ that review. Rows S1 to S3 are cases found in a second reading of the plan. Benc
      - A reset synchronizer in each domain a reset acts on (rx resets into the core, the core reset into both
        rx domains and the ring), declared as reset crossings in mode ``func`` with separate entries in
        mode ``shift``.
-     - ``resets``, each reset alone in mid-traffic with an access in the first cycle after release, and the
-       sign-off crossings check (planned)
+     - ``resets``, each reset alone in mid-traffic with an access in the first cycle after release. The
+       sign-off crossings check is planned.
    * - R7
      - Arming a lane with beats in flight lets old state through.
      - A beat that read an entry's row just before the arm writes back its old bits after the arm has set the
@@ -80,42 +81,44 @@ that review. Rows S1 to S3 are cases found in a second reading of the plan. Benc
      - The armed flag is sampled as a beat enters stage 1 and travels with it. A beat without it neither writes
        back nor forwards.
      - ``review``, arm while writes to an entry's block are in the pipeline, no trigger from bytes written
-       before the arm (planned)
+       before the arm
    * - R8
      - A ring request that straddles a short core reset is performed after an error response.
      - The ring node raises a write request, the core is reset for 3 ns and comes back with the synchronized
        request still high, and the bridge performs the write while the node answers with an error.
      - serious
      - After its reset the bridge takes a request only once it has seen the request low.
-     - ``resets``, short core reset during a ring write, error response, register unchanged, next write
-       performed (planned)
+     - ``review``, a ring write across a core reset shorter than one ring cycle, error response, register
+       unchanged, next write performed
    * - R9
      - The stage budget was optimistic.
      - 1,000 ps less 30 ps uncertainty, 80 ps skew and the 5% derate leaves about 820 ps, not 900, and about
        730 ps on an enable path from a leaf to a trunk gate.
      - minor
      - The budgets use these figures (specification, section Clocking).
-     - Placed and routed timing at SS (planned)
+     - Placed timing at SS with ideal clocks (run record First full-size placement). Routed timing is planned.
    * - R10
      - The FIFO register files cannot face the logic to the south.
      - Their pins are on the left edge on M4, and a 90-degree turn would make them run the wrong way.
      - minor
      - They sit in the north row as two face-to-face pairs per lane with a pin channel in each pair.
-     - Floorplan check (planned)
+     - Floorplan check, which holds the pairs' orientations (run record First full-size placement)
    * - S1
      - A reset asserted asynchronously reaches synchronous logic in domains that keep running.
      - One flop of a one-hot state machine sees the assertion and another misses it, and the ring hangs.
      - serious
      - Each reset synchronizer's output passes through two plain flops in the receiving domain, so both edges
        are synchronous.
-     - ``resets`` and the sign-off crossings check (planned)
+     - ``resets`` (each reset alone in mid-traffic) and ``ring`` (requests during a core reset are answered
+       with status 0x02 and the ring carries the next request). The sign-off crossings check is planned.
    * - S2
      - A ring response that reaches the next instance with hop count 0 would be performed as a request.
      - The first instance answers a read, and its response passes the second instance with hop count 0 and is
        taken there as a request to that instance's registers.
      - serious
      - Responses carry separate operation codes (bit 3 set), and each node forwards a response unchanged.
-     - ``ring`` (planned)
+     - ``ring``, a response with hop count 0 arriving at ``ring_in`` is forwarded unchanged and nothing is
+       written
    * - S3
      - Arming an armed lane keeps old forwarded match bits.
      - The second arm sets the stale bits while armed write-backs are in flight. Their forwarded bits take
@@ -123,4 +126,4 @@ that review. Rows S1 to S3 are cases found in a second reading of the plan. Benc
      - serious
      - Arming an armed lane is refused with status 0x01, and the lane must be disarmed first. Re-arming the
        sequencer alone leaves lane match state unchanged.
-     - ``review`` (planned)
+     - ``collisions``, arming an armed lane is refused and its match state is kept

@@ -28,3 +28,10 @@ gui::set_display_controls "*" visible false
 gui::set_display_controls "Instances/Macro" visible true
 gui::set_display_controls "Heat Maps/Estimated Congestion (RUDY)" visible true
 save_image -area $area -width 2400 $::env(REPORTS_DIR)/${stage}_rudy.png
+
+# Small picture: macros, pins and the placement density, which stays visible where single cells are too small
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Instances/Macro" visible true
+gui::set_display_controls "Shape Types/Pins" visible true
+gui::set_display_controls "Heat Maps/Placement Density" visible true
+save_image -area $area -width 900 $::env(REPORTS_DIR)/${stage}_small.png

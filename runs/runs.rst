@@ -1,0 +1,60 @@
+====
+Runs
+====
+
+Each row is one run of the flow that decided something. WNS and TNS are setup figures at the slow corner in
+functional mode, in ps. Hold, overflow and DRC stay empty until a run reaches the stage that measures them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Record
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cells
+     - Cell area (um2)
+   * - First synthesis, ENTRIES = 16
+     - First synthesis and the ENTRIES value
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 62,360
+     - 8,044.9
+   * - Trial global route, FIFO pairs above the compare channels
+     - FIFO register files moved to the lane corner
+     - global route, no clock tree
+     -
+     -
+     -
+     - 5,816
+     -
+     -
+     -
+   * - Trial global route, FIFO pairs in the lane corners
+     - FIFO register files moved to the lane corner
+     - global route, no clock tree
+     -
+     -
+     -
+     - 15
+     -
+     -
+     -
+   * - Full-size placement, ENTRIES = 12
+     - First full-size placement
+     - detailed placement
+     - +200.9 (ideal clocks)
+     - 0
+     -
+     -
+     -
+     - 55,102
+     - 7,988.4

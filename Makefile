@@ -5,16 +5,16 @@ SIGNOFF_OUT = build/signoff
 
 include flow/flow.mk
 
-.PHONY: all test bench mutants coverage early signoff clean
+.PHONY: all test bench coverage early signoff clean
 
 all: place
 
 # Continuous integration
 test: bench global_place early check_floorplan check_floorplan_fault
 
-# Function: lock, design description and bench on the RTL, then mutants
+# Function: lock, design description, bench, coverage and mutants on the RTL
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 4 --out $(SIGNOFF_OUT)/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/bench
 
 coverage:
 	signoff run $(SIGNOFF_CONFIG) --only coverage -j 4 --out $(SIGNOFF_OUT)/coverage

@@ -57,8 +57,8 @@ Python 3.
 
 | Command | What it does |
 |---|---|
-| `make test` | the continuous-integration checks: lock, design description, bench and mutants; the flow through global placement; `signoff run --early` on the placed database; the floorplan and scan check and its bad-input case |
-| `make bench` | lock, design description, bench and mutants on the RTL |
+| `make test` | the continuous-integration checks: lock, design description, bench, coverage and mutants; the flow through global placement; `signoff run --early` on the placed database; the floorplan and scan check and its bad-input case |
+| `make bench` | lock, design description, bench, coverage and mutants on the RTL |
 | `make coverage` | line and branch coverage of the RTL by the bench |
 | `make place` | synthesis, floorplan, power grid, scan insertion and placement, a database after each stage under `build/flow` |
 | `make early` | constraints and taps on the globally placed database |

@@ -4,13 +4,14 @@ SIGNOFF_CONFIG = signoff/blanding_atr.toml
 SIGNOFF_OUT = build/signoff
 
 include flow/flow.mk
+include scripts/checks.mk
 
 .PHONY: all test bench coverage early signoff clean
 
 all: place
 
 # Continuous integration
-test: bench global_place early check_floorplan check_floorplan_fault
+test: bench check_reset_x check_reset_x_fault global_place early check_floorplan check_floorplan_fault
 
 # Function: lock, design description, bench, coverage and mutants on the RTL
 bench:

@@ -1,0 +1,96 @@
+# Own checks of scan shift, reset, clock gating and threshold flavors, each with its bad-input case
+
+CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+CHECKS_WORK = $(CHECKS_ROOT)/build/checks
+CHECKS_RESULTS = $(CHECKS_ROOT)/build/flow/results/asap7/blanding_atr/base
+CHECKS_REPORTS = $(CHECKS_ROOT)/build/flow/reports/asap7/blanding_atr/base
+CHECKS_OPENROAD = timeout 600 openroad -no_init -no_splash -exit
+
+# The routed database once there is one, else the placed one
+CHECK_ODB ?= $(firstword $(wildcard $(CHECKS_RESULTS)/6_final.odb) $(CHECKS_RESULTS)/3_place.odb)
+
+CHECKS_RTL = $(shell python3 -c 'import json; print(*json.load(open("$(CHECKS_ROOT)/design.json"))["files"])')
+
+.PHONY: checks checks_faults
+.PHONY: check_scan_shift check_scan_shift_fault check_reset_x check_reset_x_fault
+.PHONY: check_gate_coverage check_gate_coverage_fault check_vt_share check_vt_share_fault
+
+checks: check_scan_shift check_reset_x check_gate_coverage check_vt_share
+
+checks_faults: check_scan_shift_fault check_reset_x_fault check_gate_coverage_fault check_vt_share_fault
+
+# Scan shift in the netlist of a database
+check_scan_shift:
+	python3 $(CHECKS_ROOT)/scripts/scan_shift.py $(CHECK_ODB) --work $(CHECKS_WORK)/scan_shift
+
+check_scan_shift_fault:
+	@mkdir -p $(CHECKS_WORK)/faults
+	CHECK_ODB=$(CHECK_ODB) FAULT_ODB=$(CHECKS_WORK)/faults/scan_cut.odb \
+	  $(CHECKS_OPENROAD) $(CHECKS_ROOT)/tests/faults/scan_cut.tcl
+	@python3 $(CHECKS_ROOT)/scripts/scan_shift.py $(CHECKS_WORK)/faults/scan_cut.odb \
+	  --chains $(CHECKS_REPORTS)/scan_chains.txt --work $(CHECKS_WORK)/scan_shift_fault \
+	  > $(CHECKS_WORK)/faults/scan_shift.log 2>&1; status=$$?; cat $(CHECKS_WORK)/faults/scan_shift.log; \
+	  if [ $$status -eq 0 ]; then echo "check_scan_shift accepted the cut chain."; exit 1; fi
+	@grep -q "^ *7 .* FAIL, the pattern does not come back" $(CHECKS_WORK)/faults/scan_shift.log && \
+	  grep -q "^FAIL: 1 of " $(CHECKS_WORK)/faults/scan_shift.log || \
+	  { echo "check_scan_shift failed for another reason than chain 7."; exit 1; }
+	@echo "check_scan_shift rejects the cut chain, as it must."
+
+# Control outputs known after reset, in a four-state simulation of the RTL.
+# $(1) work folder, $(2) root of the RTL
+define reset_x_simulation
+	@mkdir -p $(1)
+	iverilog -g2012 -s reset_xcheck_tb -o $(1)/simulation.vvp \
+	  $(CHECKS_ROOT)/tests/reset_xcheck_tb.sv $(CHECKS_ROOT)/tests/models/ICGx2_ASAP7_75t_R.v \
+	  $(2)/rtl/memories/*.sv $(addprefix $(2)/,$(CHECKS_RTL)) > $(1)/compile.log 2>&1 || \
+	  { cat $(1)/compile.log; exit 1; }
+endef
+
+check_reset_x:
+	$(call reset_x_simulation,$(CHECKS_WORK)/reset_x,$(CHECKS_ROOT))
+	@timeout 300 vvp -n $(CHECKS_WORK)/reset_x/simulation.vvp > $(CHECKS_WORK)/reset_x/simulation.log 2>&1; \
+	  status=$$?; cat $(CHECKS_WORK)/reset_x/simulation.log; \
+	  [ $$status -eq 0 ] && grep -q "^PASS:" $(CHECKS_WORK)/reset_x/simulation.log
+
+check_reset_x_fault:
+	@rm -rf $(CHECKS_WORK)/reset_x_fault
+	@mkdir -p $(CHECKS_WORK)/reset_x_fault
+	cp -r $(CHECKS_ROOT)/rtl $(CHECKS_WORK)/reset_x_fault/
+	patch -p1 -s -d $(CHECKS_WORK)/reset_x_fault < $(CHECKS_ROOT)/tests/faults/trig_valid_reset.patch
+	$(call reset_x_simulation,$(CHECKS_WORK)/reset_x_fault,$(CHECKS_WORK)/reset_x_fault)
+	@timeout 300 vvp -n $(CHECKS_WORK)/reset_x_fault/simulation.vvp > $(CHECKS_WORK)/reset_x_fault/simulation.log 2>&1; \
+	  status=$$?; cat $(CHECKS_WORK)/reset_x_fault/simulation.log; \
+	  if [ $$status -eq 0 ]; then echo "check_reset_x accepted the unreset trig_valid."; exit 1; fi
+	@grep -q "trig_valid x" $(CHECKS_WORK)/reset_x_fault/simulation.log || \
+	  { echo "check_reset_x failed for another reason than trig_valid."; exit 1; }
+	@echo "check_reset_x rejects the unreset trig_valid, as it must."
+
+# Share of core_clk flops behind the regional clock gates
+check_gate_coverage:
+	CHECK_ODB=$(CHECK_ODB) $(CHECKS_OPENROAD) $(CHECKS_ROOT)/scripts/gate_coverage.tcl
+
+check_gate_coverage_fault:
+	@mkdir -p $(CHECKS_WORK)/faults
+	CHECK_ODB=$(CHECK_ODB) FAULT_ODB=$(CHECKS_WORK)/faults/gate_bypass.odb \
+	  $(CHECKS_OPENROAD) $(CHECKS_ROOT)/tests/faults/gate_bypass.tcl
+	@CHECK_ODB=$(CHECKS_WORK)/faults/gate_bypass.odb $(CHECKS_OPENROAD) $(CHECKS_ROOT)/scripts/gate_coverage.tcl \
+	  > $(CHECKS_WORK)/faults/gate_coverage.log 2>&1; status=$$?; cat $(CHECKS_WORK)/faults/gate_coverage.log; \
+	  if [ $$status -eq 0 ]; then echo "check_gate_coverage accepted the bypassed gate."; exit 1; fi
+	@grep -q "FLW-0973" $(CHECKS_WORK)/faults/gate_coverage.log || \
+	  { echo "check_gate_coverage failed for another reason than the share."; exit 1; }
+	@echo "check_gate_coverage rejects the bypassed lane A gate, as it must."
+
+# SLVT share of the standard cells
+check_vt_share:
+	CHECK_ODB=$(CHECK_ODB) $(CHECKS_OPENROAD) $(CHECKS_ROOT)/scripts/vt_share.tcl
+
+check_vt_share_fault:
+	@mkdir -p $(CHECKS_WORK)/faults
+	CHECK_ODB=$(CHECK_ODB) FAULT_ODB=$(CHECKS_WORK)/faults/slvt_swap.odb \
+	  $(CHECKS_OPENROAD) $(CHECKS_ROOT)/tests/faults/slvt_swap.tcl
+	@CHECK_ODB=$(CHECKS_WORK)/faults/slvt_swap.odb $(CHECKS_OPENROAD) $(CHECKS_ROOT)/scripts/vt_share.tcl \
+	  > $(CHECKS_WORK)/faults/vt_share.log 2>&1; status=$$?; cat $(CHECKS_WORK)/faults/vt_share.log; \
+	  if [ $$status -eq 0 ]; then echo "check_vt_share accepted the swapped cells."; exit 1; fi
+	@grep -q "FLW-0992" $(CHECKS_WORK)/faults/vt_share.log || \
+	  { echo "check_vt_share failed for another reason than the share."; exit 1; }
+	@echo "check_vt_share rejects the SLVT swap, as it must."

@@ -15,8 +15,8 @@ lane's north corner, and lane B mirroring lane A. The colours give the placement
 
 ## Targets and results
 
-Figures are from commit `af78499` (the RTL, constraints and flow as committed there) and name the run that gave
-them. Every figure on a path through a macro rests on the macros' typical-only timing view and is an estimate.
+Figures are from the RTL, constraints and flow of commit `af78499`, measured by the checks of commit `23705b6`,
+and name the run that gave them. Every figure on a path through a macro rests on the macros' typical-only timing view and is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -25,13 +25,13 @@ them. Every figure on a path through a macro rests on the macros' typical-only t
 | Cells | about 50,000 | 55,700 after synthesis, 55,102 placed | run records First synthesis and the ENTRIES value, First full-size placement |
 | Utilization at the floorplan | 53% | 53.2% | run record First full-size placement |
 | Setup at SS, func, 1.0 GHz | slack at least 0 | +200.9 ps placed, ideal clocks | run record First full-size placement |
-| SLVT share | at most 35% | 26.6% placed, before the clock tree and repair | run record First full-size placement |
-| Scan chains | at most 500 flops each | 25 chains, longest 438 | run record First full-size placement |
+| SLVT share | at most 35% | 26.2% of all cells placed, before the clock tree and repair | `make check_vt_share` on the placed database |
+| Scan chains | at most 500 flops each | 25 chains, longest 438, all shift a pattern through | run record First full-size placement, `make check_scan_shift` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | `make bench` |
 | RTL coverage | 90% of lines and branches | 98.8% lines, 98.1% branches | `make coverage` |
 | core_clk insertion delay | at most 350 ps | not measured yet | |
 | core_clk skew | at most 80 ps | not measured yet | |
-| Regional gate coverage of core_clk flops | at least 85% | not measured yet | |
+| Regional gate coverage of core_clk flops | at least 85% | 98.5% (8,619 of 8,747) placed | `make check_gate_coverage` on the placed database |
 | Idle standard-cell power | at most 18% of full load | not measured yet | |
 | Static IR drop | at most 3% per rail | not measured yet | |
 | Hold at FF | slack at least 0 | not measured yet | |
@@ -57,12 +57,14 @@ Python 3.
 
 | Command | What it does |
 |---|---|
-| `make test` | the continuous-integration checks: lock, design description, bench, coverage and mutants; the flow through global placement; `signoff run --early` on the placed database; the floorplan and scan check and its bad-input case |
+| `make test` | the continuous-integration checks: lock, design description, bench, coverage and mutants; the four-state reset simulation and its bad-input case; the flow through global placement; `signoff run --early` on the placed database; the floorplan and scan check and its bad-input case |
 | `make bench` | lock, design description, bench, coverage and mutants on the RTL |
 | `make coverage` | line and branch coverage of the RTL by the bench |
 | `make place` | synthesis, floorplan, power grid, scan insertion and placement, a database after each stage under `build/flow` |
 | `make early` | constraints and taps on the globally placed database |
 | `make check_floorplan` | the floorplan and scan rules on the placed database |
+| `make checks` | the project's own checks on the latest database: scan shift through every chain, control outputs known after reset in a four-state simulation, regional gate coverage, SLVT share |
+| `make checks_faults` | each own check on its bad input, which it must reject |
 
 A stage of the flow runs again when the content of its inputs changes. `build/` holds every result and is not
 committed.
@@ -76,8 +78,8 @@ committed.
 | `tb/` | the self-checking testbench |
 | `constraints/` | the SDC of the functional and scan shift modes |
 | `flow/` | the ORFS configuration and the floorplan, pin, power-grid, scan and report hooks |
-| `scripts/` | the floorplan and scan check |
+| `scripts/` | the project's own checks: floorplan and scan rules, scan shift, gate coverage, SLVT share |
 | `signoff/` | the specification's limits and the sign-off configuration |
 | `doc/` | specification, interface description, design review and integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
-| `tests/` | test inputs and bad-input cases of the project's own checks |
+| `tests/` | the benches and models of the own checks, and their bad-input cases |

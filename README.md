@@ -16,7 +16,8 @@ lane's north corner, and lane B mirroring lane A. The colours give the placement
 ## Targets and results
 
 Figures are from the RTL, constraints and flow of commit `af78499`, measured by the checks of commit `23705b6`,
-and name the run that gave them. Every figure on a path through a macro rests on the macros' typical-only timing view and is an estimate.
+and name the run that gave them. Every figure on a path through a macro rests on the macros' typical-only
+timing view and is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|

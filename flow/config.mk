@@ -70,3 +70,16 @@ export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1
+
+# Clock tree
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_trunk.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/clock_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# The stage unsets SDC_FILE, and the repair after the tree reads the SDC again
+export TIMING_SDC_FILE = $(SDC_FILE)
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_report.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_figures.tcl

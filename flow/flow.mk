@@ -29,6 +29,9 @@ SYNTH_INPUTS = $(FLOW_RTL) $(FLOW_SDC) $(FLOW_ROOT)/design.json $(FLOW_ROOT)/flo
 FLOORPLAN_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,scan_replace.tcl macro_roles.tcl macro_place.tcl pdn.tcl layer_rc.tcl)
 GLOBAL_PLACE_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,clock_domains.tcl scan_stitch.tcl pins.tcl supply_connect.tcl check_setup.tcl)
 PLACE_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,place_report.tcl layout_image.tcl)
+CTS_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,clock_trunk.tcl clock_repair.tcl clock_report.tcl stage_report.tcl)
+GLOBAL_ROUTE_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,route_layers.tcl route_report.tcl)
+FINAL_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,final_figures.tcl route_image.tcl)
 
 # A stage runs again when the content of its inputs, the previous stage's
 # inputs, the tools or the settings above differ from its last good run.
@@ -64,6 +67,20 @@ $(eval $(call flow_stage,place,global_place,$(PLACE_INPUTS),$(FLOW_RESULTS)/3_pl
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/place_report.tcl RUN_LOG_NAME_STEM=3_6_place_report && \
 	$(ORFS) run OR_ARGS=-gui RUN_SCRIPT=$(FLOW_ROOT)/flow/layout_image.tcl RUN_LOG_NAME_STEM=3_7_layout_image && \
 	cp $(FLOW_WORK)/reports/asap7/blanding_atr/base/3_place_cells.png $(FLOW_WORK)/blanding_atr_placed.png))
+
+$(eval $(call flow_stage,cts,place,$(CTS_INPUTS),$(FLOW_RESULTS)/4_cts.odb,\
+	$(ORFS) do-cts))
+
+$(eval $(call flow_stage,global_route,cts,$(GLOBAL_ROUTE_INPUTS),$(FLOW_RESULTS)/5_1_grt.odb,\
+	$(ORFS) do-5_1_grt))
+
+$(eval $(call flow_stage,route,global_route,,$(FLOW_RESULTS)/5_route.odb,\
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
+
+$(eval $(call flow_stage,final,route,$(FINAL_INPUTS),$(FLOW_RESULTS)/6_final.gds,\
+	$(ORFS) do-finish do-gds && \
+	$(ORFS) run OR_ARGS=-gui RUN_SCRIPT=$(FLOW_ROOT)/flow/route_image.tcl RUN_LOG_NAME_STEM=6_route_image && \
+	cp $(FLOW_WORK)/reports/asap7/blanding_atr/base/6_final_routing.png $(FLOW_WORK)/blanding_atr_routed.png))
 
 # Floorplan and scan rules on the placed database
 .PHONY: check_floorplan

@@ -58,3 +58,13 @@ functional mode, in ps. Hold, overflow and DRC stay empty until a run reaches th
      -
      - 55,102
      - 7,988.4
+   * - Planned trunk and regional gates, clock tree and global route
+     - First clock tree on the planned trunk
+     - global route
+     - no negative slack (slow and fast)
+     - 0
+     - no negative slack (fast)
+     - 0
+     -
+     - 62,949
+     - 8,744.6

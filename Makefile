@@ -24,9 +24,10 @@ coverage:
 early: global_place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out $(SIGNOFF_OUT)/early
 
-# Full sign-off on the routed design
-signoff:
+# Full sign-off on the routed design, then the own checks
+signoff: final
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full
+	$(MAKE) checks checks_faults
 
 clean:
 	rm -rf build/flow build/signoff

@@ -15,9 +15,9 @@ lane's north corner, and lane B mirroring lane A. The colours give the placement
 
 ## Targets and results
 
-Figures are from the RTL, constraints and flow of commit `af78499`, measured by the checks of commit `23705b6`,
-and name the run that gave them. Every figure on a path through a macro rests on the macros' typical-only
-timing view and is an estimate.
+Figures are from the RTL, constraints and flow of commit `af78499` (through placement) and `e13b767` (clock tree
+and global route), measured by the checks of commit `23705b6`, and name the run that gave them. Every figure on
+a path through a macro rests on the macros' typical-only timing view and is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -25,17 +25,17 @@ timing view and is an estimate.
 | Trigger latency after the FIFO | at most 12 core cycles | 8 | bench, all runs |
 | Cells | about 50,000 | 55,700 after synthesis, 55,102 placed | run records First synthesis and the ENTRIES value, First full-size placement |
 | Utilization at the floorplan | 53% | 53.2% | run record First full-size placement |
-| Setup at SS, func, 1.0 GHz | slack at least 0 | +200.9 ps placed, ideal clocks | run record First full-size placement |
+| Setup at SS, func, 1.0 GHz | slack at least 0 | +200.9 ps placed with ideal clocks; no negative slack at global route (flow report, not sign-off) | run records First full-size placement, First clock tree on the planned trunk |
 | SLVT share | at most 35% | 26.2% of all cells placed, before the clock tree and repair | `make check_vt_share` on the placed database |
 | Scan chains | at most 500 flops each | 25 chains, longest 438, all shift a pattern through | run record First full-size placement, `make check_scan_shift` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | `make bench` |
 | RTL coverage | 90% of lines and branches | 98.8% lines, 98.1% branches | `make coverage` |
-| core_clk insertion delay | at most 350 ps | not measured yet | |
-| core_clk skew | at most 80 ps | not measured yet | |
+| core_clk insertion delay | at most 350 ps | 407.4 ps at SS, global route: missed | run record First clock tree on the planned trunk |
+| core_clk skew | at most 80 ps | 126.2 ps spread at SS, global route: missed | run record First clock tree on the planned trunk |
 | Regional gate coverage of core_clk flops | at least 85% | 98.5% (8,619 of 8,747) placed | `make check_gate_coverage` on the placed database |
 | Idle standard-cell power | at most 18% of full load | not measured yet | |
 | Static IR drop | at most 3% per rail | not measured yet | |
-| Hold at FF | slack at least 0 | not measured yet | |
+| Hold at FF | slack at least 0 | no negative slack at global route (flow report, not sign-off) | run record First clock tree on the planned trunk |
 
 ## Status
 
@@ -44,8 +44,9 @@ the testbench with its eleven runs, mutants and coverage, the constraints for bo
 detailed placement on the designed floorplan with scan stitched. Placed setup timing at the slow corner is met
 with ideal clocks.
 
-Open: the planned clock trunk and trees, routing, GDS, the hand-off views, and the full sign-off. The design is
-not signed off. `signoff run` has been run only in part (lock, design, bench, mutants, coverage, and the early
+Open: the clock targets (the first tree on the planned trunk misses insertion and skew in the lane subtrees),
+detailed routing, GDS, the hand-off views, idle power and IR drop, and the full sign-off. The design is not
+signed off. `signoff run` has been run only in part (lock, design, bench, mutants, coverage, and the early
 checks of constraints and taps on the placed database).
 
 ## Tools
@@ -66,6 +67,8 @@ Python 3.
 | `make check_floorplan` | the floorplan and scan rules on the placed database |
 | `make checks` | the project's own checks on the latest database: scan shift through every chain, control outputs known after reset in a four-state simulation, regional gate coverage, SLVT share |
 | `make checks_faults` | each own check on its bad input, which it must reject |
+| `make final` | the flow on from placement: clock trunk and tree, global and detailed routing, fill, GDS |
+| `make signoff` | the flow to GDS, the whole `signoff run`, and the own checks on the final database |
 
 A stage of the flow runs again when the content of its inputs changes. `build/` holds every result and is not
 committed.

@@ -331,18 +331,22 @@ Floorplan
 =========
 
 The outline is 4:1, wide along the north and south edges, between the PCS taps to the north and the capture buffer
-to the south. Its size follows from the first synthesis at a starting utilization of 53%, which in the plan gives
-a core of about 400 by 100 um (see Main sizes). The outline is fixed at RTL freeze.
+to the south. Its size follows from the synthesis at a starting utilization of 53%, which gives a core of 407.65 by
+101.52 um (see Main sizes). The outline is fixed at RTL freeze.
 
 Lane A sits in the west half and lane B mirrors it in the east half. The FIFO register files of each lane sit in
-the north row as two face-to-face pairs (MY and R0) with a pin channel between the two macros of each pair. Their
-pins are on the left edge on M4 and would run the wrong way after a 90-degree turn. The read data turns south out
-of the pin channels instead. The pattern SRAMs stand flush with the south core edge. The value and mask macros of
-one half face each other across a compare channel, which also holds that half's state register file. With 521
-signal pins on each SRAM, a facing pair brings about 1,040 into its channel, and the channel width is set from
-that count. The eight SRAMs take 8 x 33.25 = 266 um of the 400 um width, which leaves about 134 um for the four
-compare channels and the centre column. In height the SRAMs (46.8 um) and the register files (28 um) leave about
-25 um between them for the decoders, rotators and entry tables.
+the lane's outer north corner, beside the tap pins, as two face-to-face pairs (MY and R0) with a 10 um pin channel
+between the two macros of each pair. Their pins are on the left edge on M4 and would run the wrong way after a
+90-degree turn, so the read data turns south out of the pin channels. We first put the pairs above the compare
+channels, where their read data had to cross the entry-table logic, and a trial global route overflowed there
+(the run record FIFO register files moved to the lane corner). The pattern SRAMs stand flush with the south core
+edge. The value and mask macros of one half face each other across a compare channel, which also holds that
+half's state register file. With 521 signal pins on each SRAM, a facing pair brings 1,042 into its channel. We give
+each pin half an M5 track (0.024 um) of width, because about half of the nets end on cells in the channel and the
+rest leave it on M5 or M7, so a compare channel is 25 um wide. The eight SRAMs and four channels take 366 um of
+the 407.65 um core, which leaves about 41 um for the centre column. In height the SRAMs (46.8 um) and the register
+files (28 um) leave about 27 um between them for the decoders, rotators and entry tables. The pin channels and
+their mouths carry soft placement blockages, and the rows stop 1 um short of every macro.
 
 The centre column holds the clock spine, the config bridge, the sequencer and the trigger pins. Pin sides are
 listed in the interface description, section Ports. Signals route on M1 to M7, and M8 and M9 carry power only. The
@@ -494,8 +498,10 @@ The macro area follows from the LEF sizes:
      - 
      - 14,730.0
 
-The core area is (cell area + 14,730 um²) / 0.53, with the cell area taken from the first synthesis. At the plan's
-estimate of 6,500 um² of cells that is about 40,060 um², or 400 by 100 um at 4:1.
+The core area is (cell area + 14,730 um²) / 0.53, with the cell area taken from the synthesis. The synthesis of the
+RTL at ENTRIES = 12 gives 7,296.7 um² of cells, so the core needs about 41,560 um². The floorplan makes it
+407.65 by 101.52 um (41,385 um² after rounding to rows and tracks), 53.2% utilized at the floorplan, inside a
+die of 411.73 by 105.93 um.
 
 The macros' 50 ps hold time applies at about 3,000 data, address and enable pins, since the tied write masks have
 no hold path. Hold fixing at the fast corner therefore adds several thousand buffers, which the synthesis count

@@ -68,3 +68,13 @@ functional mode, in ps. Hold, overflow and DRC stay empty until a run reaches th
      -
      - 62,949
      - 8,744.6
+   * - First detailed route, stopped unfinished
+     - First detailed route (unfinished)
+     - detailed route, iteration 13
+     -
+     -
+     -
+     - 0
+     - 31 router markers
+     -
+     -

@@ -45,7 +45,8 @@ detailed placement on the designed floorplan with scan stitched. Placed setup ti
 with ideal clocks.
 
 Open: the clock targets (the first tree on the planned trunk misses insertion and skew in the lane subtrees),
-detailed routing, GDS, the hand-off views, idle power and IR drop, and the full sign-off. The design is not
+detailed routing (the first run was stopped unfinished at 31 router markers), GDS, the hand-off views, idle power
+and IR drop, and the full sign-off. The design is not
 signed off. `signoff run` has been run only in part (lock, design, bench, mutants, coverage, and the early
 checks of constraints and taps on the placed database).
 

@@ -1,6 +1,6 @@
-======================================
+=====================================
 First clock tree on the planned trunk
-======================================
+=====================================
 
 The clock-tree hook builds the planned ``core_clk`` structure before the tree builder runs: a spine from the
 mid-north pin to mid-height, trunk arms east and west to the centres of the lanes' pattern SRAMs, the two lane
@@ -14,11 +14,44 @@ clock wires are estimated on M5. The tree builder then makes subtrees only below
    ring_clk.
 
 After the tree the SDC is read again with the clock propagated, timing is repaired at the slow and fast corners
-and the design is legalized. Both corners then showed no negative setup or hold slack, after the tree with
-placement parasitics and again after global routing, which ended with no overflow::
+and the design is legalized. Each macro clock pin gets its own buffer beside the nearest register leaf, because
+hanging the 25 fF pins straight on leaf nets pushed the lane spread to 130 ps, and the shallower subtrees are
+padded with delay buffers by their latency at the slow corner.
+
+The first global route used the platform's 25% adjustment on every layer. It took 25 minutes and failed with an
+overflow of 36 on M4 and M6 around lane A's high-half state register file (GRT-0116), while M6 and M7 carried under
+30% of their tracks. With 0.20 on M2 and M3, 0.10 on M4 to M7 and clock nets on M4 to M7, it ended with none. Both corners then showed no negative setup or hold slack, after the tree with
+placement parasitics and again after global routing::
 
    Total          5511630       1302917           23.64%             0 /  0 /  0
    [INFO GRT-0018] Total wirelength: 882376 um
+
+Worst slacks in ps from the flow's timer (not sign-off):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup, slow
+     - Setup, fast
+     - Hold, slow
+     - Hold, fast
+   * - After the tree
+     - +26.0
+     - +279.4
+     - +13.4
+     - +8.6
+   * - Global route
+     - +4.3
+     - +277.2
+     - +22.9
+     - +5.1
+
+The worst setup path at global route ends on scan-enable pins. The flow's SDC times the scan ports against all
+four clocks from the ideal edge, so 3,917 scan_en and scan_in endpoints missed hold by the insertion delay and
+took a large part of the 5,802 hold buffers. Timing each scan port against its own chain's clock is the fix to
+try next. The clock-gating checks of the three regional gates pass with +178, +290 and +264 ps of enable setup
+slack at the slow corner and +174, +184 and +118 ps of hold slack at the fast corner, without an exception.
 
 The clock targets are missed. Latency of ``core_clk`` sinks by region, in ps, at global route:
 

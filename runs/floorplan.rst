@@ -1,6 +1,6 @@
-===========================================
+============================================
 FIFO register files moved to the lane corner
-===========================================
+============================================
 
 The first floorplan put each lane's two face-to-face pairs of FIFO register files in the north row above the
 compare channels, as the plan sketches. A trial global route of the placed design (no clock tree) overflowed::

@@ -1,6 +1,6 @@
-==========================
+=========================
 First full-size placement
-==========================
+=========================
 
 The flow ran from the committed RTL (ENTRIES = 12, 25 scan chains) through detailed placement with
 ``make place``, 8 threads, in 13.6 minutes including the floorplan checks. The figures are from

@@ -61,20 +61,20 @@ functional mode, in ps. Hold, overflow and DRC stay empty until a run reaches th
    * - Planned trunk and regional gates, clock tree and global route
      - First clock tree on the planned trunk
      - global route
-     - no negative slack (slow and fast)
+     - +4.3
      - 0
-     - no negative slack (fast)
+     - +5.1 (fast)
      - 0
      -
      - 62,949
      - 8,744.6
    * - First detailed route, stopped unfinished
      - First detailed route (unfinished)
-     - detailed route, iteration 13
+     - detailed route, iteration 16
      -
      -
      -
      - 0
-     - 31 router markers
+     - 2 router markers
      -
      -

@@ -25,7 +25,7 @@ a path through a macro rests on the macros' typical-only timing view and is an e
 | Trigger latency after the FIFO | at most 12 core cycles | 8 | bench, all runs |
 | Cells | about 50,000 | 55,700 after synthesis, 55,102 placed | run records First synthesis and the ENTRIES value, First full-size placement |
 | Utilization at the floorplan | 53% | 53.2% | run record First full-size placement |
-| Setup at SS, func, 1.0 GHz | slack at least 0 | +200.9 ps placed with ideal clocks; no negative slack at global route (flow report, not sign-off) | run records First full-size placement, First clock tree on the planned trunk |
+| Setup at SS, func, 1.0 GHz | slack at least 0 | +200.9 ps placed with ideal clocks; +4.3 ps at global route (flow report, not sign-off) | run records First full-size placement, First clock tree on the planned trunk |
 | SLVT share | at most 35% | 26.2% of all cells placed, before the clock tree and repair | `make check_vt_share` on the placed database |
 | Scan chains | at most 500 flops each | 25 chains, longest 438, all shift a pattern through | run record First full-size placement, `make check_scan_shift` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | `make bench` |
@@ -35,7 +35,7 @@ a path through a macro rests on the macros' typical-only timing view and is an e
 | Regional gate coverage of core_clk flops | at least 85% | 98.5% (8,619 of 8,747) placed | `make check_gate_coverage` on the placed database |
 | Idle standard-cell power | at most 18% of full load | not measured yet | |
 | Static IR drop | at most 3% per rail | not measured yet | |
-| Hold at FF | slack at least 0 | no negative slack at global route (flow report, not sign-off) | run record First clock tree on the planned trunk |
+| Hold at FF | slack at least 0 | +5.1 ps at global route (flow report, not sign-off) | run record First clock tree on the planned trunk |
 
 ## Status
 
@@ -45,7 +45,7 @@ detailed placement on the designed floorplan with scan stitched. Placed setup ti
 with ideal clocks.
 
 Open: the clock targets (the first tree on the planned trunk misses insertion and skew in the lane subtrees),
-detailed routing (the first run was stopped unfinished at 31 router markers), GDS, the hand-off views, idle power
+detailed routing (the first run had 2 router markers left after 16 iterations and was stopped unfinished), GDS, the hand-off views, idle power
 and IR drop, and the full sign-off. The design is not
 signed off. `signoff run` has been run only in part (lock, design, bench, mutants, coverage, and the early
 checks of constraints and taps on the placed database).

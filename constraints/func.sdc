@@ -23,13 +23,6 @@ if {![info exists ::env(SCRIPTS_DIR)]} {
   set_case_analysis 0 [get_ports test_mode]
   # The scan inputs count only while scan_en is 1, so holding them removes only paths into deselected scan inputs
   set_case_analysis 0 [get_ports scan_in*]
-} else {
-  # In the flow the scan ports are timed against every clock with no outside delay, tighter than the shift
-  # budgets, so that shift paths get setup and hold repair
-  foreach clock {core_clk rxa_clk rxb_clk ring_clk} {
-    set_input_delay -clock $clock -add_delay 0 [get_ports {scan_en test_mode scan_in*}]
-    set_output_delay -clock $clock -add_delay 0 [get_ports scan_out*]
-  }
 }
 
 # Drivers and loads
@@ -68,6 +61,18 @@ set_input_delay {*}$outside -max 5000 [get_ports ring_in*]
 set_input_delay {*}$outside -min 0 [get_ports ring_in*]
 set_output_delay {*}$outside -max 5000 [get_ports ring_out*]
 set_output_delay {*}$outside -min 0 [get_ports ring_out*]
+
+# Scan ports in the flow
+# Each scan input and output against the clock of its chain, with no outside delay, tighter than the shift
+# budgets, so that shift paths get setup and hold repair. The two controls count from the core clock's mean
+# arrival, as the shift budgets do, so that they need no hold buffers beyond the clock spread.
+if {[info exists ::env(SCRIPTS_DIR)]} {
+  # The flow reads a copy of this file from its results, so the procedures come by the configuration's path
+  source $::env(SCAN_PORTS_TCL)
+  scan_port_delays 0
+  set outside [at_mean_arrival core_clk]
+  set_input_delay {*}$outside 0 [get_ports {scan_en test_mode}]
+}
 
 # rxa_clk to core_clk: FIFO A
 set write_pointer_sync [get_cells u_fifo_a*u_sync_write_pointer*sync_first*]

@@ -1,4 +1,4 @@
-# Macro clock pins, subtree balance and timing repair on the built tree
+# Lane subtrees, macro clock pins, subtree balance and timing repair on the built tree
 
 global macro_clock_pins
 source [file join [file dirname [info script]] stage_report.tcl]
@@ -31,6 +31,130 @@ proc leaf_nets {net} {
     }
   }
   return $leaves
+}
+
+# Lane subtrees. The tree builder's leaf buffers stay, and a driver beside the
+# lane gate feeds them through one level of branch buffers, each at the centre
+# of an equal share of the leaves. The builder's levels in between, up to five
+# for 4,200 sinks, and its dummy loads go.
+proc subtree_buffers {root} {
+  set leaves {}
+  set inner {}
+  set queue [list $root]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    set registers 0
+    set buffers {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend buffers $inst
+      } else {
+        incr registers
+      }
+    }
+    if {$registers > 0 && $net eq $root} {
+      utl::error FLW 945 "[$net getName] drives registers straight from its gate."
+    }
+    # A net may feed registers and further buffers: its driver becomes a leaf,
+    # and the buffers below it are reached as leaves or removed in turn
+    foreach buffer $buffers {
+      set output [[$buffer findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend queue $output
+      }
+    }
+    if {$registers > 0} {
+      lappend leaves [[$net getFirstOutput] getInst]
+    }
+    lappend inner {*}$buffers
+  }
+  set kept {}
+  foreach leaf $leaves {
+    dict set kept $leaf 1
+  }
+  set removed {}
+  foreach buffer $inner {
+    if {![dict exists $kept $buffer]} {
+      lappend removed $buffer
+    }
+  }
+  return [list $leaves $removed]
+}
+
+proc location_of {inst axis} {
+  return [ord::dbu_to_microns [lindex [$inst getLocation] [expr {$axis eq "x" ? 0 : 1}]]]
+}
+
+proc rebuild_lane {gate name leaves_per_branch} {
+  set root [[$gate findITerm GCLK] getNet]
+  lassign [subtree_buffers $root] leaves removed
+  foreach leaf $leaves {
+    [$leaf findITerm A] disconnect
+  }
+  foreach buffer $removed {
+    set output [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    if {$output ne "NULL"} {
+      odb::dbNet_destroy $output
+    }
+  }
+
+  set driver [add_buffer ${name}_driver BUFx24_ASAP7_75t_SL $root ${name}_driver {} \
+    [expr {[location_of $gate x] + 1}] [location_of $gate y]]
+
+  # Equal shares on a grid of columns and rows that follows the lane's shape
+  set xs {}
+  set ys {}
+  foreach leaf $leaves {
+    lappend xs [location_of $leaf x]
+    lappend ys [location_of $leaf y]
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set branches [expr {int(ceil(double([llength $leaves]) / $leaves_per_branch))}]
+  set columns [expr {max(1, int(round(sqrt($branches * $width / max($height, 1.0)))))}]
+  set rows [expr {int(ceil(double($branches) / $columns))}]
+  set by_x [lsort -command {apply {{a b} {expr {[location_of $a x] < [location_of $b x] ? -1 : 1}}}} $leaves]
+  set column_size [expr {double([llength $by_x]) / $columns}]
+  set index 0
+  set created {}
+  for {set column 0} {$column < $columns} {incr column} {
+    set first [expr {int(round($column * $column_size))}]
+    set last [expr {int(round(($column + 1) * $column_size)) - 1}]
+    set by_y [lsort -command {apply {{a b} {expr {[location_of $a y] < [location_of $b y] ? -1 : 1}}}} \
+      [lrange $by_x $first $last]]
+    set row_size [expr {double([llength $by_y]) / $rows}]
+    for {set row 0} {$row < $rows} {incr row} {
+      set group [lrange $by_y [expr {int(round($row * $row_size))}] [expr {int(round(($row + 1) * $row_size)) - 1}]]
+      if {[llength $group] == 0} {
+        continue
+      }
+      set sum_x 0.0
+      set sum_y 0.0
+      set inputs {}
+      foreach leaf $group {
+        set sum_x [expr {$sum_x + [location_of $leaf x]}]
+        set sum_y [expr {$sum_y + [location_of $leaf y]}]
+        lappend inputs [$leaf findITerm A]
+      }
+      set branch ${name}_branch_[incr index]
+      add_buffer $branch BUFx16f_ASAP7_75t_SL $driver $branch $inputs \
+        [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      lappend created [list [[[ord::get_db_block] findInst $branch] findITerm A] $group]
+    }
+  }
+  utl::info FLW 947 [format "%s: %d leaf buffers on %d branches in %d columns, %d inner buffers removed." \
+    $name [llength $leaves] [llength $created] $columns [llength $removed]]
+  return $created
+}
+
+set lane_branches {}
+foreach {gate name} {u_gate_lane_a/u_cell clock_lane_a u_gate_lane_b/u_cell clock_lane_b} {
+  lappend lane_branches {*}[rebuild_lane [$block findInst $gate] $name 14]
 }
 
 # Macro clock pins on the register tree. A macro pin loads 25 fF, so each gets
@@ -73,30 +197,20 @@ proc mean_latency {pins} {
   return [expr {$sum / [llength $pins]}]
 }
 
-proc add_delay {iterm count} {
+proc add_delay {iterm count master} {
   set inst [$iterm getInst]
   lassign [$inst getLocation] x y
   for {set index 0} {$index < $count} {incr index} {
     set name [format "clock_delay_%d" [incr ::clock_delays]]
-    add_buffer $name BUFx4_ASAP7_75t_L [$iterm getNet] ${name}_net [list $iterm] \
+    add_buffer $name $master [$iterm getNet] ${name}_net [list $iterm] \
       [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
   }
   estimate_parasitics -placement
 }
 
-set ::clock_delays 0
-set tolerance 12.0
-set regions [clock_regions]
-set branches {}
-dict for {region pins} $regions {
-  set inst [$block findInst $region]
-  if {$inst eq "NULL"} {
-    continue
-  }
-  set input [expr {[string match ICG* [[$inst getMaster] getName]] ? [$inst findITerm CLK] : [$inst findITerm A]}]
-  dict lappend branches [clock_region $input] [list $input $pins]
-}
-dict for {clock members} $branches {
+# Members are {input pins}: the input to delay and the register clock pins below it.
+# A delay buffer goes in where the gap is at least half its own delay.
+proc balance {clock members master tolerance} {
   set means {}
   foreach member $members {
     lappend means [mean_latency [lindex $member 1]]
@@ -107,15 +221,56 @@ dict for {clock members} $branches {
     if {$target - $mean < $tolerance} {
       continue
     }
-    add_delay $input 1
+    add_delay $input 1 $master
     set step [expr {[mean_latency $pins] - $mean}]
     set count [expr {int(round(($target - $mean) / $step)) - 1}]
     if {$count > 0} {
-      add_delay $input $count
+      add_delay $input $count $master
     }
     utl::info FLW 943 [format "%s: %s from %.1f to %.1f ps, target %.1f ps." $clock [[$input getInst] getName] \
       $mean [mean_latency $pins] $target]
   }
+}
+
+set ::clock_delays 0
+
+# Branches of each lane first
+set clock_pins {}
+foreach pin [all_registers -clock_pins] {
+  dict set clock_pins [sta::sta_to_db_pin $pin] $pin
+}
+foreach lane {clock_lane_a clock_lane_b} {
+  set members {}
+  foreach branch $lane_branches {
+    lassign $branch input leaves
+    if {![string match ${lane}_* [[$input getInst] getName]]} {
+      continue
+    }
+    set pins {}
+    foreach leaf $leaves {
+      foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+        if {[dict exists $clock_pins $iterm]} {
+          lappend pins [dict get $clock_pins $iterm]
+        }
+      }
+    }
+    lappend members [list $input $pins]
+  }
+  balance core_clk $members BUFx2_ASAP7_75t_SL 8.0
+}
+
+# Then the gates and taps of each clock
+set by_clock {}
+dict for {region pins} [clock_regions] {
+  set inst [$block findInst $region]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  set input [expr {[string match ICG* [[$inst getMaster] getName]] ? [$inst findITerm CLK] : [$inst findITerm A]}]
+  dict lappend by_clock [clock_region $input] [list $input $pins]
+}
+dict for {clock members} $by_clock {
+  balance $clock $members BUFx4_ASAP7_75t_L 12.0
 }
 utl::info FLW 944 "$::clock_delays delay buffers balance the subtrees."
 global_connect

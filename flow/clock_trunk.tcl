@@ -9,7 +9,7 @@ set core_bottom [ord::dbu_to_microns [$core yMin]]
 set core_top [ord::dbu_to_microns [$core yMax]]
 set centre_x [expr {($core_left + $core_right) / 2}]
 set trunk_y [expr {($core_bottom + $core_top) / 2}]
-set trunk_buffer BUFx16f_ASAP7_75t_SL
+set trunk_buffer BUFx24_ASAP7_75t_SL
 set tap_buffer BUFx12_ASAP7_75t_SL
 
 # Clock wires on M5
@@ -78,11 +78,14 @@ foreach side {west east} {
   dict set lane_x $side [expr {([tcl::mathfunc::min {*}$left] + [tcl::mathfunc::max {*}$right]) / 2}]
 }
 
-# Regional gates
+# Regional gates, in the fastest flavor since the whole domain waits on them
 set gates [dict create \
   west [$block findInst u_gate_lane_a/u_cell] \
   east [$block findInst u_gate_lane_b/u_cell] \
   centre [$block findInst u_gate_config/u_cell]]
+dict for {side gate} $gates {
+  $gate swapMaster [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
+}
 
 # Spine from the pin south to mid-height
 set root [[$block findBTerm core_clk] getNet]
@@ -109,14 +112,12 @@ foreach iterm $sinks {
   }
 }
 
-# Trunk arms to the lane centres, a gate and a tap at the end of each
+# A gate and a tap at each lane centre, straight on the trunk. A buffer at the
+# end of each arm cost more in its own delay than it saved on the wire.
 foreach side {west east} {
   set x [dict get $lane_x $side]
-  set gate [dict get $gates $side]
-  set arm [add_buffer clock_trunk_$side $trunk_buffer $trunk core_clk_$side \
-    [concat [list [$gate findITerm CLK]] [dict get $ungated $side]] $x $trunk_y]
-  move_to $gate [expr {$x + 2}] $trunk_y
-  add_buffer clock_tap_$side $tap_buffer $arm core_clk_tap_$side [dict get $ungated $side] [expr {$x - 2}] $trunk_y
+  move_to [dict get $gates $side] [expr {$x + 2}] $trunk_y
+  add_buffer clock_tap_$side $tap_buffer $trunk core_clk_tap_$side [dict get $ungated $side] [expr {$x - 2}] $trunk_y
 }
 
 # Configuration gate and centre tap beside the spine's foot
@@ -151,8 +152,8 @@ foreach clock {rxa_clk rxb_clk ring_clk} {
 global_connect
 detailed_placement
 foreach inst [$block getInsts] {
-  if {[string match clock_spine* [$inst getName]] || [string match clock_trunk_* [$inst getName]]
-      || [string match clock_tap_* [$inst getName]] || $inst in [dict values $gates]} {
+  if {[string match clock_spine* [$inst getName]] || [string match clock_tap_* [$inst getName]]
+      || $inst in [dict values $gates]} {
     $inst setPlacementStatus FIRM
   }
 }
@@ -173,5 +174,7 @@ foreach clock {rxa_clk rxb_clk ring_clk} {
   }
 }
 utl::info FLW 941 "Subtrees below [join $tree_nets {, }]."
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -buf_list $tap_buffer -root_buf $trunk_buffer \
-  -clk_nets $tree_nets]
+# Clusters of up to 30 sinks on strong leaf buffers keep the lane subtrees shallow
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
+  -buf_list [list $tap_buffer BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL] -root_buf $trunk_buffer \
+  -sink_clustering_size 30 -sink_clustering_max_diameter 60 -clk_nets $tree_nets]

@@ -76,6 +76,9 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_trunk.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
+# Scan port procedures for the flow's copy of the SDC
+export SCAN_PORTS_TCL = $(PROJECT_ROOT)/constraints/scan_ports.tcl
+
 # The stage unsets SDC_FILE, and the repair after the tree reads the SDC again
 export TIMING_SDC_FILE = $(SDC_FILE)
 

@@ -25,12 +25,13 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	SDC_FILE=$(FLOW_SDC)
 
 # Stage inputs
-SYNTH_INPUTS = $(FLOW_RTL) $(FLOW_SDC) $(FLOW_ROOT)/design.json $(FLOW_ROOT)/flow/config.mk
+SYNTH_INPUTS = $(FLOW_RTL) $(FLOW_SDC) $(FLOW_ROOT)/constraints/scan_ports.tcl $(FLOW_ROOT)/design.json $(FLOW_ROOT)/flow/config.mk
 FLOORPLAN_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,scan_replace.tcl macro_roles.tcl macro_place.tcl pdn.tcl layer_rc.tcl)
 GLOBAL_PLACE_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,clock_domains.tcl scan_stitch.tcl pins.tcl supply_connect.tcl check_setup.tcl)
 PLACE_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,place_report.tcl layout_image.tcl)
 CTS_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,clock_trunk.tcl clock_repair.tcl clock_report.tcl stage_report.tcl)
 GLOBAL_ROUTE_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,route_layers.tcl route_report.tcl)
+CLOCK_ECO_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,clock_eco.tcl clock_report.tcl route_layers.tcl)
 FINAL_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,final_figures.tcl route_image.tcl)
 
 # A stage runs again when the content of its inputs, the previous stage's
@@ -75,9 +76,14 @@ $(eval $(call flow_stage,global_route,cts,$(GLOBAL_ROUTE_INPUTS),$(FLOW_RESULTS)
 	$(ORFS) do-5_1_grt))
 
 $(eval $(call flow_stage,route,global_route,,$(FLOW_RESULTS)/5_route.odb,\
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
+	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_4_route_base.odb))
 
-$(eval $(call flow_stage,final,route,$(FINAL_INPUTS),$(FLOW_RESULTS)/6_final.gds,\
+# Scripted ECO on the routed database: wide clock trunk, balanced subtrees, hold
+$(eval $(call flow_stage,clock_eco,route,$(CLOCK_ECO_INPUTS),$(FLOW_RESULTS)/5_5_clock_eco.spef,\
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/clock_eco.tcl RUN_LOG_NAME_STEM=5_5_clock_eco))
+
+$(eval $(call flow_stage,final,clock_eco,$(FINAL_INPUTS),$(FLOW_RESULTS)/6_final.gds,\
 	$(ORFS) do-finish do-gds && \
 	$(ORFS) run OR_ARGS=-gui RUN_SCRIPT=$(FLOW_ROOT)/flow/route_image.tcl RUN_LOG_NAME_STEM=6_route_image && \
 	cp $(FLOW_WORK)/reports/asap7/blanding_atr/base/6_final_routing.png $(FLOW_WORK)/blanding_atr_routed.png))

@@ -323,6 +323,6 @@ foreach failure [lrange $failures 0 99] {
   puts "FAIL: $failure"
 }
 if {[llength $failures] > 0} {
-  utl::error FLW 940 "[llength $failures] floorplan rules failed on $odb_file."
+  utl::error FLW 932 "[llength $failures] floorplan rules failed on $odb_file."
 }
 puts "Floorplan rules hold on $odb_file."

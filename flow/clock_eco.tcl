@@ -1,22 +1,25 @@
-# Clock ECO on the routed database: wide wires on the trunk and the lane
-# driver nets, then the core_clk subtrees balanced on extracted parasitics
+# Clock ECO on the routed database, in two rounds of a session each
+# (CLOCK_ECO_ROUND): "wide" reroutes the trunk and the lane driver nets at
+# twice the width and spacing; "balance" then balances the core_clk subtrees
+# on the parasitics that extract.tcl wrote of the first round's database.
+# Setup and hold are left to the timing ECO.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_4_route_base.odb 5_route.sdc
+set round $::env(CLOCK_ECO_ROUND)
+if {$round eq "wide"} {
+  load_design 5_4_route_base.odb 5_route.sdc
+} elseif {$round eq "balance"} {
+  load_design 5_5_clock_wide.odb 5_route.sdc
+} else {
+  utl::error FLW 967 "CLOCK_ECO_ROUND is $round, not wide or balance."
+}
 source [file join [file dirname [info script]] clock_report.tcl]
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
 
 # Layers and adjustments of the flow's global route
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 source [file join [file dirname [info script]] route_layers.tcl]
-
-proc extract {stem} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/$stem.spef
-  read_spef $::env(RESULTS_DIR)/$stem.spef
-}
 
 # Only new cells may move when the ECO legalizes
 proc legalize {new_cells} {
@@ -93,22 +96,38 @@ proc delay_ahead {iterm} {
   return [string match clock_delay_* [[$driver getInst] getName]]
 }
 
+if {$round eq "wide"} {
+
+# A net named like an instance breaks the netlist that sign-off reads
+foreach inst [$block getInsts] {
+  set net [$block findNet [$inst getName]]
+  if {$net ne "NULL"} {
+    $net rename [$inst getName]_net
+  }
+}
+
 # Round 1: wide trunk and lane driver nets
 create_ndr -name clock_wide -spacing {M4:M7 *2} -width {M4:M7 *2}
-set wide {core_clk_trunk clock_lane_a_driver clock_lane_b_driver}
 global_route -start_incremental
-foreach name $wide {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    utl::error FLW 961 "No net $name in the routed database."
+foreach driver {clock_spine clock_lane_a_driver clock_lane_b_driver} {
+  set inst [$block findInst $driver]
+  if {$inst eq "NULL"} {
+    utl::error FLW 961 "No clock buffer $driver in the routed database."
   }
-  assign_ndr -ndr clock_wide -net $name
+  set net [[$inst findITerm Y] getNet]
+  assign_ndr -ndr clock_wide -net [$net getName]
   touch $net
 }
 global_route -end_incremental -allow_congestion
 reroute
-extract 5_5_clock_eco_wide
 utl::info FLW 962 "Trunk and lane driver nets rerouted at twice the width and spacing on M4 to M7."
+orfs_write_db $::env(RESULTS_DIR)/5_5_clock_wide.odb
+exit
+}
+
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_5_clock_wide.spef
+}
 
 # Round 2: the lane branches, the configuration gate and the ungated taps of
 # core_clk on one target, the lowest that every one of them can reach with
@@ -213,46 +232,8 @@ foreach name [lsort -unique $changed] {
 }
 global_route -end_incremental -allow_congestion
 reroute
-extract 5_5_clock_eco_balanced
 
-# Round 3: hold repair on the moved clock edges
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] 1
-}
-if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)} message]} {
-  utl::warn FLW 968 "Hold repair did not run on the extracted parasitics: $message"
-}
-global_route -start_incremental
-set new_cells {}
-foreach inst [$block getInsts] {
-  if {![dict exists $before [$inst getName]]} {
-    lappend new_cells $inst
-  }
-}
-legalize $new_cells
-foreach inst $new_cells {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
-global_route -end_incremental -allow_congestion
-utl::info FLW 967 "[llength $new_cells] hold buffers added."
-if {[llength $new_cells] > 0} {
-  reroute
-}
+# Hold on the moved clock edges is repaired by the timing ECO that follows
 filler_placement $::env(FILL_CELLS)
 global_connect
-extract 5_5_clock_eco
-
-sta::worst_slack_cmd max
-report_clock_regions $::env(REPORTS_DIR)/5_5_clock_eco_clock.txt
-foreach corner $::env(CORNERS) {
-  set scene [sta::find_scene $corner]
-  utl::info FLW 965 [format "%s: setup WNS %.1f ps, hold WNS %.1f ps." $corner \
-    [expr {1e12 * [sta::worst_slack_scene $scene max]}] [expr {1e12 * [sta::worst_slack_scene $scene min]}]]
-}
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_db $::env(RESULTS_DIR)/5_5_clock_eco.odb

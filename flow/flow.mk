@@ -1,4 +1,4 @@
-# Physical flow of blanding_atr through placement, on OpenROAD-flow-scripts
+# Physical flow of blanding_atr from RTL to GDS and the hand-off views, on OpenROAD-flow-scripts
 
 FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 FLOW_HOME ?= /opt/orfs/flow
@@ -31,7 +31,8 @@ GLOBAL_PLACE_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,clock_domains.tcl scan_stit
 PLACE_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,place_report.tcl layout_image.tcl)
 CTS_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,clock_trunk.tcl clock_repair.tcl clock_report.tcl stage_report.tcl)
 GLOBAL_ROUTE_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,route_layers.tcl route_report.tcl)
-CLOCK_ECO_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,clock_eco.tcl clock_report.tcl route_layers.tcl)
+CLOCK_ECO_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,clock_eco.tcl clock_report.tcl route_layers.tcl extract.tcl)
+TIMING_ECO_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,timing_eco.tcl route_layers.tcl extract.tcl)
 FINAL_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,final_figures.tcl route_image.tcl)
 
 # A stage runs again when the content of its inputs, the previous stage's
@@ -79,14 +80,56 @@ $(eval $(call flow_stage,route,global_route,,$(FLOW_RESULTS)/5_route.odb,\
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
 	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_4_route_base.odb))
 
-# Scripted ECO on the routed database: wide clock trunk, balanced subtrees, hold
+# Scripted ECO on the routed database: wide clock trunk, then balanced subtrees,
+# each round in a session of its own and measured by extract.tcl in another
+EXTRACT = $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/extract.tcl
+CLOCK_ECO = $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/clock_eco.tcl
 $(eval $(call flow_stage,clock_eco,route,$(CLOCK_ECO_INPUTS),$(FLOW_RESULTS)/5_5_clock_eco.spef,\
-	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/clock_eco.tcl RUN_LOG_NAME_STEM=5_5_clock_eco))
+	rm -f $(FLOW_RESULTS)/5_5_clock_eco.spef && \
+	$(CLOCK_ECO) CLOCK_ECO_ROUND=wide RUN_LOG_NAME_STEM=5_5_1_clock_wide && \
+	$(EXTRACT) EXTRACT_ODB=5_5_clock_wide.odb EXTRACT_SPEF=5_5_clock_wide.spef RUN_LOG_NAME_STEM=5_5_2_extract && \
+	$(CLOCK_ECO) CLOCK_ECO_ROUND=balance RUN_LOG_NAME_STEM=5_5_3_clock_balance && \
+	$(EXTRACT) EXTRACT_ODB=5_5_clock_eco.odb EXTRACT_SPEF=5_5_clock_eco.spef \
+	  EXTRACT_CLOCK_REPORT=5_5_clock_eco_clock.txt RUN_LOG_NAME_STEM=5_5_4_extract))
 
-$(eval $(call flow_stage,final,clock_eco,$(FINAL_INPUTS),$(FLOW_RESULTS)/6_final.gds,\
+# Then slew, capacitance, setup and hold on the extracted parasitics, in a session of its own
+$(eval $(call flow_stage,timing_eco,clock_eco,$(TIMING_ECO_INPUTS),$(FLOW_RESULTS)/5_7_timing_eco.spef,\
+	rm -f $(FLOW_RESULTS)/5_7_timing_eco.spef && \
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/timing_eco.tcl RUN_LOG_NAME_STEM=5_7_1_timing_eco && \
+	$(EXTRACT) EXTRACT_ODB=5_7_timing_eco.odb EXTRACT_SPEF=5_7_timing_eco.spef \
+	  EXTRACT_CLOCK_REPORT=5_7_timing_eco_clock.txt RUN_LOG_NAME_STEM=5_7_2_extract && \
+	cp $(FLOW_RESULTS)/5_7_timing_eco.odb $(FLOW_RESULTS)/5_route.odb))
+
+$(eval $(call flow_stage,final,timing_eco,$(FINAL_INPUTS),$(FLOW_RESULTS)/6_final.gds,\
 	$(ORFS) do-finish do-gds && \
 	$(ORFS) run OR_ARGS=-gui RUN_SCRIPT=$(FLOW_ROOT)/flow/route_image.tcl RUN_LOG_NAME_STEM=6_route_image && \
 	cp $(FLOW_WORK)/reports/asap7/blanding_atr/base/6_final_routing.png $(FLOW_WORK)/blanding_atr_routed.png))
+
+# Abstract and timing views, one corner a session, then read back
+VIEWS_ODB ?= 6_final.odb
+VIEWS_RUN = $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/views.tcl VIEWS_ODB=$(VIEWS_ODB)
+VIEWS = $(addprefix $(FLOW_RESULTS)/blanding_atr,.lef _slow.lib _fast.lib)
+
+$(eval $(call flow_stage,views,final,$(FLOW_ROOT)/flow/views.tcl,$(FLOW_RESULTS)/blanding_atr_slow.lib,\
+	$(VIEWS_RUN) VIEWS_CORNER=slow RUN_LOG_NAME_STEM=7_1_views_slow && \
+	$(VIEWS_RUN) VIEWS_CORNER=fast RUN_LOG_NAME_STEM=7_2_views_fast && \
+	$(VIEWS_RUN) VIEWS_CHECK='$(VIEWS)' RUN_LOG_NAME_STEM=7_3_views_check))
+
+# The view check must reject a slow model without tapa_valid
+VIEWS_FAULT_LIB = $(FLOW_WORK)/faults/blanding_atr_slow_no_tapa_valid.lib
+VIEWS_FAULT_LOG = $(FLOW_WORK)/logs/asap7/blanding_atr/base/7_4_views_fault.log
+
+.PHONY: views_fault
+views_fault: views
+	@mkdir -p $(dir $(VIEWS_FAULT_LIB))
+	awk '/pin\("tapa_valid"\)/ { skip = 1 } \
+	  skip { depth += gsub(/{/, "{") - gsub(/}/, "}"); if (depth == 0) skip = 0; next } { print }' \
+	  $(FLOW_RESULTS)/blanding_atr_slow.lib > $(VIEWS_FAULT_LIB)
+	@if $(VIEWS_RUN) VIEWS_CHECK=$(VIEWS_FAULT_LIB) RUN_LOG_NAME_STEM=7_4_views_fault; then \
+	  echo "The view check accepted a model without tapa_valid."; exit 1; fi
+	@grep -q "FAIL: port tapa_valid has no pin" $(VIEWS_FAULT_LOG) || \
+	  { echo "The view check failed for another reason."; exit 1; }
+	@echo "The view check rejects the model without tapa_valid, as it must."
 
 # Floorplan and scan rules on the placed database
 .PHONY: check_floorplan

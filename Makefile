@@ -24,10 +24,12 @@ coverage:
 early: global_place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out $(SIGNOFF_OUT)/early
 
-# Full sign-off on the routed design, then the own checks
-signoff: final
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full
-	$(MAKE) checks checks_faults
+# Full sign-off on the routed design and the own checks, all of them whatever one of them finds
+signoff: final views
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full || status=1; \
+	$(MAKE) --no-print-directory -k checks checks_faults views_fault || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/flow build/signoff

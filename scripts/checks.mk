@@ -1,10 +1,11 @@
-# Own checks of scan shift, reset, clock gating and threshold flavors, each with its bad-input case
+# Own checks of scan shift, reset, clock gating, clock latency, threshold flavors and idle power, each with its bad-input case
 
 CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 CHECKS_WORK = $(CHECKS_ROOT)/build/checks
 CHECKS_RESULTS = $(CHECKS_ROOT)/build/flow/results/asap7/blanding_atr/base
 CHECKS_REPORTS = $(CHECKS_ROOT)/build/flow/reports/asap7/blanding_atr/base
 CHECKS_OPENROAD = timeout 600 openroad -no_init -no_splash -exit
+FLOW_HOME ?= /opt/orfs/flow
 
 # The routed database once there is one, else the placed one
 CHECK_ODB ?= $(firstword $(wildcard $(CHECKS_RESULTS)/6_final.odb) $(CHECKS_RESULTS)/3_place.odb)
@@ -14,10 +15,13 @@ CHECKS_RTL = $(shell python3 -c 'import json; print(*json.load(open("$(CHECKS_RO
 .PHONY: checks checks_faults
 .PHONY: check_scan_shift check_scan_shift_fault check_reset_x check_reset_x_fault
 .PHONY: check_gate_coverage check_gate_coverage_fault check_vt_share check_vt_share_fault
+.PHONY: check_idle_power check_idle_power_fault
+.PHONY: check_clock_targets check_clock_targets_fault
 
-checks: check_scan_shift check_reset_x check_gate_coverage check_vt_share
+checks: check_scan_shift check_reset_x check_gate_coverage check_vt_share check_clock_targets check_idle_power
 
-checks_faults: check_scan_shift_fault check_reset_x_fault check_gate_coverage_fault check_vt_share_fault
+checks_faults: check_scan_shift_fault check_reset_x_fault check_gate_coverage_fault check_vt_share_fault \
+  check_clock_targets_fault check_idle_power_fault
 
 # Scan shift in the netlist of a database
 check_scan_shift:
@@ -94,3 +98,41 @@ check_vt_share_fault:
 	@grep -q "FLW-0992" $(CHECKS_WORK)/faults/vt_share.log || \
 	  { echo "check_vt_share failed for another reason than the share."; exit 1; }
 	@echo "check_vt_share rejects the SLVT swap, as it must."
+
+# Clock latency by region at both corners, and the core_clk targets at the slow corner
+check_clock_targets:
+	@status=0; for corner in slow fast; do \
+	  CHECK_ODB=$(CHECK_ODB) CHECK_CORNER=$$corner FLOW_HOME=$(FLOW_HOME) \
+	    $(CHECKS_OPENROAD) -threads 4 $(CHECKS_ROOT)/scripts/clock_targets.tcl || status=1; \
+	done; exit $$status
+
+check_clock_targets_fault:
+	@mkdir -p $(CHECKS_WORK)/faults
+	CHECK_ODB=$(CHECK_ODB) FAULT_ODB=$(CHECKS_WORK)/faults/clock_delay.odb \
+	  $(CHECKS_OPENROAD) $(CHECKS_ROOT)/tests/faults/clock_delay.tcl
+	@CHECK_ODB=$(CHECKS_WORK)/faults/clock_delay.odb CHECK_CORNER=slow CHECK_WORK=$(CHECKS_WORK)/faults/clock_targets \
+	  FLOW_HOME=$(FLOW_HOME) $(CHECKS_OPENROAD) -threads 4 $(CHECKS_ROOT)/scripts/clock_targets.tcl \
+	  > $(CHECKS_WORK)/faults/clock_targets.log 2>&1; status=$$?; cat $(CHECKS_WORK)/faults/clock_targets.log; \
+	  if [ $$status -eq 0 ]; then echo "check_clock_targets accepted the delayed leaf buffer."; exit 1; fi
+	@grep -q "FLW-0956" $(CHECKS_WORK)/faults/clock_targets.log || \
+	  { echo "check_clock_targets failed for another reason than the spread."; exit 1; }
+	@latest=$$(sed -n 's/.*FLW-0956.* to \([^ ]*\) at [0-9.]* ps, above.*/\1/p' $(CHECKS_WORK)/faults/clock_targets.log); \
+	  grep -qxF "$$latest" $(CHECKS_WORK)/faults/clock_delay_sinks.txt || \
+	  { echo "The latest core_clk sink, $$latest, is none of those behind the delay buffers."; exit 1; }
+	@echo "check_clock_targets rejects the delayed leaf buffer in lane A, as it must."
+
+# Standard-cell power with both links idle against full load, from a gate-level workload run
+check_idle_power:
+	python3 $(CHECKS_ROOT)/scripts/idle_power.py $(CHECK_ODB) --work $(CHECKS_WORK)/idle_power
+
+check_idle_power_fault:
+	@mkdir -p $(CHECKS_WORK)/faults
+	CHECK_ODB=$(CHECK_ODB) FAULT_ODB=$(CHECKS_WORK)/faults/gate_open.odb \
+	  $(CHECKS_OPENROAD) $(CHECKS_ROOT)/tests/faults/gate_open.tcl
+	@python3 $(CHECKS_ROOT)/scripts/idle_power.py $(CHECKS_WORK)/faults/gate_open.odb \
+	  --work $(CHECKS_WORK)/idle_power_fault > $(CHECKS_WORK)/faults/idle_power.log 2>&1; status=$$?; \
+	  cat $(CHECKS_WORK)/faults/idle_power.log; \
+	  if [ $$status -eq 0 ]; then echo "check_idle_power accepted the open lane A gate."; exit 1; fi
+	@grep -q "^FAIL: idle standard-cell power is .* of full load" $(CHECKS_WORK)/faults/idle_power.log || \
+	  { echo "check_idle_power failed for another reason than the idle share."; exit 1; }
+	@echo "check_idle_power rejects the open lane A gate, as it must."

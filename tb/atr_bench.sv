@@ -731,6 +731,19 @@ package atr_bench_pkg;
       end
       lowest = (throughput[0] < throughput[1]) ? throughput[0] : throughput[1];
       $display("FIGURE throughput_gbyte_s %0.3f", lowest);
+
+      // Idle window for the power figures, with both lanes armed and a quiet ring. The taps send no beat but keep
+      // noise on their data lines, the harder case for power.
+      wait_ring_free();
+      wait_cycles(20);
+      mark = trigger_mark();
+      $display("FIGURE idle_start_ns %0.1f", $realtime);
+      wait_cycles(2000);
+      $display("FIGURE idle_end_ns %0.1f", $realtime);
+      expect_triggers(mark, 0, "idle");
+      read_expect(REG_LANE_ARM, 32'h3);
+      read_expect(REG_BEATS_A, 32'(stream[0]));
+      read_expect(REG_BEATS_B, 32'(stream[1]));
     endtask
 
     // Resets: each one alone in mid-traffic, with an access in the first cycle after it ends

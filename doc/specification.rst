@@ -357,11 +357,15 @@ The SRAMs get M5 straps over their M4 supply pins.
 Clocking
 ========
 
-``core_clk`` enters at the middle of the north edge. A spine runs south to mid-height, and a trunk runs east and
-west from there to the centre of each lane. The three regional gates (lane A, lane B, configuration) are
-``clock_gate`` instances, each an ``ICGx2_ASAP7_75t_R``, placed on the trunk. The tree builder makes a balanced
-subtree below each gate, and the SRAM and register-file clock pins hang on the same subtrees as the flops. The
-configuration subtree is smaller than the lane subtrees and is padded to their delay.
+``core_clk`` enters at the middle of the north edge. A spine buffer at mid-height drives a trunk that runs east
+and west to the centre of each lane. The three regional gates (lane A, lane B, configuration) are ``clock_gate``
+instances, each an ``ICGx2_ASAP7_75t_R`` in the RTL, placed on the trunk and swapped to the SLVT flavor of the same
+cell in the layout. The lane gates sit straight on the trunk, without a buffer at the end of each arm. Below a lane
+gate a driver feeds fifteen branch buffers, one at the centre of each of five columns and three rows of the lane,
+and each branch drives about ten leaf buffers of up to 30 sinks. The SRAM and register-file clock pins hang on the
+same subtrees as the flops, each through a buffer of its own fed beside the nearest leaf. The trunk and the two
+lane driver nets are routed at twice the width and spacing. The configuration subtree and the taps of the ungated
+flops are smaller than the lane subtrees and are padded to their delay, and the branches of a lane to each other.
 
 .. list-table::
    :header-rows: 1
@@ -506,3 +510,12 @@ die of 411.73 by 105.93 um.
 The macros' 50 ps hold time applies at about 3,000 data, address and enable pins, since the tied write masks have
 no hold path. Hold fixing at the fast corner therefore adds several thousand buffers, which the synthesis count
 does not include yet.
+
+
+RTL freeze
+==========
+
+The RTL is frozen at the ENTRIES = 12 design with full scan ports, whose first complete layout this specification
+describes. With it the outline is fixed: the die is 411.73 by 105.93 um (43,615 um²) and the core 407.65 by 101.52
+um. A later change to the RTL needs a reason from a report, a review finding or a failing test, and is recorded with
+that reason.

@@ -15,8 +15,9 @@ lane's north corner, and lane B mirroring lane A. The colours give the placement
 
 ## Targets and results
 
-Figures are from the RTL, constraints and flow of commit `af78499` (through placement) and `e13b767` (clock tree
-and global route), measured by the checks of commit `23705b6`, and name the run that gave them. Every figure on
+Figures are from the RTL, constraints and flow of commit `af78499` (through placement), `e13b767` (first clock
+tree and global route) and `3e492a5` (shallow lane subtrees, detailed route and the pre-ECO sign-off run),
+measured by the checks of commit `23705b6` or, where named, of commit `9d9ae95`, and name the run that gave them. Every figure on
 a path through a macro rests on the macros' typical-only timing view and is an estimate.
 
 | Target | Limit | Measured | Run |
@@ -30,26 +31,30 @@ a path through a macro rests on the macros' typical-only timing view and is an e
 | Scan chains | at most 500 flops each | 25 chains, longest 438, all shift a pattern through | run record First full-size placement, `make check_scan_shift` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | `make bench` |
 | RTL coverage | 90% of lines and branches | 98.8% lines, 98.1% branches | `make coverage` |
-| core_clk insertion delay | at most 350 ps | 407.4 ps at SS, global route: missed | run record First clock tree on the planned trunk |
-| core_clk skew | at most 80 ps | 126.2 ps spread at SS, global route: missed | run record First clock tree on the planned trunk |
+| core_clk insertion delay | at most 350 ps | 358.1 ps at SS, global route: missed (407.4 ps with the first tree) | run record Shallow lane subtrees and wide trunk, `make check_clock_targets` |
+| core_clk skew | at most 80 ps | 86.4 ps spread at SS, global route: missed (126.2 ps with the first tree) | run record Shallow lane subtrees and wide trunk, `make check_clock_targets` |
 | Regional gate coverage of core_clk flops | at least 85% | 98.5% (8,619 of 8,747) placed | `make check_gate_coverage` on the placed database |
-| Idle standard-cell power | at most 18% of full load | not measured yet | |
+| Idle standard-cell power | at most 18% of full load | 5.1% (1.956 of 38.524 mW), global-route parasitics, estimate | `make check_idle_power` on the global-routed database of commit `3e492a5`'s flow; its bad-input case not yet seen to fail |
+| Setup and hold at sign-off | slack at least 0 | setup -95.5 ps at SS func; hold -34 ps SS func, -24 ps FF, -40 ps SS shift: missed | pre-ECO sign-off run, routed database of commit `3e492a5`'s flow |
+| Max transition at sign-off | 0.32 ns at SS | 213 pins over, worst 0.428 ns: missed | pre-ECO sign-off run |
 | Static IR drop | at most 3% per rail | not measured yet | |
 | Hold at FF | slack at least 0 | +5.1 ps at global route (flow report, not sign-off) | run record First clock tree on the planned trunk |
 
 ## Status
 
 Closed: the specification and interface description, the reference model, the RTL at full size (ENTRIES = 12),
-the testbench with its eleven runs, mutants and coverage, the constraints for both modes, and the flow through
-detailed placement on the designed floorplan with scan stitched. Placed setup timing at the slow corner is met
-with ideal clocks.
+the testbench with its eleven runs, mutants and coverage (checked in CI), the constraints for both modes, and the
+flow through detailed placement on the designed floorplan with scan stitched, the clock tree and global and
+detailed routing (0 router markers, commit `3e492a5`'s flow). RTL freeze is declared (see the specification's
+RTL freeze section): later RTL changes need a reason from a report, a review or a failing test.
 
-Open: the clock targets (the first tree on the planned trunk misses insertion and skew in the lane subtrees),
-detailed routing (the first run had 2 router markers left after 16 iterations and was stopped unfinished), GDS, the hand-off views, idle power
-and IR drop, and the full sign-off. The design is not
-signed off. `signoff run` has been run only in part (lock, design, bench, mutants, coverage, and the early
-checks of constraints and taps on the placed database).
-
+Open: the clock and timing ECO stages (`clock_eco`, `timing_eco`) are written but have not yet run to the end on
+the full design, so the clock targets, setup, hold and max transition stand at the pre-ECO figures above, all
+missed; GDS, the hand-off views and one full `make signoff` on the final database are still to run. The pre-ECO
+sign-off run passed lock, size, placement, design, grid, lvs, coverage, bench, macros, corners, routing, clocks,
+constrained, sdc, exceptions, drc and goals, and stopped with errors on the checks that read the final netlist,
+whose clock nets had the names of instances (renamed by the clock ECO). Each miss stands in `signoff/pending`
+with its figure. The design is not signed off.
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off, and OpenROAD-flow-scripts with the
@@ -66,10 +71,11 @@ Python 3.
 | `make place` | synthesis, floorplan, power grid, scan insertion and placement, a database after each stage under `build/flow` |
 | `make early` | constraints and taps on the globally placed database |
 | `make check_floorplan` | the floorplan and scan rules on the placed database |
-| `make checks` | the project's own checks on the latest database: scan shift through every chain, control outputs known after reset in a four-state simulation, regional gate coverage, SLVT share |
+| `make checks` | the project's own checks on the latest database: scan shift through every chain, control outputs known after reset in a four-state simulation, regional gate coverage, SLVT share, clock latency and spread by region at both corners, idle against full-load standard-cell power |
 | `make checks_faults` | each own check on its bad input, which it must reject |
-| `make final` | the flow on from placement: clock trunk and tree, global and detailed routing, fill, GDS |
-| `make signoff` | the flow to GDS, the whole `signoff run`, and the own checks on the final database |
+| `make final` | the flow on from placement: clock trunk and tree, global and detailed routing, fill, the clock ECO (wide trunk, balanced subtrees) and the timing ECO on extracted parasitics, GDS |
+| `make views` | the LEF abstract and one Liberty view a corner, each corner in a session of its own |
+| `make signoff` | the flow to GDS and the views, the whole `signoff run`, every own check and its bad-input case |
 
 A stage of the flow runs again when the content of its inputs changes. `build/` holds every result and is not
 committed.

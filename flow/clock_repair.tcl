@@ -103,7 +103,7 @@ proc rebuild_lane {gate name leaves_per_branch} {
     }
   }
 
-  set driver [add_buffer ${name}_driver BUFx24_ASAP7_75t_SL $root ${name}_driver {} \
+  set driver [add_buffer ${name}_driver BUFx24_ASAP7_75t_SL $root ${name}_driver_net {} \
     [expr {[location_of $gate x] + 1}] [location_of $gate y]]
 
   # Equal shares on a grid of columns and rows that follows the lane's shape
@@ -142,7 +142,7 @@ proc rebuild_lane {gate name leaves_per_branch} {
         lappend inputs [$leaf findITerm A]
       }
       set branch ${name}_branch_[incr index]
-      add_buffer $branch BUFx16f_ASAP7_75t_SL $driver $branch $inputs \
+      add_buffer $branch BUFx16f_ASAP7_75t_SL $driver ${branch}_net $inputs \
         [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
       lappend created [list [[[ord::get_db_block] findInst $branch] findITerm A] $group]
     }
@@ -287,3 +287,28 @@ check_placement -verbose
 global_connect
 estimate_parasitics -placement
 report_stage 4_cts
+
+# The trunk and the lane driver nets, the longest of the tree, are routed at
+# twice the width and spacing on M4 to M7. Set after the repairs, which leave
+# clock nets alone, so that only the router reads the rule.
+create_ndr -name clock_wide -spacing {M4:M7 *2} -width {M4:M7 *2}
+foreach driver {clock_spine clock_lane_a_driver clock_lane_b_driver} {
+  set inst [$block findInst $driver]
+  if {$inst eq "NULL"} {
+    utl::error FLW 961 "No clock buffer $driver after the tree."
+  }
+  assign_ndr -ndr clock_wide -net [[[$inst findITerm Y] getNet] getName]
+}
+utl::info FLW 962 "Trunk and lane driver nets take the rule clock_wide."
+
+# A net named like an instance breaks the netlist that sign-off reads
+set renamed 0
+foreach inst [$block getInsts] {
+  set net [$block findNet [$inst getName]]
+  if {$net ne "NULL"} {
+    $net rename [$inst getName]_net
+    incr renamed
+  }
+}
+utl::info FLW 948 "$renamed nets named like instances renamed."
+

@@ -65,8 +65,13 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 200}
 # Signals on M1 to M7, M8 and M9 for the power mesh only
 export MAX_ROUTING_LAYER = M7
 
-# Timing repair, margins in ps
-export SETUP_SLACK_MARGIN = 0
+# Timing repair, margins in ps. Setup and slew read worse on the extracted routed
+# design than on the placer's and global router's estimates (pre-ECO sign-off run:
+# setup -95.5 ps, 213 pins over the 320 ps transition limit, worst 428 ps), so
+# repair before routing leaves room: 30 ps of setup, 20% of slew and capacitance.
+export SETUP_SLACK_MARGIN = 30
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1

@@ -31,8 +31,7 @@ GLOBAL_PLACE_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,clock_domains.tcl scan_stit
 PLACE_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,place_report.tcl layout_image.tcl)
 CTS_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,clock_trunk.tcl clock_repair.tcl clock_report.tcl stage_report.tcl)
 GLOBAL_ROUTE_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,route_layers.tcl route_report.tcl)
-CLOCK_ECO_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,clock_eco.tcl clock_report.tcl route_layers.tcl extract.tcl)
-TIMING_ECO_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,timing_eco.tcl route_layers.tcl extract.tcl)
+TIMING_ECO_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,timing_eco.tcl route_layers.tcl extract.tcl clock_report.tcl)
 FINAL_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,final_figures.tcl route_image.tcl)
 
 # A stage runs again when the content of its inputs, the previous stage's
@@ -80,21 +79,15 @@ $(eval $(call flow_stage,route,global_route,,$(FLOW_RESULTS)/5_route.odb,\
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
 	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_4_route_base.odb))
 
-# Scripted ECO on the routed database: wide clock trunk, then balanced subtrees,
-# each round in a session of its own and measured by extract.tcl in another
+# Scripted timing ECO on the routed database: extract.tcl measures the routed
+# design in a session of its own, timing_eco.tcl repairs slew, capacitance,
+# setup and hold on those parasitics and routes the changed nets again, and
+# extract.tcl measures the result
 EXTRACT = $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/extract.tcl
-CLOCK_ECO = $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/clock_eco.tcl
-$(eval $(call flow_stage,clock_eco,route,$(CLOCK_ECO_INPUTS),$(FLOW_RESULTS)/5_5_clock_eco.spef,\
-	rm -f $(FLOW_RESULTS)/5_5_clock_eco.spef && \
-	$(CLOCK_ECO) CLOCK_ECO_ROUND=wide RUN_LOG_NAME_STEM=5_5_1_clock_wide && \
-	$(EXTRACT) EXTRACT_ODB=5_5_clock_wide.odb EXTRACT_SPEF=5_5_clock_wide.spef RUN_LOG_NAME_STEM=5_5_2_extract && \
-	$(CLOCK_ECO) CLOCK_ECO_ROUND=balance RUN_LOG_NAME_STEM=5_5_3_clock_balance && \
-	$(EXTRACT) EXTRACT_ODB=5_5_clock_eco.odb EXTRACT_SPEF=5_5_clock_eco.spef \
-	  EXTRACT_CLOCK_REPORT=5_5_clock_eco_clock.txt RUN_LOG_NAME_STEM=5_5_4_extract))
-
-# Then slew, capacitance, setup and hold on the extracted parasitics, in a session of its own
-$(eval $(call flow_stage,timing_eco,clock_eco,$(TIMING_ECO_INPUTS),$(FLOW_RESULTS)/5_7_timing_eco.spef,\
+$(eval $(call flow_stage,timing_eco,route,$(TIMING_ECO_INPUTS),$(FLOW_RESULTS)/5_7_timing_eco.spef,\
 	rm -f $(FLOW_RESULTS)/5_7_timing_eco.spef && \
+	$(EXTRACT) EXTRACT_ODB=5_4_route_base.odb EXTRACT_SPEF=5_4_route_base.spef \
+	  EXTRACT_CLOCK_REPORT=5_4_route_base_clock.txt RUN_LOG_NAME_STEM=5_6_extract && \
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/timing_eco.tcl RUN_LOG_NAME_STEM=5_7_1_timing_eco && \
 	$(EXTRACT) EXTRACT_ODB=5_7_timing_eco.odb EXTRACT_SPEF=5_7_timing_eco.spef \
 	  EXTRACT_CLOCK_REPORT=5_7_timing_eco_clock.txt RUN_LOG_NAME_STEM=5_7_2_extract && \

@@ -1,9 +1,9 @@
 # Timing ECO on the routed database: slew, capacitance, setup and hold repaired
-# on the parasitics that extract.tcl wrote of the clock ECO's database, then
-# only the touched nets routed again. extract.tcl measures the result.
+# on the parasitics that extract.tcl wrote of the routed database, then only
+# the touched nets routed again. extract.tcl measures the result.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_5_clock_eco.odb 5_route.sdc
+load_design 5_4_route_base.odb 5_route.sdc
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
@@ -17,7 +17,7 @@ source [file join [file dirname [info script]] route_layers.tcl]
 remove_fillers
 estimate_parasitics -global_routing
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_5_clock_eco.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_route_base.spef
 }
 
 proc report_slack {label} {
@@ -45,8 +45,10 @@ foreach net [$block getNets] {
 }
 
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
+# On extracted parasitics a setup margin of 10 ps serves; the flow's larger
+# margin before routing stands for the estimates' error
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 report_slack "After the repairs, changed nets estimated from global routes"
 
@@ -94,7 +96,28 @@ foreach net [$block getNets] {
 global_route -end_incremental -allow_congestion
 utl::info FLW 976 "[dict size $changed] cells added or resized, $rerouted nets to route again."
 
-detailed_route -output_drc $::env(REPORTS_DIR)/5_7_timing_eco_drc.rpt -droute_end_iter 64 -verbose 1
+# On this version an ECO's detailed route can stop with DRT-1231 (a pin without
+# an access point) on a net that the ECO did not touch: that net's wires go
+# too, and the route runs again, at most three times
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_7_timing_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+    break
+  }
+  if {$attempt >= 3 || ![regexp {No access point for ([^ ]+)/([^ /]+) } $message -> inst_name pin_name]} {
+    utl::error FLW 979 "Detailed route of the timing ECO failed: $message"
+  }
+  set inst [$block findInst $inst_name]
+  set net [expr {$inst eq "NULL" ? "NULL" : [[$inst findITerm $pin_name] getNet]}]
+  if {$net eq "NULL"} {
+    utl::error FLW 979 "Detailed route of the timing ECO failed on $inst_name/$pin_name, which has no net: $message"
+  }
+  utl::warn FLW 980 "Detailed route stopped at $inst_name/$pin_name; net [$net getName] is routed again."
+  global_route -start_incremental
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental -allow_congestion
+}
 if {![design_is_routed]} {
   utl::error FLW 977 "The timing ECO left nets unrouted."
 }

@@ -15,13 +15,13 @@ CHECKS_RTL = $(shell python3 -c 'import json; print(*json.load(open("$(CHECKS_RO
 .PHONY: checks checks_faults
 .PHONY: check_scan_shift check_scan_shift_fault check_reset_x check_reset_x_fault
 .PHONY: check_gate_coverage check_gate_coverage_fault check_vt_share check_vt_share_fault
-.PHONY: check_idle_power check_idle_power_fault
+.PHONY: check_idle_power check_idle_power_fault check_idle_power_fault_lanes
 .PHONY: check_clock_targets check_clock_targets_fault
 
 checks: check_scan_shift check_reset_x check_gate_coverage check_vt_share check_clock_targets check_idle_power
 
 checks_faults: check_scan_shift_fault check_reset_x_fault check_gate_coverage_fault check_vt_share_fault \
-  check_clock_targets_fault check_idle_power_fault
+  check_clock_targets_fault check_idle_power_fault check_idle_power_fault_lanes
 
 # Scan shift in the netlist of a database
 check_scan_shift:
@@ -136,3 +136,16 @@ check_idle_power_fault:
 	@grep -q "^FAIL: idle standard-cell power is .* of full load" $(CHECKS_WORK)/faults/idle_power.log || \
 	  { echo "check_idle_power failed for another reason than the idle share."; exit 1; }
 	@echo "check_idle_power rejects the open lane A gate, as it must."
+
+# Both lane gates held open: idle power then nears full load's clock power
+check_idle_power_fault_lanes:
+	@mkdir -p $(CHECKS_WORK)/faults
+	CHECK_ODB=$(CHECK_ODB) FAULT_ODB=$(CHECKS_WORK)/faults/gates_open.odb FAULT_GATES='u_gate_lane_a u_gate_lane_b' \
+	  $(CHECKS_OPENROAD) $(CHECKS_ROOT)/tests/faults/gate_open.tcl
+	@python3 $(CHECKS_ROOT)/scripts/idle_power.py $(CHECKS_WORK)/faults/gates_open.odb \
+	  --work $(CHECKS_WORK)/idle_power_fault_lanes > $(CHECKS_WORK)/faults/idle_power_lanes.log 2>&1; status=$$?; \
+	  cat $(CHECKS_WORK)/faults/idle_power_lanes.log; \
+	  if [ $$status -eq 0 ]; then echo "check_idle_power accepted both lane gates open."; exit 1; fi
+	@grep -q "^FAIL: idle standard-cell power is .* of full load" $(CHECKS_WORK)/faults/idle_power_lanes.log || \
+	  { echo "check_idle_power failed for another reason than the idle share."; exit 1; }
+	@echo "check_idle_power rejects both lane gates open, as it must."

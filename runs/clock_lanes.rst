@@ -81,20 +81,26 @@ removing the delay buffers ahead of it, and hold is repaired on the moved edges.
 with global-route estimates, the wide nets alone took 46 to 53 ps off the far branches, and after balancing the
 check gave 315.8 ps for the latest sink and 55.7 ps of spread.
 
-Clock and timing ECO stages, not yet run to the end
-====================================================
+Clock and timing ECO stages
+===========================
 
-The ECO stages after detailed route (``clock_eco``, ``timing_eco``) have not yet completed on the full design, so
-no figure above comes from an extracted, routed tree. Two faults of the tool version found while writing them, on
-the flow's small ``gcd`` example of the ASAP7 platform, shaped the stages as they stand:
+The ECO stages after detailed route were written as a clock ECO of two rounds (wide trunk, then balance on
+extracted parasitics), each with a detailed route of its own, and a timing ECO. Two faults of the tool version
+found while writing them, on the flow's small ``gcd`` example of the ASAP7 platform, shaped them:
 
 - ``extract_parasitics`` rewrites the wires of the loaded design. A ``detailed_route`` after it, in the same
   session or on a database written after it, reported thousands of markers in its first pass and stopped with
   DRT-0206 (broken connectivity), even with nothing changed. A route of the same database without extraction
   was clean. Extraction therefore runs in a session of its own (``flow/extract.tcl``) that writes only the
-  parasitics, and each ECO round reads them.
+  parasitics, and the ECO reads them.
 - ``repair_timing`` on a routed database with read parasitics stopped with RSZ-0074 (no tree from the global
   routes) unless ``estimate_parasitics -global_routing`` had run first, and crashed in the global router without
-  ``global_route -start_incremental``. The timing ECO now sets both up before it reads the parasitics. A resizer
+  ``global_route -start_incremental``. The timing ECO sets both up before it reads the parasitics. A resizer
   move can also change a net's pins without resizing a cell (pin swaps, removed buffers), so the ECO reroutes every
   net whose pins changed, not only the nets of changed cells.
+
+The clock ECO's first round on the full design was still in detailed route after 2 h 50 min, and each further
+round would cost a detailed route of its own. It was dropped: the wide rule on the trunk and the two lane driver
+nets is now set at the end of the tree stage, so that the main global and detailed route carry it, and the nets
+named like instances are no longer made (``flow/clock_repair.tcl``). The subtrees stay balanced at the tree, on
+placement estimates. One timing ECO follows the route, on the parasitics extracted from the routed database.

@@ -125,27 +125,26 @@ check_clock_targets_fault:
 check_idle_power:
 	python3 $(CHECKS_ROOT)/scripts/idle_power.py $(CHECK_ODB) --work $(CHECKS_WORK)/idle_power
 
-check_idle_power_fault:
+# The idle-power check on a database with regional gates held open, which it must reject.
+# $(1) name, $(2) gates held open, $(3) what they are, in words
+define idle_power_fault
 	@mkdir -p $(CHECKS_WORK)/faults
-	CHECK_ODB=$(CHECK_ODB) FAULT_ODB=$(CHECKS_WORK)/faults/gate_open.odb \
+	CHECK_ODB=$(CHECK_ODB) FAULT_ODB=$(CHECKS_WORK)/faults/$(1).odb FAULT_GATES='$(2)' \
 	  $(CHECKS_OPENROAD) $(CHECKS_ROOT)/tests/faults/gate_open.tcl
-	@python3 $(CHECKS_ROOT)/scripts/idle_power.py $(CHECKS_WORK)/faults/gate_open.odb \
-	  --work $(CHECKS_WORK)/idle_power_fault > $(CHECKS_WORK)/faults/idle_power.log 2>&1; status=$$?; \
-	  cat $(CHECKS_WORK)/faults/idle_power.log; \
-	  if [ $$status -eq 0 ]; then echo "check_idle_power accepted the open lane A gate."; exit 1; fi
-	@grep -q "^FAIL: idle standard-cell power is .* of full load" $(CHECKS_WORK)/faults/idle_power.log || \
+	@python3 $(CHECKS_ROOT)/scripts/idle_power.py $(CHECKS_WORK)/faults/$(1).odb \
+	  --work $(CHECKS_WORK)/$(1) > $(CHECKS_WORK)/faults/$(1).log 2>&1; status=$$?; \
+	  cat $(CHECKS_WORK)/faults/$(1).log; \
+	  if [ $$status -eq 0 ]; then echo "check_idle_power accepted $(3)."; exit 1; fi
+	@grep -q "^FAIL: idle standard-cell power is .* of full load" $(CHECKS_WORK)/faults/$(1).log || \
 	  { echo "check_idle_power failed for another reason than the idle share."; exit 1; }
-	@echo "check_idle_power rejects the open lane A gate, as it must."
+	@echo "check_idle_power rejects $(3), as it must."
+endef
+
+# Lane A's gate held open. One open lane stays inside the limit (14.7% on the
+# placed database), so the check passes it: a listed miss of the check
+check_idle_power_fault:
+	$(call idle_power_fault,idle_power_lane_a_open,u_gate_lane_a,the open lane A gate)
 
 # Both lane gates held open: idle power then nears full load's clock power
 check_idle_power_fault_lanes:
-	@mkdir -p $(CHECKS_WORK)/faults
-	CHECK_ODB=$(CHECK_ODB) FAULT_ODB=$(CHECKS_WORK)/faults/gates_open.odb FAULT_GATES='u_gate_lane_a u_gate_lane_b' \
-	  $(CHECKS_OPENROAD) $(CHECKS_ROOT)/tests/faults/gate_open.tcl
-	@python3 $(CHECKS_ROOT)/scripts/idle_power.py $(CHECKS_WORK)/faults/gates_open.odb \
-	  --work $(CHECKS_WORK)/idle_power_fault_lanes > $(CHECKS_WORK)/faults/idle_power_lanes.log 2>&1; status=$$?; \
-	  cat $(CHECKS_WORK)/faults/idle_power_lanes.log; \
-	  if [ $$status -eq 0 ]; then echo "check_idle_power accepted both lane gates open."; exit 1; fi
-	@grep -q "^FAIL: idle standard-cell power is .* of full load" $(CHECKS_WORK)/faults/idle_power_lanes.log || \
-	  { echo "check_idle_power failed for another reason than the idle share."; exit 1; }
-	@echo "check_idle_power rejects both lane gates open, as it must."
+	$(call idle_power_fault,idle_power_lanes_open,u_gate_lane_a u_gate_lane_b,both lane gates open)

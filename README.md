@@ -73,7 +73,7 @@ Python 3.
 | `make check_floorplan` | the floorplan and scan rules on the placed database |
 | `make checks` | the project's own checks on the latest database: scan shift through every chain, control outputs known after reset in a four-state simulation, regional gate coverage, SLVT share, clock latency and spread by region at both corners, idle against full-load standard-cell power |
 | `make checks_faults` | each own check on its bad input, which it must reject |
-| `make final` | the flow on from placement: clock trunk and tree, global and detailed routing, fill, the clock ECO (wide trunk, balanced subtrees) and the timing ECO on extracted parasitics, GDS |
+| `make final` | the flow on from placement: clock trunk and tree (wide rule on the trunk, balanced subtrees), global and detailed routing, fill, the timing ECO on extracted parasitics, GDS |
 | `make views` | the LEF abstract and one Liberty view a corner, each corner in a session of its own |
 | `make signoff` | the flow to GDS and the views, the whole `signoff run`, every own check and its bad-input case |
 

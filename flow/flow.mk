@@ -31,6 +31,7 @@ GLOBAL_PLACE_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,clock_domains.tcl scan_stit
 PLACE_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,place_report.tcl layout_image.tcl)
 CTS_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,clock_trunk.tcl clock_repair.tcl clock_report.tcl stage_report.tcl)
 GLOBAL_ROUTE_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,route_layers.tcl route_report.tcl)
+ROUTE_INPUTS = $(FLOW_ROOT)/flow/route_rules.tcl
 TIMING_ECO_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,timing_eco.tcl route_layers.tcl extract.tcl clock_report.tcl)
 FINAL_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,final_figures.tcl route_image.tcl)
 
@@ -75,8 +76,9 @@ $(eval $(call flow_stage,cts,place,$(CTS_INPUTS),$(FLOW_RESULTS)/4_cts.odb,\
 $(eval $(call flow_stage,global_route,cts,$(GLOBAL_ROUTE_INPUTS),$(FLOW_RESULTS)/5_1_grt.odb,\
 	$(ORFS) do-5_1_grt))
 
-$(eval $(call flow_stage,route,global_route,,$(FLOW_RESULTS)/5_route.odb,\
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
+$(eval $(call flow_stage,route,global_route,$(ROUTE_INPUTS),$(FLOW_RESULTS)/5_route.odb,\
+	$(ORFS) do-5_2_route PRE_DETAIL_ROUTE_TCL=$(ROUTE_INPUTS) && \
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc && \
 	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_4_route_base.odb))
 
 # Scripted timing ECO on the routed database: extract.tcl measures the routed

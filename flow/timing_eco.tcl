@@ -97,24 +97,44 @@ global_route -end_incremental -allow_congestion
 utl::info FLW 976 "[dict size $changed] cells added or resized, $rerouted nets to route again."
 
 # On this version an ECO's detailed route can stop with DRT-1231 (a pin without
-# an access point) on a net that the ECO did not touch: that net's wires go
-# too, and the route runs again, at most three times
+# an access point) on a net that the ECO did not touch. The error carries only
+# its number, so the pins are read from this session's log: their nets' wires
+# go too, and the route runs again, at most four times.
+set log_file $::env(LOG_DIR)/5_7_1_timing_eco.log
+set seen {}
 for {set attempt 1} {1} {incr attempt} {
   if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_7_timing_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
     break
   }
-  if {$attempt >= 3 || ![regexp {No access point for ([^ ]+)/([^ /]+) } $message -> inst_name pin_name]} {
-    utl::error FLW 979 "Detailed route of the timing ECO failed: $message"
+  after 2000
+  set nets {}
+  if {[file exists $log_file]} {
+    set log [open $log_file]
+    foreach line [split [read $log] "\n"] {
+      if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin] && ![dict exists $seen $pin]} {
+        dict set seen $pin 1
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} {
+          utl::error FLW 979 "Detailed route of the timing ECO stopped at $pin, which is not in the design."
+        }
+        set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+        if {$net ne "NULL"} {
+          dict set nets $net $pin
+        }
+      }
+    }
+    close $log
   }
-  set inst [$block findInst $inst_name]
-  set net [expr {$inst eq "NULL" ? "NULL" : [[$inst findITerm $pin_name] getNet]}]
-  if {$net eq "NULL"} {
-    utl::error FLW 979 "Detailed route of the timing ECO failed on $inst_name/$pin_name, which has no net: $message"
+  if {$attempt >= 4 || [dict size $nets] == 0} {
+    utl::error FLW 979 "Detailed route of the timing ECO failed after $attempt attempts: $message"
   }
-  utl::warn FLW 980 "Detailed route stopped at $inst_name/$pin_name; net [$net getName] is routed again."
   global_route -start_incremental
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  dict for {net pin} $nets {
+    utl::warn FLW 980 "Detailed route stopped at $pin; net [$net getName] is routed again."
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
   global_route -end_incremental -allow_congestion
 }

@@ -78,3 +78,13 @@ functional mode, in ps. Hold, overflow and DRC stay empty until a run reaches th
      - 2 router markers
      -
      -
+   * - Margins before routing, wide rule at the tree, routed, sign-off without the timing ECO
+     - Margins before routing and the first routed sign-off
+     - detailed route, final report and GDS; sign-off
+     - -6.5 (sign-off)
+     - -6.5
+     - -11.0 (FF, sign-off)
+     - 0
+     - 0 router markers
+     - 62,354 (global route)
+     - 8,712.8 (global route)

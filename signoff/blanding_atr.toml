@@ -1,10 +1,14 @@
 include = "signoff/blanding_atr.limits.toml"
 design = "design.json"
 
+# The flow's results; -D results=FOLDER judges another build of the flow
+[vars]
+results = "build/flow/results/asap7/blanding_atr/base"
+
 [files]
-synth = "build/flow/results/asap7/blanding_atr/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/blanding_atr/base/6_final.odb"
-gds = "build/flow/results/asap7/blanding_atr/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 [[macro]]
 name = "fakeram7_64x256"

@@ -15,46 +15,54 @@ lane's north corner, and lane B mirroring lane A. The colours give the placement
 
 ## Targets and results
 
-Figures are from the RTL, constraints and flow of commit `af78499` (through placement), `e13b767` (first clock
-tree and global route) and `3e492a5` (shallow lane subtrees, detailed route and the pre-ECO sign-off run),
-measured by the checks of commit `23705b6` or, where named, of commit `9d9ae95`, and name the run that gave them. Every figure on
-a path through a macro rests on the macros' typical-only timing view and is an estimate.
+Figures are from the flow of commit `496eebc` run from synthesis (run record Margins before routing and the
+first routed sign-off), except where a row names an earlier run; the sign-off figures come from the whole
+`signoff run` on the route stage's database finished without the timing ECO (see Status). Earlier figures name
+commit `af78499` (placement), `3e492a5` (pre-ECO sign-off run) and the checks of commit `9d9ae95`. Every figure
+on a path through a macro rests on the macros' typical-only timing view and is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | at least 32.0 GB/s | 32.0 GB/s | bench `workload` |
 | Trigger latency after the FIFO | at most 12 core cycles | 8 | bench, all runs |
-| Cells | about 50,000 | 55,700 after synthesis, 55,102 placed | run records First synthesis and the ENTRIES value, First full-size placement |
-| Utilization at the floorplan | 53% | 53.2% | run record First full-size placement |
-| Setup at SS, func, 1.0 GHz | slack at least 0 | +200.9 ps placed with ideal clocks; +4.3 ps at global route (flow report, not sign-off) | run records First full-size placement, First clock tree on the planned trunk |
-| SLVT share | at most 35% | 26.2% of all cells placed, before the clock tree and repair | `make check_vt_share` on the placed database |
+| Cells | about 50,000 | 55,701 after synthesis, 62,354 at global route | run record Margins before routing and the first routed sign-off |
+| Utilization | 53% at the floorplan | 53.2% at the floorplan, 56.6% at global route | run records First full-size placement, Margins before routing and the first routed sign-off |
+| Setup at sign-off, 1.0 GHz | slack at least 0 | -6.5 ps at SS in func, one endpoint: missed | sign-off on the routed database |
+| Hold at sign-off | slack at least 0 | -11.0 ps at FF in func and shift, 8 scan SI endpoints: missed | sign-off on the routed database |
+| Max transition at sign-off | 0.32 ns | 46 pins over at SS, worst 0.350 ns: missed (213 pins, worst 0.428 ns, in the pre-ECO run of `3e492a5`) | sign-off on the routed database |
+| Static IR drop | at most 3% per rail | 3.22% VDD, 3.26% VSS: missed | sign-off on the routed database |
+| core_clk insertion delay | at most 350 ps | 307.2 ps at SS, extracted from the routed design: met | `make check_clock_targets` on the routed database |
+| core_clk skew | at most 80 ps | 65.4 ps spread at SS, extracted: met | `make check_clock_targets` on the routed database |
+| SLVT share | at most 35% | 24.4% of all cells at global route (flow report) | run record Margins before routing and the first routed sign-off |
 | Scan chains | at most 500 flops each | 25 chains, longest 438, all shift a pattern through | run record First full-size placement, `make check_scan_shift` |
+| Regional gate coverage of core_clk flops | at least 85% | 98.5% (8,619 of 8,747) placed | `make check_gate_coverage` on the placed database of `3e492a5`'s flow |
+| Idle standard-cell power | at most 18% of full load | 1.8% (1.291 of 71.135 mW) on placement parasitics, estimate; not yet on routed parasitics | `make check_idle_power` on the placed database of `496eebc`'s flow |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | `make bench` |
 | RTL coverage | 90% of lines and branches | 98.8% lines, 98.1% branches | `make coverage` |
-| core_clk insertion delay | at most 350 ps | 358.1 ps at SS, global route: missed (407.4 ps with the first tree) | run record Shallow lane subtrees and wide trunk, `make check_clock_targets` |
-| core_clk skew | at most 80 ps | 86.4 ps spread at SS, global route: missed (126.2 ps with the first tree) | run record Shallow lane subtrees and wide trunk, `make check_clock_targets` |
-| Regional gate coverage of core_clk flops | at least 85% | 98.5% (8,619 of 8,747) placed | `make check_gate_coverage` on the placed database |
-| Idle standard-cell power | at most 18% of full load | 5.1% (1.956 of 38.524 mW), global-route parasitics, estimate | `make check_idle_power` on the global-routed database of commit `3e492a5`'s flow; its bad-input case not yet seen to fail |
-| Setup and hold at sign-off | slack at least 0 | setup -95.5 ps at SS func; hold -34 ps SS func, -24 ps FF, -40 ps SS shift: missed | pre-ECO sign-off run, routed database of commit `3e492a5`'s flow |
-| Max transition at sign-off | 0.32 ns at SS | 213 pins over, worst 0.428 ns: missed | pre-ECO sign-off run |
-| Static IR drop | at most 3% per rail | not measured yet | |
-| Hold at FF | slack at least 0 | +5.1 ps at global route (flow report, not sign-off) | run record First clock tree on the planned trunk |
+| Detailed route | no marker | 0 markers after 21 iterations, signals on M2 to M7 | run record Margins before routing and the first routed sign-off |
+
+![Routed design: signal and clock wiring](runs/routed.png)
+
+The routed design of that run, supplies hidden; `runs/routed_clock.png` shows the clock nets alone.
 
 ## Status
 
 Closed: the specification and interface description, the reference model, the RTL at full size (ENTRIES = 12),
 the testbench with its eleven runs, mutants and coverage (checked in CI), the constraints for both modes, and the
-flow through detailed placement on the designed floorplan with scan stitched, the clock tree and global and
-detailed routing (0 router markers, commit `3e492a5`'s flow). RTL freeze is declared (see the specification's
-RTL freeze section): later RTL changes need a reason from a report, a review or a failing test.
+flow from synthesis through scan, the planned clock trunk and tree, global and detailed routing (0 markers),
+fill and GDS. RTL freeze is declared (see the specification's RTL freeze section): later RTL changes need a
+reason from a report, a review or a failing test. The clock targets are met on the extracted routed design.
 
-Open: the clock and timing ECO stages (`clock_eco`, `timing_eco`) are written but have not yet run to the end on
-the full design, so the clock targets, setup, hold and max transition stand at the pre-ECO figures above, all
-missed; GDS, the hand-off views and one full `make signoff` on the final database are still to run. The pre-ECO
-sign-off run passed lock, size, placement, design, grid, lvs, coverage, bench, macros, corners, routing, clocks,
-constrained, sdc, exceptions, drc and goals, and stopped with errors on the checks that read the final netlist,
-whose clock nets had the names of instances (renamed by the clock ECO). Each miss stands in `signoff/pending`
-with its figure. The design is not signed off.
+Open: the whole `signoff run` on the routed database, finished without the timing ECO, passed lock, size,
+structure, design, grid, equiv, lvs, crossings, placement, parasitics, corners, routing, macros, power, bench,
+coverage, constrained, clocks, sdc, exceptions and gatesim. It misses setup by 6.5 ps, hold by 11.0 ps, the
+transition limit at 46 pins, static IR drop (3.26% against 3%), and the comparison of the final netlist with
+the RTL (three registers differ, cause not yet found, while equivalence to the synthesised netlist and the
+gate-level bench pass); drc, mutants, goals and faults had not reported when these figures were taken. The
+timing ECO stage, which repairs slew, setup and hold on the extracted parasitics, stopped in its detailed route
+at DRT-1231 and did not converge on its retry, so `make final` does not yet finish and no run is recorded.
+Each miss stands in `signoff/pending` with its figure. The design is not signed off.
+
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off, and OpenROAD-flow-scripts with the

@@ -90,7 +90,12 @@ $(eval $(call flow_stage,timing_eco,route,$(TIMING_ECO_INPUTS),$(FLOW_RESULTS)/5
 	rm -f $(FLOW_RESULTS)/5_7_timing_eco.spef && \
 	$(EXTRACT) EXTRACT_ODB=5_4_route_base.odb EXTRACT_SPEF=5_4_route_base.spef \
 	  EXTRACT_CLOCK_REPORT=5_4_route_base_clock.txt RUN_LOG_NAME_STEM=5_6_extract && \
-	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/timing_eco.tcl RUN_LOG_NAME_STEM=5_7_1_timing_eco && \
+	rm -f $(FLOW_RESULTS)/5_7_reroute_nets.txt && \
+	for attempt in 1 2 3 4; do \
+	  if $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/timing_eco.tcl RUN_LOG_NAME_STEM=5_7_1_timing_eco; then break; fi; \
+	  grep -q "FLW-0979.* [1-9][0-9]* nets added" $(FLOW_WORK)/logs/asap7/blanding_atr/base/5_7_1_timing_eco.log && \
+	    [ $$$$attempt -lt 4 ] || exit 1; \
+	done && \
 	$(EXTRACT) EXTRACT_ODB=5_7_timing_eco.odb EXTRACT_SPEF=5_7_timing_eco.spef \
 	  EXTRACT_CLOCK_REPORT=5_7_timing_eco_clock.txt RUN_LOG_NAME_STEM=5_7_2_extract && \
 	cp $(FLOW_RESULTS)/5_7_timing_eco.odb $(FLOW_RESULTS)/5_route.odb))

@@ -7,6 +7,15 @@ load_design 5_4_route_base.odb 5_route.sdc
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
+# Nets that an earlier attempt's detailed route could not reach (see below)
+set reroute_file $::env(RESULTS_DIR)/5_7_reroute_nets.txt
+set reroute_nets {}
+if {[file exists $reroute_file]} {
+  set list [open $reroute_file]
+  set reroute_nets [lsort -unique [split [string trim [read $list]] "\n"]]
+  close $list
+}
+
 # Layers and adjustments of the flow's global route
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 source [file join [file dirname [info script]] route_layers.tcl]
@@ -93,50 +102,46 @@ foreach net [$block getNets] {
     incr rerouted
   }
 }
+# Nets named by an earlier attempt's DRT-1231 are routed again as well
+foreach name $reroute_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
 global_route -end_incremental -allow_congestion
 utl::info FLW 976 "[dict size $changed] cells added or resized, $rerouted nets to route again."
 
 # On this version an ECO's detailed route can stop with DRT-1231 (a pin without
-# an access point) on a net that the ECO did not touch. The error carries only
-# its number, so the pins are read from this session's log: their nets' wires
-# go too, and the route runs again, at most four times.
-set log_file $::env(LOG_DIR)/5_7_1_timing_eco.log
-set seen {}
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_7_timing_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
-    break
-  }
+# an access point) on a net that the ECO did not touch. A second route in the
+# same session began with 47,807 markers against 10,244 and did not converge,
+# so the pins are read from this session's log (the error carries only its
+# number), their nets are added to the reroute list, and the stage runs the
+# session again from the start (flow.mk, at most four times).
+if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_7_timing_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
   after 2000
-  set nets {}
-  if {[file exists $log_file]} {
-    set log [open $log_file]
-    foreach line [split [read $log] "\n"] {
-      if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin] && ![dict exists $seen $pin]} {
-        dict set seen $pin 1
-        set slash [string last / $pin]
-        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-        if {$inst eq "NULL"} {
-          utl::error FLW 979 "Detailed route of the timing ECO stopped at $pin, which is not in the design."
-        }
-        set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-        if {$net ne "NULL"} {
-          dict set nets $net $pin
-        }
+  set added 0
+  set log [open $::env(LOG_DIR)/5_7_1_timing_eco.log]
+  set list [open $reroute_file a]
+  foreach line [split [read $log] "\n"] {
+    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+      if {$net ne "NULL" && [$net getName] ni $reroute_nets} {
+        puts $list [$net getName]
+        utl::warn FLW 980 "Detailed route stopped at $pin; net [$net getName] joins the reroute list."
+        incr added
       }
     }
-    close $log
   }
-  if {$attempt >= 4 || [dict size $nets] == 0} {
-    utl::error FLW 979 "Detailed route of the timing ECO failed after $attempt attempts: $message"
-  }
-  global_route -start_incremental
-  dict for {net pin} $nets {
-    utl::warn FLW 980 "Detailed route stopped at $pin; net [$net getName] is routed again."
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental -allow_congestion
+  close $list
+  close $log
+  utl::error FLW 979 "Detailed route of the timing ECO failed ($message); $added nets added to $reroute_file."
 }
 if {![design_is_routed]} {
   utl::error FLW 977 "The timing ECO left nets unrouted."

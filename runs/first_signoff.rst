@@ -57,5 +57,7 @@ DRT-1231 at the SE pin of a scan flop that the ECO had not changed. The handler 
 read the pin from the error, which carries only its number; the one of ``496eebc`` reads it from the log,
 reroutes that net and routes again in the same session. That second route began with 47,807 markers, against
 10,244 in the first attempt, and still had 10,276 after ten iterations, so it was stopped as not converging.
-Retrying in the same session appears to undo more than the one net; the retry belongs in a new session that
-reroutes the named nets from the start.
+Retrying in the same session appears to undo more than the one net. The stage now writes the named nets to a
+reroute list and runs the ECO session again from the start, at most four times (``flow/timing_eco.tcl``,
+``flow/flow.mk``). The list is read back on the ``gcd`` example (one listed net rerouted); the path through a
+real DRT-1231 has not run yet.

@@ -6,7 +6,7 @@ SIGNOFF_OUT = build/signoff
 include flow/flow.mk
 include scripts/checks.mk
 
-.PHONY: all test bench coverage early signoff clean
+.PHONY: all test bench coverage early signoff signoff_base clean
 
 all: place
 
@@ -31,5 +31,13 @@ signoff: final views
 	$(MAKE) --no-print-directory -k checks checks_faults views_fault || status=1; \
 	exit $$status
 
+# Sign-off and the own checks on the route stage's database finished without the timing ECO
+signoff_base: final_base
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -D results=build/flow_base/results/asap7/blanding_atr/base -j 2 --out $(SIGNOFF_OUT)/base || status=1; \
+	$(MAKE) --no-print-directory -k checks CHECK_ODB=$(BASE_RESULTS)/6_final.odb \
+	  CHECKS_REPORTS=$(BASE_WORK)/reports/asap7/blanding_atr/base || status=1; \
+	exit $$status
+
 clean:
-	rm -rf build/flow build/signoff
+	rm -rf build/flow build/flow_base build/signoff

@@ -148,3 +148,18 @@ check_floorplan_fault: global_place
 	  echo "check_floorplan accepted a flipped macro"; exit 1; fi
 	@grep -q "FAIL: Lane A value_low .* is R0, planned MY" $(FAULT_LOG) || { echo "check_floorplan failed for another reason"; exit 1; }
 	@echo "check_floorplan rejects the flipped macro, as it must."
+
+# The route stage's database finished without the timing ECO, in a build of its own
+# (build/flow_base), so that sign-off can judge the routed design while the ECO is open
+BASE_WORK = $(FLOW_ROOT)/build/flow_base
+BASE_RESULTS = $(BASE_WORK)/results/asap7/blanding_atr/base
+
+.PHONY: final_base
+final_base: route
+	rm -rf $(BASE_WORK)
+	mkdir -p $(BASE_RESULTS) $(BASE_WORK)/reports/asap7/blanding_atr/base
+	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.sdc $(FLOW_RESULTS)/5_route.sdc $(BASE_RESULTS)/
+	cp $(FLOW_RESULTS)/5_4_route_base.odb $(BASE_RESULTS)/5_route.odb
+	cp $(FLOW_WORK)/reports/asap7/blanding_atr/base/scan_chains.txt $(BASE_WORK)/reports/asap7/blanding_atr/base/
+	$(ORFS) WORK_HOME=$(BASE_WORK) do-finish do-gds
+	$(ORFS) WORK_HOME=$(BASE_WORK) run OR_ARGS=-gui RUN_SCRIPT=$(FLOW_ROOT)/flow/route_image.tcl RUN_LOG_NAME_STEM=6_route_image

@@ -13,6 +13,7 @@ import time
 import tomllib
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import gate_models  # noqa: E402
 import vcd_window  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -96,30 +97,13 @@ def main():
         os.path.join(work, "netlist.log"), 300, environment)
 
     # Cell models from the kit's Liberty, all three flavors
-    libraries = sorted(path for path in glob.glob(os.path.join(FLOW_HOME, "platforms/asap7/lib/NLDM/*_TT_nldm_*.lib*"))
-                       if re.search(r"_(L|R|SL)VT_", path) and "FAKE" not in path)
-    if len(libraries) != 15:
-        raise CheckError(f"Found {len(libraries)} Liberty files of the kit's typical corner, expected 15.")
-    models = os.path.join(work, "cells.v")
-    reads = " ".join(f"read_liberty -ignore_miss_func {path};" for path in libraries)
-    run("cell models", ["yosys", "-q", "-p", f"{reads} write_verilog -noattr {models}"],
-        os.path.join(work, "models.log"), 120)
+    models = gate_models.cell_models(work, run, CheckError)
 
-    # Liberty gives no model of a clock gate. Every size and flavor behaves as the one in tests/models.
-    gate_model = os.path.join(ROOT, "tests/models/ICGx2_ASAP7_75t_R.v")
-    with open(netlist) as source:
-        gates = set(re.findall(r"^\s*(ICG\w+_ASAP7_75t_(?:R|L|SL))\s", source.read(), re.M))
-    gates.discard("ICGx2_ASAP7_75t_R")
-    gate_models = os.path.join(work, "clock_gates.v")
-    with open(gate_models, "w") as output:
-        for gate in sorted(gates):
-            output.write(f"module {gate} (input CLK, input ENA, input SE, output GCLK);\n"
-                         f"  ICGx2_ASAP7_75t_R model (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));\n"
-                         f"endmodule\n")
+    clock_gates = gate_models.clock_gate_models(netlist, work)
 
     # Gate-level build of the bench, kept while its inputs stay the same
     sources = [os.path.join(ROOT, path) for path in design["bench"]["files"]]
-    sources += [os.path.join(ROOT, "tests/idle_power_tb.sv"), netlist, models, gate_model, gate_models]
+    sources += [os.path.join(ROOT, "tests/idle_power_tb.sv"), netlist, models] + clock_gates
     sources += sorted(glob.glob(os.path.join(ROOT, "rtl/memories/*.sv")))
     build = os.path.join(work, "obj_dir")
     command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-j", "4", "--Mdir", build,

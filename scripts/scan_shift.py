@@ -9,6 +9,9 @@ import subprocess
 import sys
 import time
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import gate_models  # noqa: E402
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 RESULTS = os.path.join(ROOT, "build/flow/results/asap7/blanding_atr/base")
@@ -105,14 +108,7 @@ def main():
     chain_count = scan_ports(netlist)
 
     # Cell models from the kit's Liberty, all three flavors
-    libraries = sorted(path for path in glob.glob(os.path.join(FLOW_HOME, "platforms/asap7/lib/NLDM/*_TT_nldm_*.lib*"))
-                       if re.search(r"_(L|R|SL)VT_", path) and "FAKE" not in path)
-    if len(libraries) != 15:
-        raise CheckError(f"Found {len(libraries)} Liberty files of the kit's typical corner, expected 15.")
-    models = os.path.join(work, "cells.v")
-    reads = " ".join(f"read_liberty -ignore_miss_func {path};" for path in libraries)
-    run("cell models", ["yosys", "-q", "-p", f"{reads} write_verilog -noattr {models}"],
-        os.path.join(work, "models.log"), 120)
+    models = gate_models.cell_models(work, run, CheckError)
 
     # Patterns
     segment = max(length for _, length in report.values()) + 16
@@ -125,8 +121,8 @@ def main():
             output.write("".join(reversed(bits)) + "\n")
 
     # Gate-level simulation
-    sources = [os.path.join(ROOT, "tests/scan_shift_tb.sv"), netlist, models,
-               os.path.join(ROOT, "tests/models/ICGx2_ASAP7_75t_R.v")] + sorted(glob.glob(os.path.join(ROOT, "rtl/memories/*.sv")))
+    sources = [os.path.join(ROOT, "tests/scan_shift_tb.sv"), netlist, models]
+    sources += gate_models.clock_gate_models(netlist, work) + sorted(glob.glob(os.path.join(ROOT, "rtl/memories/*.sv")))
     build = os.path.join(work, "obj_dir")
     run("build", ["verilator", "--binary", "--timing", "-j", "4", "--Mdir", build, "--top-module", "scan_shift_tb",
                   f"-GCHAINS={chain_count}", f"-GCYCLES={cycles}", "-Wno-fatal", "-Wno-lint", "-Wno-style",

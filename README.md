@@ -16,8 +16,9 @@ lane's north corner, and lane B mirroring lane A. The colours give the placement
 ## Targets and results
 
 Figures are from the flow of commit `496eebc` run from synthesis (run record Margins before routing and the
-first routed sign-off), except where a row names an earlier run; the sign-off figures come from the whole
-`signoff run` on the route stage's database finished without the timing ECO (see Status). Earlier figures name
+first routed sign-off), except where a row names an earlier run. "The routed database" is the route stage's
+database finished without the timing ECO (`make final_base`, see Status); the sign-off figures come from the
+whole `signoff run` on it and the own checks from the scripts of commit `5309a95` and later on it. Earlier figures name
 commit `af78499` (placement), `3e492a5` (pre-ECO sign-off run) and the checks of commit `9d9ae95`. Every figure
 on a path through a macro rests on the macros' typical-only timing view and is an estimate.
 
@@ -33,10 +34,10 @@ on a path through a macro rests on the macros' typical-only timing view and is a
 | Static IR drop | at most 3% per rail | 3.22% VDD, 3.26% VSS: missed | sign-off on the routed database |
 | core_clk insertion delay | at most 350 ps | 307.2 ps at SS, extracted from the routed design: met | `make check_clock_targets` on the routed database |
 | core_clk skew | at most 80 ps | 65.4 ps spread at SS, extracted: met | `make check_clock_targets` on the routed database |
-| SLVT share | at most 35% | 24.4% of all cells at global route (flow report) | run record Margins before routing and the first routed sign-off |
-| Scan chains | at most 500 flops each | 25 chains, longest 438, all shift a pattern through | run record First full-size placement, `make check_scan_shift` |
-| Regional gate coverage of core_clk flops | at least 85% | 98.5% (8,619 of 8,747) placed | `make check_gate_coverage` on the placed database of `3e492a5`'s flow |
-| Idle standard-cell power | at most 18% of full load | 1.8% (1.291 of 71.135 mW) on placement parasitics, estimate; not yet on routed parasitics | `make check_idle_power` on the placed database of `496eebc`'s flow |
+| SLVT share | at most 35% | 24.1% of 63,201 cells, routed | `make check_vt_share` on the routed database |
+| Scan chains | at most 500 flops each | 25 chains, longest 438, all shift a pattern through the routed netlist | `make check_scan_shift` on the routed database |
+| Regional gate coverage of core_clk flops | at least 85% | 98.5% (8,619 of 8,747), routed | `make check_gate_coverage` on the routed database |
+| Idle standard-cell power | at most 18% of full load | 5.7% (2.107 of 37.104 mW) on parasitics extracted from the routing, estimate (macros' typical view) | `make check_idle_power` on the routed database |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | `make bench` |
 | RTL coverage | 90% of lines and branches | 98.8% lines, 98.1% branches | `make coverage` |
 | Detailed route | no marker | 0 markers after 21 iterations, signals on M2 to M7 | run record Margins before routing and the first routed sign-off |
@@ -55,12 +56,13 @@ reason from a report, a review or a failing test. The clock targets are met on t
 
 Open: the whole `signoff run` on the routed database, finished without the timing ECO, passed lock, size,
 structure, design, grid, equiv, lvs, crossings, placement, parasitics, corners, routing, macros, power, bench,
-coverage, constrained, clocks, sdc, exceptions and gatesim. It misses setup by 6.5 ps, hold by 11.0 ps, the
+coverage, constrained, clocks, sdc, exceptions, gatesim, drc, mutants and goals. It misses setup by 6.5 ps, hold by 11.0 ps, the
 transition limit at 46 pins, static IR drop (3.26% against 3%), and the comparison of the final netlist with
 the RTL (three registers differ, cause not yet found, while equivalence to the synthesised netlist and the
-gate-level bench pass); drc, mutants, goals and faults had not reported when these figures were taken. The
-timing ECO stage, which repairs slew, setup and hold on the extracted parasitics, stopped in its detailed route
-at DRT-1231 and did not converge on its retry, so `make final` does not yet finish and no run is recorded.
+gate-level bench pass); no run is recorded yet. The verdict of that run reads FAIL only for the pending rows of
+the earlier run, under which nothing failed any more; they are removed. The timing ECO stage, which repairs slew, setup and hold on the extracted parasitics, stopped in its detailed route
+at DRT-1231 and did not converge on its retry in the same session, so `make final` has not yet finished. The
+stage now retries in a new session with the named nets rerouted, which has not yet run on the full design.
 Each miss stands in `signoff/pending` with its figure. The design is not signed off.
 
 ## Tools
@@ -82,6 +84,8 @@ Python 3.
 | `make checks` | the project's own checks on the latest database: scan shift through every chain, control outputs known after reset in a four-state simulation, regional gate coverage, SLVT share, clock latency and spread by region at both corners, idle against full-load standard-cell power |
 | `make checks_faults` | each own check on its bad input, which it must reject |
 | `make final` | the flow on from placement: clock trunk and tree (wide rule on the trunk, balanced subtrees), global and detailed routing, fill, the timing ECO on extracted parasitics, GDS |
+| `make final_base` | the route stage's database finished (fill, final report, GDS, pictures) without the timing ECO, in `build/flow_base` |
+| `make signoff_base` | the whole `signoff run` and every own check on that database |
 | `make views` | the LEF abstract and one Liberty view a corner, each corner in a session of its own |
 | `make signoff` | the flow to GDS and the views, the whole `signoff run`, every own check and its bad-input case |
 

@@ -29,6 +29,12 @@ converge (see below).
    * - core_clk at FF, extracted
      - latest sink 210.5 ps, spread 61.7 ps
 
+Own checks on the same database (scripts of commit ``a6ea7b6``): all 25 scan chains shift a pattern through
+the routed netlist (longest 438 flops); idle standard-cell power 5.7% of full load (2.107 of 37.104 mW) on
+parasitics extracted from the routing, an estimate since the macros have a typical view only; SLVT 24.1% of
+63,201 cells; 98.5% of core_clk flops behind the regional gates. The scan simulation first failed to build:
+it had no model of the SLVT clock gate that the lanes use since the shallow lane subtrees.
+
 A first detailed route with the wide rule drawn at twice the width left 31 markers, 30 of them rect-only on M4
 and M5 along the wide nets, through iterations 13 to 17 at 7 minutes each, and was stopped; the route stage
 alone ran again with the hook above.

@@ -1,16 +1,41 @@
-"""Verilog models of the kit's cells for the gate-level simulations of the own checks."""
+"""Verilog models of the kit's cells, and the step runner, for the gate-level simulations of the own checks."""
 
 import glob
 import os
 import re
+import subprocess
+import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 GATE_MODEL = os.path.join(ROOT, "tests/models/ICGx2_ASAP7_75t_R.v")
 
 
-def cell_models(work, run, error):
+class CheckError(Exception):
+    pass
+
+
+def run(step, command, log, timeout, env=None):
+    started = time.time()
+    with open(log, "w") as output:
+        try:
+            result = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT, timeout=timeout,
+                                    env=env, cwd=ROOT)
+        except subprocess.TimeoutExpired:
+            raise CheckError(f"{step} did not finish within {timeout} s, see {log}")
+        except OSError as error:
+            raise CheckError(f"{step} could not start: {error}")
+    if result.returncode != 0:
+        with open(log) as output:
+            tail = "".join(output.readlines()[-15:])
+        raise CheckError(f"{step} failed with exit code {result.returncode}, see {log}:\n{tail}")
+    print(f"{step}: {time.time() - started:.0f} s")
+
+
+def cell_models(work, run=None, error=None):
     """Models of every cell of the three flavors, from the kit's typical Liberty, written by Yosys."""
+    run = run or globals()["run"]
+    error = error or CheckError
     libraries = sorted(path for path in glob.glob(os.path.join(FLOW_HOME, "platforms/asap7/lib/NLDM/*_TT_nldm_*.lib*"))
                        if re.search(r"_(L|R|SL)VT_", path) and "FAKE" not in path)
     if len(libraries) != 15:

@@ -17,25 +17,8 @@ FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 RESULTS = os.path.join(ROOT, "build/flow/results/asap7/blanding_atr/base")
 
 
-class CheckError(Exception):
-    pass
-
-
-def run(step, command, log, timeout, env=None):
-    started = time.time()
-    with open(log, "w") as output:
-        try:
-            result = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT, timeout=timeout,
-                                    env=env, cwd=ROOT)
-        except subprocess.TimeoutExpired:
-            raise CheckError(f"{step} did not finish within {timeout} s, see {log}")
-        except OSError as error:
-            raise CheckError(f"{step} could not start: {error}")
-    if result.returncode != 0:
-        with open(log) as output:
-            tail = "".join(output.readlines()[-15:])
-        raise CheckError(f"{step} failed with exit code {result.returncode}, see {log}:\n{tail}")
-    print(f"{step}: {time.time() - started:.0f} s")
+CheckError = gate_models.CheckError
+run = gate_models.run
 
 
 def read_chain_report(path):

@@ -28,9 +28,12 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Macros: M5 straps across their M4 supply pins, joined to the M6 straps above
+# Macros: M5 straps across their M4 supply pins, joined to the M6 straps above.
+# At a pitch of 2.7 um the match-state register files (7.5 mW on 6.1 x 16.8 um)
+# dropped 3.22% in sign-off's static analysis; at 1.08 um the same routed design
+# with only this grid rebuilt read 2.40%, its worst point then on standard cells.
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram7_64x256 fakeregfile_32x46 fakeregfile_64x64} \
   -halo {1 1 1 1} -grid_over_boundary
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.35
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.54
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}

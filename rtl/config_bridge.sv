@@ -81,9 +81,11 @@ module config_bridge #(
   } action_t;
 
   logic         request_synced;
-  state_t       state;
+  // Binary state encoding kept (fsm_encoding none), so that the netlist's
+  // state registers are those of this source and compare with it by name
+  (* fsm_encoding = "none" *) state_t    state;
   state_t       state_next;
-  action_t      action;
+  (* fsm_encoding = "none" *) action_t   action;
   action_t      action_next;
   logic [1:0]   target;
   logic [1:0]   target_next;
@@ -97,7 +99,7 @@ module config_bridge #(
   logic         lane_needs_disarmed;
   register_t    register_decoded;
   logic [7:0]   status_decoded;
-  register_t    selected;
+  (* fsm_encoding = "none" *) register_t selected;
   logic [7:0]   access_status;
   logic         selected_lane;
   logic         needs_drain;

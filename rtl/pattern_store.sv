@@ -24,7 +24,9 @@ module pattern_store (
     STATE_WRITE
   } access_state_t;
 
-  access_state_t     state;
+  // Binary state encoding kept (fsm_encoding none), so that the netlist's
+  // state registers are those of this source and compare with it by name
+  (* fsm_encoding = "none" *) access_state_t state;
   logic [1:0]        access_bank;
   logic [2:0]        access_word;
   logic [3:0][255:0] row_data;

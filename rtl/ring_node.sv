@@ -42,7 +42,9 @@ module ring_node (
   logic          first_byte;
   logic          packet_open;
   logic [2:0]    byte_index;
-  packet_mode_t  packet_mode;
+  // Binary encoding kept (fsm_encoding none), so that the netlist's registers
+  // are those of this source and compare with it by name
+  (* fsm_encoding = "none" *) packet_mode_t packet_mode;
   packet_mode_t  first_byte_mode;
   packet_mode_t  current_mode;
   access_state_t state;

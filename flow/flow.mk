@@ -32,7 +32,7 @@ PLACE_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,place_report.tcl layout_image.tcl)
 CTS_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,clock_trunk.tcl clock_repair.tcl clock_report.tcl stage_report.tcl)
 GLOBAL_ROUTE_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,route_layers.tcl route_report.tcl)
 ROUTE_INPUTS = $(FLOW_ROOT)/flow/route_rules.tcl
-TIMING_ECO_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,timing_eco.tcl route_layers.tcl extract.tcl clock_report.tcl)
+TIMING_ECO_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,timing_eco.tcl timing_eco_apply.tcl route_layers.tcl extract.tcl clock_report.tcl)
 FINAL_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,final_figures.tcl route_image.tcl)
 
 # A stage runs again when the content of its inputs, the previous stage's
@@ -83,21 +83,23 @@ $(eval $(call flow_stage,route,global_route,$(ROUTE_INPUTS),$(FLOW_RESULTS)/5_ro
 
 # Scripted timing ECO on the routed database: extract.tcl measures the routed
 # design in a session of its own, timing_eco.tcl repairs slew, capacitance,
-# setup and hold on those parasitics and routes the changed nets again, and
+# setup and hold on those parasitics and writes its edits, timing_eco_apply.tcl
+# replays them on the routed database and routes the changed nets again, and
 # extract.tcl measures the result
 EXTRACT = $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/extract.tcl
 $(eval $(call flow_stage,timing_eco,route,$(TIMING_ECO_INPUTS),$(FLOW_RESULTS)/5_7_timing_eco.spef,\
-	rm -f $(FLOW_RESULTS)/5_7_timing_eco.spef && \
+	rm -f $(FLOW_RESULTS)/5_7_timing_eco.spef $(FLOW_RESULTS)/5_7_eco_edits.tcl && \
 	$(EXTRACT) EXTRACT_ODB=5_4_route_base.odb EXTRACT_SPEF=5_4_route_base.spef \
 	  EXTRACT_CLOCK_REPORT=5_4_route_base_clock.txt RUN_LOG_NAME_STEM=5_6_extract && \
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/timing_eco.tcl RUN_LOG_NAME_STEM=5_7_1_timing_eco && \
 	rm -f $(FLOW_RESULTS)/5_7_reroute_nets.txt && \
 	for attempt in 1 2 3 4; do \
-	  if $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/timing_eco.tcl RUN_LOG_NAME_STEM=5_7_1_timing_eco; then break; fi; \
-	  grep -q "FLW-0979.* [1-9][0-9]* nets added" $(FLOW_WORK)/logs/asap7/blanding_atr/base/5_7_1_timing_eco.log && \
+	  if $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/timing_eco_apply.tcl RUN_LOG_NAME_STEM=5_7_2_timing_eco_apply; then break; fi; \
+	  grep -q "FLW-0979.* [1-9][0-9]* nets added" $(FLOW_WORK)/logs/asap7/blanding_atr/base/5_7_2_timing_eco_apply.log && \
 	    [ $$$$attempt -lt 4 ] || exit 1; \
 	done && \
 	$(EXTRACT) EXTRACT_ODB=5_7_timing_eco.odb EXTRACT_SPEF=5_7_timing_eco.spef \
-	  EXTRACT_CLOCK_REPORT=5_7_timing_eco_clock.txt RUN_LOG_NAME_STEM=5_7_2_extract && \
+	  EXTRACT_CLOCK_REPORT=5_7_timing_eco_clock.txt RUN_LOG_NAME_STEM=5_7_3_extract && \
 	cp $(FLOW_RESULTS)/5_7_timing_eco.odb $(FLOW_RESULTS)/5_route.odb))
 
 $(eval $(call flow_stage,final,timing_eco,$(FINAL_INPUTS),$(FLOW_RESULTS)/6_final.gds,\

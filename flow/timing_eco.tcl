@@ -1,20 +1,18 @@
-# Timing ECO on the routed database: slew, capacitance, setup and hold repaired
-# on the parasitics that extract.tcl wrote of the routed database, then only
-# the touched nets routed again. extract.tcl measures the result.
+# Timing ECO on the routed database, first session: slew, capacitance, setup
+# and hold repaired on the parasitics that extract.tcl wrote of the routed
+# database, and the resulting edits written to 5_7_eco_edits.tcl.
+#
+# The resizer destroys the wires of every net whose pins it connects, moves
+# that it undoes included (on gcd, 29 changed cells left 163 nets without
+# wires), so a detailed route in this session would route thousands of
+# untouched nets again. timing_eco_apply.tcl therefore replays the edits on
+# the routed database as it was, and only the nets that the edits change lose
+# their wires. extract.tcl measures the result.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_route_base.odb 5_route.sdc
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
-
-# Nets that an earlier attempt's detailed route could not reach (see below)
-set reroute_file $::env(RESULTS_DIR)/5_7_reroute_nets.txt
-set reroute_nets {}
-if {[file exists $reroute_file]} {
-  set list [open $reroute_file]
-  set reroute_nets [lsort -unique [split [string trim [read $list]] "\n"]]
-  close $list
-}
 
 # Layers and adjustments of the flow's global route
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -40,11 +38,18 @@ report_slack "Before the ECO"
 
 # Each instance's master and each net's pins, to find what the repairs changed
 proc net_pins {net} {
-  return [lsort [lmap iterm [$net getITerms] {expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}}]]
+  set pins [lmap iterm [$net getITerms] {expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}}]
+  foreach bterm [$net getBTerms] {
+    lappend pins "PIN/[$bterm getName]"
+  }
+  return [lsort $pins]
+}
+proc inst_place {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
+  dict set before [$inst getName] [inst_place $inst]
 }
 set pins_before {}
 foreach net [$block getNets] {
@@ -65,7 +70,7 @@ report_slack "After the repairs, changed nets estimated from global routes"
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
     dict set changed $name 1
   }
 }
@@ -80,74 +85,57 @@ detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
-# A net whose pins changed, by a new, removed, resized or moved cell or by
-# swapped pins, is routed again
-set rerouted 0
+check_placement
+
+# The edits: cells removed, cells added or changed in master or place, and
+# the nets whose pins changed or that reach a changed cell, with their pins
+set after {}
+foreach inst [$block getInsts] {
+  dict set after [$inst getName] [inst_place $inst]
+}
+set removed {}
+foreach name [dict keys $before] {
+  if {![dict exists $after $name]} {
+    lappend removed $name
+  }
+}
+set cells {}
+dict for {name place} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $place} {
+    lappend cells [list $name {*}$place]
+    dict set changed $name 1
+  }
+}
+set nets {}
+set kept {}
 foreach net [$block getNets] {
   if {[$net getSigType] ni {SIGNAL CLOCK}} {
     continue
   }
   set name [$net getName]
-  set moved [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
-  if {!$moved} {
-    foreach iterm [$net getITerms] {
-      if {[dict exists $changed [[$iterm getInst] getName]]} {
-        set moved 1
-        break
-      }
+  dict set kept $name 1
+  set pins [net_pins $net]
+  set edit [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins}]
+  foreach pin $pins {
+    if {[dict exists $changed [string range $pin 0 [expr {[string last / $pin] - 1}]]]} {
+      set edit 1
     }
   }
-  if {$moved && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
+  if {$edit} {
+    lappend nets [list $name [$net getSigType] $pins]
   }
 }
-# Nets named by an earlier attempt's DRT-1231 are routed again as well
-foreach name $reroute_nets {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
+set deleted {}
+foreach name [dict keys $pins_before] {
+  if {![dict exists $kept $name]} {
+    lappend deleted $name
   }
 }
-global_route -end_incremental -allow_congestion
-utl::info FLW 976 "[dict size $changed] cells added or resized, $rerouted nets to route again."
-
-# On this version an ECO's detailed route can stop with DRT-1231 (a pin without
-# an access point) on a net that the ECO did not touch. A second route in the
-# same session began with 47,807 markers against 10,244 and did not converge,
-# so the pins are read from this session's log (the error carries only its
-# number), their nets are added to the reroute list, and the stage runs the
-# session again from the start (flow.mk, at most four times).
-if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_7_timing_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
-  after 2000
-  set added 0
-  set log [open $::env(LOG_DIR)/5_7_1_timing_eco.log]
-  set list [open $reroute_file a]
-  foreach line [split [read $log] "\n"] {
-    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
-      set slash [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-      if {$inst eq "NULL"} {
-        continue
-      }
-      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-      if {$net ne "NULL" && [$net getName] ni $reroute_nets} {
-        puts $list [$net getName]
-        utl::warn FLW 980 "Detailed route stopped at $pin; net [$net getName] joins the reroute list."
-        incr added
-      }
-    }
-  }
-  close $list
-  close $log
-  utl::error FLW 979 "Detailed route of the timing ECO failed ($message); $added nets added to $reroute_file."
-}
-if {![design_is_routed]} {
-  utl::error FLW 977 "The timing ECO left nets unrouted."
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-orfs_write_db $::env(RESULTS_DIR)/5_7_timing_eco.odb
+set edits [open $::env(RESULTS_DIR)/5_7_eco_edits.tcl w]
+puts $edits "# Written by flow/timing_eco.tcl: edits of the timing ECO, replayed by flow/timing_eco_apply.tcl"
+puts $edits [list set eco_removed $removed]
+puts $edits [list set eco_cells $cells]
+puts $edits [list set eco_nets $nets]
+puts $edits [list set eco_deleted_nets $deleted]
+close $edits
+utl::info FLW 976 "[llength $removed] cells removed, [llength $cells] added, resized or moved, [llength $nets] nets changed, [llength $deleted] nets deleted."

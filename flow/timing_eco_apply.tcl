@@ -1,0 +1,182 @@
+# Timing ECO on the routed database, second session: the edits that
+# timing_eco.tcl chose (5_7_eco_edits.tcl) replayed on the routed database as
+# it was, so that only the nets that they change lose their wires, and those
+# nets routed again. extract.tcl measures the result.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_4_route_base.odb 5_route.sdc
+set block [ord::get_db_block]
+set db [ord::get_db]
+source $::env(RESULTS_DIR)/5_7_eco_edits.tcl
+
+# Nets that an earlier attempt's detailed route could not reach (see below)
+set reroute_file $::env(RESULTS_DIR)/5_7_reroute_nets.txt
+set reroute_nets {}
+if {[file exists $reroute_file]} {
+  set list [open $reroute_file]
+  set reroute_nets [lsort -unique [split [string trim [read $list]] "\n"]]
+  close $list
+}
+
+# Layers and adjustments of the flow's global route
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+source [file join [file dirname [info script]] route_layers.tcl]
+
+# The first session placed its cells with the fillers removed
+remove_fillers
+global_route -start_incremental
+
+proc find_inst {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 981 "ECO edits name cell $name, which the routed database lacks."
+  }
+  return $inst
+}
+
+# New nets, then new cells and changed masters and places
+foreach entry $eco_nets {
+  lassign $entry name type pins
+  if {[$block findNet $name] eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $net setSigType $type
+  }
+}
+set added 0
+set changed 0
+foreach entry $eco_cells {
+  lassign $entry name master_name x y orient
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} {
+    utl::error FLW 982 "ECO edits name master $master_name, which no library holds."
+  }
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [odb::dbInst_create $block $master $name]
+    incr added
+  } else {
+    if {[[$inst getMaster] getName] ne $master_name} {
+      $inst swapMaster $master
+    }
+    incr changed
+  }
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# Pins onto their nets, in the order the first session left them
+set rerouted {}
+foreach entry $eco_nets {
+  lassign $entry name type pins
+  set net [$block findNet $name]
+  foreach pin $pins {
+    set slash [string last / $pin]
+    set owner [string range $pin 0 [expr {$slash - 1}]]
+    set term [string range $pin [expr {$slash + 1}] end]
+    if {$owner eq "PIN"} {
+      set bterm [$block findBTerm $term]
+      if {$bterm eq "NULL"} {
+        utl::error FLW 983 "ECO edits name port $term, which the routed database lacks."
+      }
+      if {[$bterm getNet] ne $net} {
+        $bterm connect $net
+      }
+    } else {
+      set iterm [[find_inst $owner] findITerm $term]
+      if {$iterm eq "NULL"} {
+        utl::error FLW 984 "ECO edits name pin $pin, which the routed database lacks."
+      }
+      set old [$iterm getNet]
+      if {$old ne $net} {
+        if {$old ne "NULL"} {
+          lappend rerouted [$old getName]
+        }
+        $iterm connect $net
+      }
+    }
+  }
+  lappend rerouted $name
+}
+
+# Removed cells and nets
+foreach name $eco_removed {
+  set inst [find_inst $name]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      lappend rerouted [[$iterm getNet] getName]
+    }
+  }
+  odb::dbInst_destroy $inst
+}
+set deleted 0
+foreach name $eco_deleted_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  if {[llength [$net getITerms]] || [llength [$net getBTerms]]} {
+    utl::error FLW 985 "ECO edits delete net $name, which still has pins."
+  }
+  odb::dbNet_destroy $net
+  incr deleted
+}
+
+# Nets named by an earlier attempt's DRT-1231 are routed again as well
+foreach name $reroute_nets {
+  lappend rerouted $name
+}
+
+# The wires of every changed net go; all other nets keep theirs
+set count 0
+foreach name [lsort -unique $rerouted] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr count
+}
+global_connect
+global_route -end_incremental -allow_congestion
+utl::info FLW 976 "[llength $eco_removed] cells removed, $added added, $changed resized or moved, $deleted nets deleted, $count nets to route again."
+
+# On this version an ECO's detailed route can stop with DRT-1231 (a pin without
+# an access point) on a net that the ECO did not touch. The pins are read from
+# this session's log (the error carries only its number), their nets are added
+# to the reroute list, and the stage runs this session again from the start
+# (flow.mk, at most four times).
+if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_7_timing_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+  after 2000
+  set added 0
+  set log [open $::env(LOG_DIR)/5_7_2_timing_eco_apply.log]
+  set list [open $reroute_file a]
+  foreach line [split [read $log] "\n"] {
+    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+      if {$net ne "NULL" && [$net getName] ni $reroute_nets} {
+        puts $list [$net getName]
+        utl::warn FLW 980 "Detailed route stopped at $pin; net [$net getName] joins the reroute list."
+        incr added
+      }
+    }
+  }
+  close $list
+  close $log
+  utl::error FLW 979 "Detailed route of the timing ECO failed ($message); $added nets added to $reroute_file."
+}
+if {![design_is_routed]} {
+  utl::error FLW 977 "The timing ECO left nets unrouted."
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+orfs_write_db $::env(RESULTS_DIR)/5_7_timing_eco.odb

@@ -519,3 +519,11 @@ The RTL is frozen at the ENTRIES = 12 design with full scan ports, whose first c
 describes. With it the outline is fixed: the die is 411.73 by 105.93 um (43,615 um²) and the core 407.65 by 101.52
 um. A later change to the RTL needs a reason from a report, a review finding or a failing test, and is recorded with
 that reason.
+
+Changes after the freeze:
+
+- State encodings kept binary (``fsm_encoding = "none"`` on the bridge's state, action and selected registers,
+  the pattern stores' access state and the ring node's packet mode). Reason: the sign-off comparison of the final
+  netlist with the RTL (the rtl check) found 17 registers of the RTL and 32 of the netlist without a partner, all
+  in state machines that synthesis had recoded one-hot, and the next states of most registers then differed in
+  its random runs. The attribute changes no function; it keeps the netlist's state registers those of the RTL.

@@ -18,6 +18,19 @@ if {[file exists $reroute_file]} {
   close $list
 }
 
+# Signal nets named in the route stage's last marker report are routed again too
+set marker_file $::env(REPORTS_DIR)/5_route_drc.rpt
+if {[file exists $marker_file]} {
+  set report [open $marker_file]
+  foreach name [regexp -all -inline {net:(\S+)} [read $report]] {
+    if {![string match net:* $name] && $name ni {VDD VSS}} {
+      lappend reroute_nets $name
+      utl::info FLW 986 "Net $name has a marker after the route stage and is routed again."
+    }
+  }
+  close $report
+}
+
 # Layers and adjustments of the flow's global route
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 source [file join [file dirname [info script]] route_layers.tcl]

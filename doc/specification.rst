@@ -331,8 +331,9 @@ Floorplan
 =========
 
 The outline is 4:1, wide along the north and south edges, between the PCS taps to the north and the capture buffer
-to the south. Its size follows from the synthesis at a starting utilization of 53%, which gives a core of 407.65 by
-101.52 um (see Main sizes). The outline is fixed at RTL freeze.
+to the south. Its size follows from the synthesis at a starting utilization of 53%, which gives a core of 407.48 by
+101.52 um (see Main sizes). The outline is fixed at RTL freeze, and moves only with a recorded RTL change (see RTL
+freeze).
 
 Lane A sits in the west half and lane B mirrors it in the east half. The FIFO register files of each lane sit in
 the lane's outer north corner, beside the tap pins, as two face-to-face pairs (MY and R0) with a 10 um pin channel
@@ -344,7 +345,7 @@ edge. The value and mask macros of one half face each other across a compare cha
 half's state register file. With 521 signal pins on each SRAM, a facing pair brings 1,042 into its channel. We give
 each pin half an M5 track (0.024 um) of width, because about half of the nets end on cells in the channel and the
 rest leave it on M5 or M7, so a compare channel is 25 um wide. The eight SRAMs and four channels take 366 um of
-the 407.65 um core, which leaves about 41 um for the centre column. In height the SRAMs (46.8 um) and the register
+the 407.48 um core, which leaves about 41 um for the centre column. In height the SRAMs (46.8 um) and the register
 files (28 um) leave about 27 um between them for the decoders, rotators and entry tables. The pin channels and
 their mouths carry soft placement blockages, and the rows stop 1 um short of every macro.
 
@@ -503,9 +504,9 @@ The macro area follows from the LEF sizes:
      - 14,730.0
 
 The core area is (cell area + 14,730 um²) / 0.53, with the cell area taken from the synthesis. The synthesis of the
-RTL at ENTRIES = 12 gives 7,296.7 um² of cells, so the core needs about 41,560 um². The floorplan makes it
-407.65 by 101.52 um (41,385 um² after rounding to rows and tracks), 53.2% utilized at the floorplan, inside a
-die of 411.73 by 105.93 um.
+RTL at ENTRIES = 12 with binary state encodings gives 7,280.3 um² of cells, so the core needs about 41,530 um².
+The floorplan makes it 407.48 by 101.52 um (41,368 um² after rounding to rows and tracks), inside a die of 411.57
+by 105.89 um. Before that change, 7,296.7 um² gave a core of 407.65 by 101.52 um and a die of 411.73 by 105.93 um.
 
 The macros' 50 ps hold time applies at about 3,000 data, address and enable pins, since the tied write masks have
 no hold path. Hold fixing at the fast corner therefore adds several thousand buffers, which the synthesis count
@@ -516,8 +517,10 @@ RTL freeze
 ==========
 
 The RTL is frozen at the ENTRIES = 12 design with full scan ports, whose first complete layout this specification
-describes. With it the outline is fixed: the die is 411.73 by 105.93 um (43,615 um²) and the core 407.65 by 101.52
-um. A later change to the RTL needs a reason from a report, a review finding or a failing test, and is recorded with
+describes. With it the outline is fixed: the die was 411.73 by 105.93 um (43,615 um²) and the core 407.65 by
+101.52 um. The state-encoding change below shrank the synthesised cell area by 16 um², and the outline that the
+starting utilization gives with it: the die is now 411.572 by 105.893 um (43,583 um²) and the core 407.484 by
+101.52 um. A later change to the RTL needs a reason from a report, a review finding or a failing test, and is recorded with
 that reason.
 
 Changes after the freeze:

@@ -88,3 +88,13 @@ functional mode, in ps. Hold, overflow and DRC stay empty until a run reaches th
      - 0 router markers
      - 62,354 (global route)
      - 8,712.8 (global route)
+   * - Binary state encodings, macro straps at 1.08 um, routed; sign-off without the timing ECO
+     - Binary state encodings, a denser macro grid and the replayed ECO
+     - detailed route, final report and GDS; sign-off (recorded); ECO stopped twice at DRT-1231
+     - +39.5 (sign-off)
+     - 0
+     - -31.1 (FF, sign-off)
+     - 0
+     - 1 router marker
+     - 62,860 (routed)
+     - 8,715.3 (routed)

@@ -9,61 +9,69 @@ gates on the core clock.
 
 ![Placed design: macros and placement density](runs/placed.png)
 
-The picture shows the placed design (core 407.6 x 101.5 um): the pattern SRAMs along the south edge, facing in
+The picture shows the placed design (core 407.5 x 101.5 um): the pattern SRAMs along the south edge, facing in
 pairs across their compare channels with the state register files in them, the FIFO register files in each
 lane's north corner, and lane B mirroring lane A. The colours give the placement density.
 
 ## Targets and results
 
-Figures are from the flow of commit `496eebc` run from synthesis (run record Margins before routing and the
-first routed sign-off), except where a row names an earlier run. "The routed database" is the route stage's
-database finished without the timing ECO (`make final_base`, see Status); the sign-off figures come from the
-whole `signoff run` on it and the own checks from the scripts of commit `5309a95` and later on it. Earlier figures name
-commit `af78499` (placement), `3e492a5` (pre-ECO sign-off run) and the checks of commit `9d9ae95`. Every figure
-on a path through a macro rests on the macros' typical-only timing view and is an estimate.
+Figures are from the flow of commit `5619aba` run from synthesis (run record Binary state encodings, a denser
+macro grid and the replayed ECO), except where a row names an earlier run. "The routed database" is the route
+stage's database finished without the timing ECO (`make final_base`, see Status); the sign-off figures come
+from the whole `signoff run` on it, recorded in `runs/signoff.csv`, and the own checks from `make signoff_base`
+on it. Earlier figures name the flow of commit `496eebc` (run record Margins before routing and the first routed
+sign-off) and `af78499` (placement). Every figure on a path through a macro rests on the macros' typical-only
+timing view and is an estimate; so are power and IR drop, which rest on the macros' typical power view.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | at least 32.0 GB/s | 32.0 GB/s | bench `workload` |
 | Trigger latency after the FIFO | at most 12 core cycles | 8 | bench, all runs |
-| Cells | about 50,000 | 55,701 after synthesis, 62,354 at global route | run record Margins before routing and the first routed sign-off |
-| Utilization | 53% at the floorplan | 53.2% at the floorplan, 56.6% at global route | run records First full-size placement, Margins before routing and the first routed sign-off |
-| Setup at sign-off, 1.0 GHz | slack at least 0 | -6.5 ps at SS in func, one endpoint: missed | sign-off on the routed database |
-| Hold at sign-off | slack at least 0 | -11.0 ps at FF in func and shift, 8 scan SI endpoints: missed | sign-off on the routed database |
-| Max transition at sign-off | 0.32 ns | 46 pins over at SS, worst 0.350 ns: missed (213 pins, worst 0.428 ns, in the pre-ECO run of `3e492a5`) | sign-off on the routed database |
-| Static IR drop | at most 3% per rail | 3.22% VDD, 3.26% VSS: missed | sign-off on the routed database |
-| core_clk insertion delay | at most 350 ps | 307.2 ps at SS, extracted from the routed design: met | `make check_clock_targets` on the routed database |
-| core_clk skew | at most 80 ps | 65.4 ps spread at SS, extracted: met | `make check_clock_targets` on the routed database |
-| SLVT share | at most 35% | 24.1% of 63,201 cells, routed | `make check_vt_share` on the routed database |
-| Scan chains | at most 500 flops each | 25 chains, longest 438, all shift a pattern through the routed netlist | `make check_scan_shift` on the routed database |
-| Regional gate coverage of core_clk flops | at least 85% | 98.5% (8,619 of 8,747), routed | `make check_gate_coverage` on the routed database |
-| Idle standard-cell power | at most 18% of full load | 5.7% (2.107 of 37.104 mW) on parasitics extracted from the routing, estimate (macros' typical view) | `make check_idle_power` on the routed database |
+| Cells | about 50,000 | 55,487 after synthesis, 62,013 at global route, 62,860 placed in the routed database | sign-off on the routed database |
+| Die | fixed at RTL freeze | 411.572 x 105.893 um, 43,583 um2 (411.73 x 105.93 um before the state-encoding change) | sign-off on the routed database |
+| Utilization | 53% at the floorplan | 54.9% placed, 56.6% at global route, 57.0% routed | sign-off on the routed database |
+| Setup at sign-off, 1.0 GHz | slack at least 0 | +39.5 ps at SS in func: met | sign-off on the routed database |
+| Hold at sign-off | slack at least 0 | -31.1 ps at FF (128 endpoints), -3.2 ps at TT (1): missed | sign-off on the routed database |
+| Max transition at sign-off | 0.32 ns | 17 pins over at SS, worst 0.346 ns; met at TT and FF: missed | sign-off on the routed database |
+| Clock transition at sign-off | 60 ps | 93.1 ps at one flop, 60.3 to 60.5 ps at five, at TT: missed | sign-off on the routed database |
+| Static IR drop | at most 3% per rail | 2.45% VDD, 2.38% VSS: met (estimate) | sign-off on the routed database |
+| Final netlist against the RTL | every register and output matches | met; 7 of 32,950 points on random cycles | sign-off on the routed database |
+| Detailed route | no marker | 1 marker after 64 iterations (M2 spacing at a pattern-store SRAM edge): missed | sign-off on the routed database |
+| core_clk insertion delay | at most 350 ps | 341.8 ps at SS, extracted from the routed design: met (255.1 ps at FF) | `make check_clock_targets` on the routed database |
+| core_clk skew | at most 80 ps | 75.2 ps spread at SS, extracted: met (92.7 ps at FF, where the target does not apply; sign-off reads 84.3 ps of clock skew) | `make check_clock_targets` on the routed database |
+| SLVT share | at most 35% | 23.4% of 62,860 cells, routed | `make check_vt_share` on the routed database |
+| Scan chains | at most 500 flops each | 25 chains, longest 436, all shift a pattern through the routed netlist | `make check_scan_shift` on the routed database |
+| Regional gate coverage of core_clk flops | at least 85% | 98.7% (8,610 of 8,726), routed | `make check_gate_coverage` on the routed database |
+| Idle standard-cell power | at most 18% of full load | 5.7% (2.115 of 37.173 mW) on parasitics extracted from the routing, estimate (macros' typical view) | `make check_idle_power` on the routed database |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | `make bench` |
 | RTL coverage | 90% of lines and branches | 98.8% lines, 98.1% branches | `make coverage` |
-| Detailed route | no marker | 0 markers after 21 iterations, signals on M2 to M7 | run record Margins before routing and the first routed sign-off |
 
 ![Routed design: signal and clock wiring](runs/routed.png)
 
-The routed design of that run, supplies hidden; `runs/routed_clock.png` shows the clock nets alone.
+The routed database of that run, supplies hidden; `runs/routed_clock.png` shows the clock nets alone.
 
 ## Status
 
 Closed: the specification and interface description, the reference model, the RTL at full size (ENTRIES = 12),
 the testbench with its eleven runs, mutants and coverage (checked in CI), the constraints for both modes, and the
-flow from synthesis through scan, the planned clock trunk and tree, global and detailed routing (0 markers),
-fill and GDS. RTL freeze is declared (see the specification's RTL freeze section): later RTL changes need a
-reason from a report, a review or a failing test. The clock targets are met on the extracted routed design.
+flow from synthesis through scan, the planned clock trunk and tree, global and detailed routing, fill and GDS.
+RTL freeze is declared (see the specification's RTL freeze section), with one change since, recorded there with
+its reason: the state machines keep their binary encodings. The static IR drop and the comparison of the final
+netlist with the RTL now pass.
 
-Open: the whole `signoff run` on the routed database, finished without the timing ECO, passed lock, size,
-structure, design, grid, equiv, lvs, crossings, placement, parasitics, corners, routing, macros, power, bench,
-coverage, constrained, clocks, sdc, exceptions, gatesim, drc, mutants and goals. It misses setup by 6.5 ps, hold by 11.0 ps, the
-transition limit at 46 pins, static IR drop (3.26% against 3%), and the comparison of the final netlist with
-the RTL (three registers differ, cause not yet found, while equivalence to the synthesised netlist and the
-gate-level bench pass); no run is recorded yet. The verdict of that run reads FAIL only for the pending rows of
-the earlier run, under which nothing failed any more; they are removed. The timing ECO stage, which repairs slew, setup and hold on the extracted parasitics, stopped in its detailed route
-at DRT-1231 and did not converge on its retry in the same session, so `make final` has not yet finished. The
-stage now retries in a new session with the named nets rerouted, which has not yet run on the full design.
-Each miss stands in `signoff/pending` with its figure. The design is not signed off.
+Open: the whole `signoff run` on the routed database (the route stage's database finished without the timing
+ECO) passes lock, size, structure, design, lvs, crossings, grid, equiv, placement, power, bench, parasitics,
+corners, coverage, ir, rtl, constrained, sdc, exceptions, gatesim, drc, mutants, goals and record. It misses hold
+by 31.1 ps at FF (128 endpoints), the transition limit at 17 pins at SS, the router's clean result by one M2
+marker, and the clock transition limit at six flops at TT (93.1 ps at the worst, against 60). Each miss stands in
+`signoff/pending` with its figure. The design is not signed off.
+
+The timing ECO, which repairs hold and transition on extracted parasitics and routes the nets that it changes,
+now replays its edits on the routed database so that untouched nets keep their wires. On this design its
+detailed route stopped twice with DRT-1231 at the scan pin of a flop that it had not changed, and a third
+attempt was running when these figures were written, so `make final` and a `make signoff` on the final database
+have not finished. The flow has no repair of clock leaf nets after the tree, which the clock transition miss
+needs.
 
 ## Tools
 

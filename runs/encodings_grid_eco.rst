@@ -44,7 +44,7 @@ after the second pass, hold -11.6 to +9.9 ps on extracted parasitics.
 Sign-off on the route stage's database finished without the timing ECO (``make signoff_base``; recorded run
 below):
 
-- Passed: lock, size, structure, design, lvs, crossings, grid, equiv, placement, power, bench, parasitics,
+- Passed: lock, size, structure, design, lvs, crossings, grid, equiv, placement, macros, power, bench, parasitics,
   corners, coverage, ir, rtl, constrained, sdc, exceptions, gatesim, drc, mutants and goals. IR drop 2.45%
   (VDD) and 2.38% (VSS). rtl: every register and output of the final netlist matches the RTL, 7 of 32,950
   compare points (ring node operation and status bits) resting on 20,000 random cycles rather than a proof.

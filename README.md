@@ -60,8 +60,9 @@ its reason: the state machines keep their binary encodings. The static IR drop a
 netlist with the RTL now pass.
 
 Open: the whole `signoff run` on the routed database (the route stage's database finished without the timing
-ECO) passes lock, size, structure, design, lvs, crossings, grid, equiv, placement, power, bench, parasitics,
-corners, coverage, ir, rtl, constrained, sdc, exceptions, gatesim, drc, mutants, goals and record. It misses hold
+ECO) passes lock, size, structure, design, lvs, crossings, grid, equiv, placement, macros, power, bench, parasitics,
+corners, coverage, ir, rtl, constrained, sdc, exceptions, gatesim, drc, mutants and goals, and its main
+figures are recorded in `runs/signoff.csv` (verdict SIGNOFF OPEN). It misses hold
 by 31.1 ps at FF (128 endpoints), the transition limit at 17 pins at SS, the router's clean result by one M2
 marker, and the clock transition limit at six flops at TT (93.1 ps at the worst, against 60). Each miss stands in
 `signoff/pending` with its figure. The design is not signed off.

@@ -66,8 +66,15 @@ session's detailed route started at 13,731 markers after its first pass and 860 
 stopped in the third with DRT-1231 at the SI pin of ``u_lane_b/u_header_decoder/stage1_data[190]``, a flop that
 the ECO had not changed. The stage added that net to its reroute list and ran the replay again: 13,731 and
 867 markers, then DRT-1231 at the SI pin of ``u_lane_b/u_entry_table/entry_mask[472]``, another untouched scan
-flop. Each attempt takes about 30 minutes to reach that point. A third attempt was still running when this
-record was written; its outcome is not part of the figures here.
+flop. Each attempt takes about 30 minutes to reach that point. The third attempt routed clean: 0 markers after
+23 passes, about 55 minutes in all. On its extracted parasitics (``flow/extract.tcl``) hold is met at both
+corners (+18.9 ps at SS, +4.8 ps at FF), but setup fell from +39.5 to -173.1 ps at SS (TNS -2,896 ps). The flow's clock report reads the same core_clk
+latencies before and after the ECO (231.6 to 341.8 ps and 232.2 to 341.6 ps at SS), so the loss lies in data
+paths. The worst (``report_checks`` at SS on the ECO database and its parasitics), from the bridge's
+``lane_cfg_address[4]`` to lane B's pattern-store read data, runs through two buffers that the ECO inserted
+(``load_slew17655``, ``wire17612``); on it a BUFx2 drives 28.7 fF at 192 ps of transition and a NOR2x1 takes
+209 ps into 1.2 fF, which points to long wires on the rerouted nets. Only this one path has been read. The ECO's database is worse than the routed database, so it was not
+taken to sign-off, and the sign-off figures of this run stay those of the routed database.
 
 Own checks on the same database (``make signoff_base``): all 25 scan chains shift a pattern through the routed
 netlist (longest 436 flops); control outputs known in every cycle from 8 cycles into reset; 98.7% of core_clk

@@ -69,10 +69,11 @@ marker, and the clock transition limit at six flops at TT (93.1 ps at the worst,
 
 The timing ECO, which repairs hold and transition on extracted parasitics and routes the nets that it changes,
 now replays its edits on the routed database so that untouched nets keep their wires. On this design its
-detailed route stopped twice with DRT-1231 at the scan pin of a flop that it had not changed, and a third
-attempt was running when these figures were written, so `make final` and a `make signoff` on the final database
-have not finished. The flow has no repair of clock leaf nets after the tree, which the clock transition miss
-needs.
+detailed route stopped twice with DRT-1231 at the scan pin of a flop that it had not changed; the third attempt
+routed clean and met hold, but left setup at -173.1 ps at SS (flow extraction; the clock
+latencies are unchanged, so the loss lies in data paths not yet read), far worse than the routed database, so its
+result was not taken to sign-off. The flow has no
+repair of clock leaf nets after the tree, which the clock transition miss needs.
 
 ## Tools
 

@@ -18,7 +18,8 @@ lane's north corner, and lane B mirroring lane A. The colours give the placement
 Figures are from the flow of commit `5619aba` run from synthesis (run record Binary state encodings, a denser
 macro grid and the replayed ECO), except where a row names an earlier run. "The routed database" is the route
 stage's database finished without the timing ECO (`make final_base`, see Status); the sign-off figures come
-from the whole `signoff run` on it, recorded in `runs/signoff.csv`, and the own checks from `make signoff_base`
+from the whole `signoff run` on it, recorded in `runs/signoff.csv` (`signoff run signoff/blanding_atr.toml -D
+results=build/flow_base/results/asap7/blanding_atr/base --record`), and the own checks from `make signoff_base`
 on it. Earlier figures name the flow of commit `496eebc` (run record Margins before routing and the first routed
 sign-off) and `af78499` (placement). Every figure on a path through a macro rests on the macros' typical-only
 timing view and is an estimate; so are power and IR drop, which rest on the macros' typical power view.
@@ -54,7 +55,8 @@ The routed database of that run, supplies hidden; `runs/routed_clock.png` shows 
 
 Closed: the specification and interface description, the reference model, the RTL at full size (ENTRIES = 12),
 the testbench with its eleven runs, mutants and coverage (checked in CI), the constraints for both modes, and the
-flow from synthesis through scan, the planned clock trunk and tree, global and detailed routing, fill and GDS.
+flow from synthesis through scan, the planned clock trunk and tree, global and detailed routing (one marker left,
+see Open), fill and GDS.
 RTL freeze is declared (see the specification's RTL freeze section), with one change since, recorded there with
 its reason: the state machines keep their binary encodings. The static IR drop and the comparison of the final
 netlist with the RTL now pass.
@@ -71,8 +73,8 @@ The timing ECO, which repairs hold and transition on extracted parasitics and ro
 now replays its edits on the routed database so that untouched nets keep their wires. On this design its
 detailed route stopped twice with DRT-1231 at the scan pin of a flop that it had not changed; the third attempt
 routed clean and met hold, but left setup at -173.1 ps at SS (flow extraction; the clock
-latencies are unchanged, so the loss lies in data paths not yet read), far worse than the routed database, so its
-result was not taken to sign-off. The flow has no
+latencies are unchanged, and the worst path runs through two of its buffers on long wires), far worse than the
+routed database, so its result was not taken to sign-off. The flow has no
 repair of clock leaf nets after the tree, which the clock transition miss needs.
 
 ## Tools

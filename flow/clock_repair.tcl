@@ -183,6 +183,13 @@ foreach entry $macro_clock_pins {
 }
 utl::info FLW 942 "[llength $macro_clock_pins] macro clock pins joined the register tree."
 
+# Registers far from their leaf buffer move to a nearer leaf of the same region
+source [file join [file dirname [info script]] clock_leaves.tcl]
+set_propagated_clock [all_clocks]
+lassign [regroup_clock_sinks 20.0 40 1] moved worst_before worst_after
+utl::info FLW 946 [format "%d register clock pins moved to a nearer leaf buffer; farthest pin from its leaf %.1f um before, %.1f um after." \
+  $moved $worst_before $worst_after]
+
 # Subtree balance: the faster gates and taps of each clock get delay buffers
 # ahead of them, up to the mean latency of the slowest subtree at the slow corner.
 set_propagated_clock [all_clocks]
@@ -289,17 +296,21 @@ estimate_parasitics -placement
 report_stage 4_cts
 
 # The trunk and the lane driver nets, the longest of the tree, are routed at
-# twice the width and spacing on M4 to M7. Set after the repairs, which leave
-# clock nets alone, so that only the router reads the rule.
-create_ndr -name clock_wide -spacing {M4:M7 *2} -width {M4:M7 *2}
+# twice the spacing and the normal width on M4 to M7. Set after the repairs,
+# which leave clock nets alone. Global route plans them with the width that
+# detailed route draws: planned at twice the width (earlier rule clock_wide)
+# and drawn at the normal one, they read 20 ps slower at FF on the routed
+# design than on the global route's estimate (lane A branch 10: 68.1 ps
+# estimated, 88.8 ps extracted), and 31 ps of hold went missing at FF.
+create_ndr -name clock_spaced -spacing {M4:M7 *2}
 foreach driver {clock_spine clock_lane_a_driver clock_lane_b_driver} {
   set inst [$block findInst $driver]
   if {$inst eq "NULL"} {
     utl::error FLW 961 "No clock buffer $driver after the tree."
   }
-  assign_ndr -ndr clock_wide -net [[[$inst findITerm Y] getNet] getName]
+  assign_ndr -ndr clock_spaced -net [[[$inst findITerm Y] getNet] getName]
 }
-utl::info FLW 962 "Trunk and lane driver nets take the rule clock_wide."
+utl::info FLW 962 "Trunk and lane driver nets take the rule clock_spaced."
 
 # A net named like an instance breaks the netlist that sign-off reads
 set renamed 0

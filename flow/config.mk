@@ -69,13 +69,15 @@ export MAX_ROUTING_LAYER = M7
 # design than on the placer's and global router's estimates (pre-ECO sign-off run:
 # setup -95.5 ps, 213 pins over the 320 ps transition limit, worst 428 ps), so
 # repair before routing leaves room: 30 ps of setup, 30% of slew, 20% of
-# capacitance and 20 ps of hold. With 20% of slew and 10 ps of hold, the routed
-# design of the flow of 5619aba read 17 pins up to 0.346 ns at SS and hold
-# -31.1 ps at FF (clock tree estimate off by up to 30 ps, see clock_repair.tcl).
+# capacitance and 10 ps of hold. With 20% of slew, the routed design of the
+# flow of 5619aba read 17 pins up to 0.346 ns at SS. A hold margin of 20 ps
+# took 12,328 hold buffers after the tree and stopped at the resizer's buffer
+# limit (RSZ-0060) with -4.2 ps left; the timing ECO repairs hold on the
+# extracted routed design instead.
 export SETUP_SLACK_MARGIN = 30
 export SLEW_MARGIN = 30
 export CAP_MARGIN = 20
-export HOLD_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1
 

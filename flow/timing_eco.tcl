@@ -1,6 +1,7 @@
-# Timing ECO on the routed database, first session: slew, capacitance, setup
-# and hold repaired on the parasitics that extract.tcl wrote of the routed
-# database, and the resulting edits written to 5_7_eco_edits.tcl.
+# Timing ECO on the routed database, first session: slew, setup and hold
+# repaired on the parasitics that extract.tcl wrote of the routed database,
+# slew and setup by cell sizing only, and the resulting edits written to
+# 5_7_eco_edits.tcl.
 #
 # The resizer destroys the wires of every net whose pins it connects, moves
 # that it undoes included (on gcd, 29 changed cells left 163 nets without
@@ -59,11 +60,98 @@ foreach net [$block getNets] {
 }
 
 global_route -start_incremental
-# On extracted parasitics a setup margin of 10 ps serves; the flow's larger
-# margin before routing stands for the estimates' error
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# Only cells change size or flavor for slew and setup; no buffer goes in for
+# them. On the flow of 5619aba, repair_design and repair_timing's buffering
+# here added 779 cells and read setup +46.1 ps on their estimates, and -173.1 ps
+# once routed: a long-wire buffer between a pattern-store BUFx2 at (353, 20) um
+# and its loads at (279, 20) um stood at (329, 51) um, and the BUFx2 drove
+# 28.7 fF. Hold buffers, which sit beside their endpoint, still go in.
+
+# On extracted parasitics margins of 10 ps of setup and 5 ps of hold serve;
+# the flow's larger margins before routing stand for the estimates' error
+repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+repair_timing -hold -hold_margin 5
+
+# Drivers of pins over the transition limit less 10% take the next stronger
+# cell of their family and flavor, up to three rounds. This comes last, since
+# the estimator refuses any repair after it (EST-0104).
+proc drive_of {name} {
+  if {![regexp {^(.+)x([0-9]+)(p[0-9]+)?(f?)_ASAP7_75t_([A-Z]+)$} $name -> family whole fraction fast flavor]} {
+    return ""
+  }
+  set drive [expr {$whole + ($fraction eq "" ? 0 : double("0.[string range $fraction 1 end]"))}]
+  return [list $family $flavor $drive]
+}
+proc dont_use {name} {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+proc stronger_master {name} {
+  lassign [drive_of $name] family flavor drive
+  if {$family eq ""} {
+    return ""
+  }
+  set best ""
+  set best_drive 0
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set candidate [$master getName]
+      lassign [drive_of $candidate] candidate_family candidate_flavor candidate_drive
+      if {$candidate_family eq $family && $candidate_flavor eq $flavor && $candidate_drive > $drive
+          && ![dont_use $candidate] && ($best eq "" || $candidate_drive < $best_drive)} {
+        set best $candidate
+        set best_drive $candidate_drive
+      }
+    }
+  }
+  return $best
+}
+set slew_limit [expr {0.9 * 320}]
+set_max_transition $slew_limit [current_design]
+set upsized 0
+for {set round 1} {$round <= 3} {incr round} {
+  with_output_to_variable violators {report_check_types -max_slew -violators}
+  set drivers {}
+  foreach line [split $violators "\n"] {
+    if {![regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins $name]
+    if {[get_property $pin direction] eq "output"} {
+      set driver $pin
+    } else {
+      set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    }
+    foreach one $driver {
+      dict set drivers [get_full_name [get_cells -of_objects $one]] 1
+    }
+  }
+  if {[dict size $drivers] == 0} {
+    break
+  }
+  set count 0
+  foreach name [dict keys $drivers] {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set master [stronger_master [[$inst getMaster] getName]]
+    if {$master ne ""} {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      incr count
+    }
+  }
+  utl::info FLW 973 "Slew round $round: [dict size $drivers] drivers of pins over $slew_limit ps, $count upsized."
+  incr upsized $count
+  if {$count == 0} {
+    break
+  }
+}
 report_slack "After the repairs, changed nets estimated from global routes"
 
 # New and resized cells move, the rest stays

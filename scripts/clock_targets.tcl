@@ -195,8 +195,8 @@ set latencies [dict get $sinks_of core_clk]
 lassign [lindex $latencies 0] earliest earliest_pin
 lassign [lindex $latencies end] latest latest_pin
 set spread [expr {$latest - $earliest}]
-lappend lines "" [format "core_clk latest sink %.1f ps, spread %.1f ps, limits %.0f ps and %.0f ps at the slow corner." \
-  $latest $spread $maximum_latency $maximum_spread]
+lappend lines "" [format "core_clk latest sink %.1f ps, spread %.1f ps at the %s corner; limits %.0f ps and %.0f ps at the slow corner." \
+  $latest $spread $corner $maximum_latency $maximum_spread]
 set report [open $work/$corner.txt w]
 puts $report [join $lines \n]
 close $report

@@ -1,4 +1,5 @@
-# Own checks of scan shift, reset, clock gating, clock latency, threshold flavors and idle power, each with its bad-input case
+# Own checks of scan shift, reset, beat counters, clock gating, clock latency, threshold flavors and idle power,
+# each with its bad-input case
 
 CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 CHECKS_WORK = $(CHECKS_ROOT)/build/checks
@@ -14,14 +15,16 @@ CHECKS_RTL = $(shell python3 -c 'import json; print(*json.load(open("$(CHECKS_RO
 
 .PHONY: checks checks_faults
 .PHONY: check_scan_shift check_scan_shift_fault check_reset_x check_reset_x_fault
+.PHONY: check_beat_count check_beat_count_fault
 .PHONY: check_gate_coverage check_gate_coverage_fault check_vt_share check_vt_share_fault
 .PHONY: check_idle_power check_idle_power_fault check_idle_power_fault_lanes
 .PHONY: check_clock_targets check_clock_targets_fault
 
-checks: check_scan_shift check_reset_x check_gate_coverage check_vt_share check_clock_targets check_idle_power
+checks: check_scan_shift check_reset_x check_beat_count check_gate_coverage check_vt_share check_clock_targets \
+  check_idle_power
 
-checks_faults: check_scan_shift_fault check_reset_x_fault check_gate_coverage_fault check_vt_share_fault \
-  check_clock_targets_fault check_idle_power_fault check_idle_power_fault_lanes
+checks_faults: check_scan_shift_fault check_reset_x_fault check_beat_count_fault check_gate_coverage_fault \
+  check_vt_share_fault check_clock_targets_fault check_idle_power_fault check_idle_power_fault_lanes
 
 # Scan shift in the netlist of a database
 check_scan_shift:
@@ -68,6 +71,45 @@ check_reset_x_fault:
 	@grep -q "trig_valid x" $(CHECKS_WORK)/reset_x_fault/simulation.log || \
 	  { echo "check_reset_x failed for another reason than trig_valid."; exit 1; }
 	@echo "check_reset_x rejects the unreset trig_valid, as it must."
+
+# Beat counters of both lanes past 2^24 beats from an arm, in a Verilator run of the RTL.
+# $(1) work folder, $(2) root of the RTL
+define beat_count_build
+	@mkdir -p $(1)
+	timeout 600 verilator --binary --timing --timescale 1ns/1ps -j 3 --Mdir $(1)/obj --top-module beat_count_tb \
+	  -Wno-fatal -Wno-lint -Wno-style -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2" \
+	  $(CHECKS_ROOT)/tests/beat_count_tb.sv $(CHECKS_ROOT)/tests/models/ICGx2_ASAP7_75t_R.v \
+	  $(2)/rtl/memories/*.sv $(addprefix $(2)/,$(CHECKS_RTL)) > $(1)/build.log 2>&1 || \
+	  { cat $(1)/build.log; exit 1; }
+endef
+
+check_beat_count:
+	$(call beat_count_build,$(CHECKS_WORK)/beat_count,$(CHECKS_ROOT))
+	@timeout 300 $(CHECKS_WORK)/beat_count/obj/Vbeat_count_tb > $(CHECKS_WORK)/beat_count/simulation.log 2>&1; \
+	  status=$$?; cat $(CHECKS_WORK)/beat_count/simulation.log; \
+	  [ $$status -ne 124 ] || echo "beat_count_tb timed out after 300 s."; \
+	  [ $$status -eq 0 ] && grep -q "^PASS:" $(CHECKS_WORK)/beat_count/simulation.log && \
+	  ! grep -q "^FAIL:" $(CHECKS_WORK)/beat_count/simulation.log
+
+# The top byte of both lanes' beat counters cleared in every cycle. The sed forces the top byte's clear in
+# match_lane, which both lanes instantiate. Without their top byte the counts read 300 and 261.
+check_beat_count_fault:
+	@rm -rf $(CHECKS_WORK)/beat_count_fault
+	@mkdir -p $(CHECKS_WORK)/beat_count_fault
+	cp -r $(CHECKS_ROOT)/rtl $(CHECKS_WORK)/beat_count_fault/
+	sed -i '/if (!core_rst_n || arm) begin/{N;s/if (!core_rst_n || arm)\( begin\n *beat_count\)/if (k == 3 || !core_rst_n || arm)\1/}' \
+	  $(CHECKS_WORK)/beat_count_fault/rtl/match_lane.sv
+	@[ "$$(grep -cF 'if (k == 3 || !core_rst_n || arm) begin' $(CHECKS_WORK)/beat_count_fault/rtl/match_lane.sv)" = 1 ] || \
+	  { echo "The sed did not force the top byte's clear in match_lane.sv."; exit 1; }
+	$(call beat_count_build,$(CHECKS_WORK)/beat_count_fault,$(CHECKS_WORK)/beat_count_fault)
+	@timeout 300 $(CHECKS_WORK)/beat_count_fault/obj/Vbeat_count_tb > $(CHECKS_WORK)/beat_count_fault/simulation.log 2>&1; \
+	  status=$$?; cat $(CHECKS_WORK)/beat_count_fault/simulation.log; \
+	  [ $$status -ne 124 ] || echo "beat_count_tb timed out after 300 s."; \
+	  if [ $$status -eq 0 ]; then echo "check_beat_count accepted the cleared top byte."; exit 1; fi
+	@grep -q "^FAIL: BEATS_A read 0x0000012c, expected 0x0100012c" $(CHECKS_WORK)/beat_count_fault/simulation.log && \
+	  grep -q "^FAIL: BEATS_B read 0x00000105, expected 0x01000105" $(CHECKS_WORK)/beat_count_fault/simulation.log || \
+	  { echo "check_beat_count failed for another reason than the top byte."; exit 1; }
+	@echo "check_beat_count rejects the cleared top byte of the beat counters, as it must."
 
 # Share of core_clk flops behind the regional clock gates
 check_gate_coverage:

@@ -93,7 +93,7 @@ Python 3.
 | `make place` | synthesis, floorplan, power grid, scan insertion and placement, a database after each stage under `build/flow` |
 | `make early` | constraints and taps on the globally placed database |
 | `make check_floorplan` | the floorplan and scan rules on the placed database |
-| `make checks` | the project's own checks on the latest database: scan shift through every chain, control outputs known after reset in a four-state simulation, regional gate coverage, SLVT share, clock latency and spread by region at both corners, idle against full-load standard-cell power |
+| `make checks` | the project's own checks on the latest database: scan shift through every chain, control outputs known after reset in a four-state simulation, both beat counters past 2^24 beats from an arm in a Verilator run of the RTL, regional gate coverage, SLVT share, clock latency and spread by region at both corners, idle against full-load standard-cell power |
 | `make checks_faults` | each own check on its bad input, which it must reject |
 | `make final` | the flow on from placement: clock trunk and tree (wide rule on the trunk, balanced subtrees), global and detailed routing, fill, the timing ECO on extracted parasitics, GDS |
 | `make final_base` | the route stage's database finished (fill, final report, GDS, pictures) without the timing ECO, in `build/flow_base` |

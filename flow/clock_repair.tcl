@@ -34,9 +34,9 @@ proc leaf_nets {net} {
 }
 
 # Lane subtrees. The tree builder's leaf buffers stay, and a driver beside the
-# lane gate feeds them through one level of branch buffers, each at the centre
-# of an equal share of the leaves. The builder's levels in between, up to five
-# for 4,200 sinks, and its dummy loads go.
+# lane gate feeds them through column drivers and branch buffers, each branch
+# at the centre of an equal share of the leaves. The builder's levels in
+# between, up to five for 4,200 sinks, and its dummy loads go.
 proc subtree_buffers {root} {
   set leaves {}
   set inner {}
@@ -127,6 +127,24 @@ proc rebuild_lane {gate name leaves_per_branch} {
     set last [expr {int(round(($column + 1) * $column_size)) - 1}]
     set by_y [lsort -command {apply {{a b} {expr {[location_of $a y] < [location_of $b y] ? -1 : 1}}}} \
       [lrange $by_x $first $last]]
+    if {[llength $by_y] == 0} {
+      continue
+    }
+
+    # A column driver at the centre of the column feeds its branches. Fed
+    # straight from the lane driver, the far branches sat at the end of 60 to
+    # 70 um of one net that carried the whole lane, and read up to 70 ps of wire
+    # delay on the global routes against 25 ps on the placement estimate.
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach leaf $by_y {
+      set sum_x [expr {$sum_x + [location_of $leaf x]}]
+      set sum_y [expr {$sum_y + [location_of $leaf y]}]
+    }
+    set column_name ${name}_column_[expr {$column + 1}]
+    set column_net [add_buffer $column_name BUFx24_ASAP7_75t_SL $driver ${column_name}_net {} \
+      [expr {$sum_x / [llength $by_y]}] [expr {$sum_y / [llength $by_y]}]]
+
     set row_size [expr {double([llength $by_y]) / $rows}]
     for {set row 0} {$row < $rows} {incr row} {
       set group [lrange $by_y [expr {int(round($row * $row_size))}] [expr {int(round(($row + 1) * $row_size)) - 1}]]
@@ -142,7 +160,7 @@ proc rebuild_lane {gate name leaves_per_branch} {
         lappend inputs [$leaf findITerm A]
       }
       set branch ${name}_branch_[incr index]
-      add_buffer $branch BUFx16f_ASAP7_75t_SL $driver ${branch}_net $inputs \
+      add_buffer $branch BUFx16f_ASAP7_75t_SL $column_net ${branch}_net $inputs \
         [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
       lappend created [list [[[ord::get_db_block] findInst $branch] findITerm A] $group]
     }
@@ -216,7 +234,9 @@ proc add_delay {iterm count master} {
 }
 
 # Members are {input pins}: the input to delay and the register clock pins below it.
-# A delay buffer goes in where the gap is at least half its own delay.
+# Delay buffers go in one at a time, each measured, while the gap is over half
+# the tolerance and over half the last buffer's step. Counted from the first
+# step alone, lane B's branches came out up to 27.6 ps past their target.
 proc balance {clock members master tolerance} {
   set means {}
   foreach member $members {
@@ -228,14 +248,21 @@ proc balance {clock members master tolerance} {
     if {$target - $mean < $tolerance} {
       continue
     }
-    add_delay $input 1 $master
-    set step [expr {[mean_latency $pins] - $mean}]
-    set count [expr {int(round(($target - $mean) / $step)) - 1}]
-    if {$count > 0} {
-      add_delay $input $count $master
+    set latency $mean
+    set step 0.0
+    set count 0
+    while {$target - $latency > max($tolerance / 2, $step / 2)} {
+      add_delay $input 1 $master
+      set next [mean_latency $pins]
+      set step [expr {$next - $latency}]
+      set latency $next
+      incr count
+      if {$step <= 0} {
+        break
+      }
     }
-    utl::info FLW 943 [format "%s: %s from %.1f to %.1f ps, target %.1f ps." $clock [[$input getInst] getName] \
-      $mean [mean_latency $pins] $target]
+    utl::info FLW 943 [format "%s: %s from %.1f to %.1f ps with %d buffers, target %.1f ps." $clock \
+      [[$input getInst] getName] $mean $latency $count $target]
   }
 }
 

@@ -96,8 +96,8 @@ been run yet.
        730 ps on an enable path from a leaf to a trunk gate.
      - minor
      - The budgets use these figures (specification, section Clocking).
-     - Placed timing at SS with ideal clocks (run record First full-size placement); sign-off setup slack +39.5 ps at
-       SS on the routed database (run record Binary state encodings, a denser macro grid and the replayed ECO).
+     - Placed timing at SS with ideal clocks (run record First full-size placement); sign-off setup slack +25.1 ps at
+       SS on the final database (run record Clock estimates, column drivers and a sizing-only ECO).
    * - R10
      - The FIFO register files cannot face the logic to the south.
      - Their pins are on the left edge on M4, and a 90-degree turn would make them run the wrong way.
@@ -111,8 +111,8 @@ been run yet.
      - Each reset synchronizer's output passes through two plain flops in the receiving domain, so both edges
        are synchronous.
      - ``resets`` (each reset alone in mid-traffic) and ``ring`` (requests during a core reset are answered
-       with status 0x02 and the ring carries the next request). The sign-off crossings check passes on the routed database
-       (run record Binary state encodings, a denser macro grid and the replayed ECO).
+       with status 0x02 and the ring carries the next request). The sign-off crossings check passes on the final database
+       (run record Clock estimates, column drivers and a sizing-only ECO).
    * - S2
      - A ring response that reaches the next instance with hop count 0 would be performed as a request.
      - The first instance answers a read, and its response passes the second instance with hop count 0 and is

@@ -362,10 +362,12 @@ Clocking
 and west to the centre of each lane. The three regional gates (lane A, lane B, configuration) are ``clock_gate``
 instances, each an ``ICGx2_ASAP7_75t_R`` in the RTL, placed on the trunk and swapped to the SLVT flavor of the same
 cell in the layout. The lane gates sit straight on the trunk, without a buffer at the end of each arm. Below a lane
-gate a driver feeds fifteen branch buffers, one at the centre of each of five columns and three rows of the lane,
-and each branch drives about ten leaf buffers of up to 30 sinks. The SRAM and register-file clock pins hang on the
+gate a driver feeds one column driver at the centre of each column of the lane (four in lane A, five in lane B),
+and each column driver feeds the branch buffers of its column, one at the centre of each row (twelve branches in
+lane A, fifteen in lane B). Each branch drives about ten leaf buffers of up to 30 sinks, and a flop more than
+20 um from its leaf moves to a nearer leaf of the same gate. The SRAM and register-file clock pins hang on the
 same subtrees as the flops, each through a buffer of its own fed beside the nearest leaf. The trunk and the two
-lane driver nets are routed at twice the width and spacing. The configuration subtree and the taps of the ungated
+lane driver nets are routed at twice the spacing and the normal width. The configuration subtree and the taps of the ungated
 flops are smaller than the lane subtrees and are padded to their delay, and the branches of a lane to each other.
 
 .. list-table::

@@ -98,3 +98,23 @@ functional mode, in ps. Hold, overflow and DRC stay empty until a run reaches th
      - 1 router marker
      - 62,860 (routed)
      - 8,715.3 (routed)
+   * - Spacing rule on the trunk from the tree on, regrouped clock leaves, slew margin 30%
+     - Clock estimates, column drivers and a sizing-only ECO
+     - detailed route; extraction
+     - -4.6 (flow extraction)
+     - -4.6
+     - -5.4 (SS, flow extraction)
+     - 0
+     - 0 router markers
+     -
+     -
+   * - Column drivers in the lane subtrees, measured balance, routed, sizing-only ECO; sign-off (recorded)
+     - Clock estimates, column drivers and a sizing-only ECO
+     - detailed route, timing ECO, final report and GDS; sign-off
+     - +25.1 (sign-off)
+     - 0
+     - +1.9 (FF, sign-off)
+     - 0
+     - 0 router markers
+     - 62,054 (routed)
+     - 8,717.9 (routed)

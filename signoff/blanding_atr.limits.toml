@@ -93,3 +93,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_throughput_gbyte_s"
 min = 32.0
+
+# Outline fixed at RTL freeze: the die that 53% starting utilization gives
+[[goal]]
+figure = "die_area_um2"
+max = 43600.0

@@ -418,6 +418,41 @@ a reset. The captured-valid flop and the write-pointer logic are ungated. Becaus
 path and must lie within the port-skew band, the gated and free branches of each rx tree are balanced. All gates
 take ``scan_en`` as their test enable.
 
+Closure margins
+---------------
+
+Each repair stage keeps a margin against the error of the timing it works on. Before routing the flow repairs on
+placement and global-route estimates, which read setup and transitions better than the extracted routed design
+(the first sign-off of a routed database read setup -95.5 ps and 213 pins over the 320 ps transition limit).
+The timing ECO repairs on the extracted routed design. Its extraction is the same as sign-off's (the parasitics
+files of the final database of c75aaec differ only in their header), and once the constraints are read again on
+the routed tree its endpoints read as at sign-off (see the run record Flow and sign-off correlation).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 16 36
+
+   * - Stage
+     - Setup
+     - Hold
+     - Transition
+     - Reason
+   * - Placement, tree and global route
+     - 30 ps
+     - 10 ps
+     - 30% (224 ps)
+     - Estimates before routing. A hold margin of 20 ps took over 12,000 buffers after the tree.
+   * - Timing ECO
+     - 10 ps
+     - 8 ps
+     - 10% (288 ps)
+     - Nets that the ECO changes are routed again after it. On c75aaec they lost 2.1 ps of hold from their
+       global-route estimate to extraction, and the flow's fast corner read hold up to 1.5 ps better than sign-off
+       at single endpoints. About 4 ps is left at sign-off.
+
+The ECO repairs transitions by sizing. A long net whose driver is already the strongest of its family gets one
+buffer halfway along.
+
 
 Power
 =====
@@ -532,3 +567,4 @@ Changes after the freeze:
   netlist with the RTL (the rtl check) found 17 registers of the RTL and 32 of the netlist without a partner, all
   in state machines that synthesis had recoded one-hot, and the next states of most registers then differed in
   its random runs. The attribute changes no function; it keeps the netlist's state registers those of the RTL.
+

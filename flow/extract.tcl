@@ -15,6 +15,10 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/$::env(EXTRACT_SPEF)
 }
 
+# Port budgets from the routed tree, as timing_eco.tcl reads them
+set ::clock_tree_built 1
+read_sdc $::env(TIMING_SDC_FILE)
+
 foreach corner $::env(CORNERS) {
   set scene [sta::find_scene $corner]
   utl::info FLW 978 [format "%s, %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps." $::env(EXTRACT_ODB) $corner \

@@ -165,3 +165,33 @@ final_base: route
 	cp $(FLOW_WORK)/reports/asap7/blanding_atr/base/scan_chains.txt $(BASE_WORK)/reports/asap7/blanding_atr/base/
 	$(ORFS) WORK_HOME=$(BASE_WORK) do-finish do-gds
 	$(ORFS) WORK_HOME=$(BASE_WORK) run OR_ARGS=-gui RUN_SCRIPT=$(FLOW_ROOT)/flow/route_image.tcl RUN_LOG_NAME_STEM=6_route_image
+
+# Correlation of the flow's timing with sign-off's on the final database:
+# flow/correlate.tcl times it as the ECO does, on the flow's parasitics with
+# the stage's constraints (stage) and with the constraints read again on the
+# routed tree (routed), and on sign-off's parasitics (signoff);
+# scripts/correlate.py compares each with sign-off's timing of the same
+# database, per corner, mode and endpoint. It needs the final database and a
+# sign-off run of it in CORRELATE_SIGNOFF.
+CORRELATE_SIGNOFF ?= $(FLOW_ROOT)/build/signoff/full
+CORRELATE_WORK = $(FLOW_WORK)/correlate
+CORRELATE = $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/correlate.tcl CORRELATE_ODB=6_final.odb
+.PHONY: correlate
+correlate:
+	@test -f $(FLOW_RESULTS)/6_final.odb -a -f $(FLOW_RESULTS)/5_7_timing_eco.spef || \
+	  { echo "correlate: the final database or the ECO's parasitics are missing; run make final"; exit 1; }
+	@test -f $(CORRELATE_SIGNOFF)/parasitics/SS.spef || \
+	  { echo "correlate: no sign-off run in $(CORRELATE_SIGNOFF)"; exit 1; }
+	mkdir -p $(CORRELATE_WORK)
+	pids=""; \
+	$(CORRELATE) CORRELATE_SPEF=$(FLOW_RESULTS)/5_7_timing_eco.spef CORRELATE_SDC=0 \
+	  CORRELATE_OUT=$(CORRELATE_WORK)/stage.tsv RUN_LOG_NAME_STEM=8_1_correlate_stage & pids="$$pids $$!"; \
+	$(CORRELATE) CORRELATE_SPEF=$(FLOW_RESULTS)/5_7_timing_eco.spef CORRELATE_SDC=1 \
+	  CORRELATE_OUT=$(CORRELATE_WORK)/routed.tsv RUN_LOG_NAME_STEM=8_2_correlate_routed & pids="$$pids $$!"; \
+	$(CORRELATE) CORRELATE_SPEF=$(CORRELATE_SIGNOFF)/parasitics/SS.spef CORRELATE_SDC=1 \
+	  CORRELATE_OUT=$(CORRELATE_WORK)/signoff.tsv RUN_LOG_NAME_STEM=8_3_correlate_signoff & pids="$$pids $$!"; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
+	python3 $(FLOW_ROOT)/scripts/correlate.py --signoff $(CORRELATE_SIGNOFF) \
+	  stage=$(CORRELATE_WORK)/stage.tsv routed=$(CORRELATE_WORK)/routed.tsv signoff=$(CORRELATE_WORK)/signoff.tsv \
+	  > $(CORRELATE_WORK)/correlation.txt
+	cat $(CORRELATE_WORK)/correlation.txt

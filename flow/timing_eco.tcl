@@ -28,6 +28,13 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_4_route_base.spef
 }
 
+# Port budgets from the routed tree. The stage's SDC keeps the reference pins
+# that the constraints chose on the tree's estimates, and on the routed design
+# of c75aaec those stood up to 1.9 ps away from sign-off's choice at FF (tap B's
+# inputs read +3.8 ps of hold here and +1.9 ps at sign-off).
+set ::clock_tree_built 1
+read_sdc $::env(TIMING_SDC_FILE)
+
 proc report_slack {label} {
   foreach corner $::env(CORNERS) {
     set scene [sta::find_scene $corner]
@@ -61,17 +68,21 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 
-# Only cells change size or flavor for slew and setup; no buffer goes in for
-# them. On the flow of 5619aba, repair_design and repair_timing's buffering
+# Setup and slew are repaired by sizing, and only the few long nets that sizing
+# cannot fix get a buffer, halfway along (below). On the flow of 5619aba, repair_design and repair_timing's buffering
 # here added 779 cells and read setup +46.1 ps on their estimates, and -173.1 ps
 # once routed: a long-wire buffer between a pattern-store BUFx2 at (353, 20) um
 # and its loads at (279, 20) um stood at (329, 51) um, and the BUFx2 drove
 # 28.7 fF. Hold buffers, which sit beside their endpoint, still go in.
 
-# On extracted parasitics margins of 10 ps of setup and 5 ps of hold serve;
-# the flow's larger margins before routing stand for the estimates' error
+# Hold margin from the correlation of the flow of c75aaec with sign-off: the
+# changed nets lost 2.1 ps of hold from their global-route estimate to their
+# extraction, and with the constraints read on the routed tree this session's
+# fast corner reads endpoints within 1.5 ps of sign-off. 8 ps leaves about
+# 4 ps at sign-off. The flow's larger margins before routing stand for the
+# estimates' error.
 repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 8
 
 # Drivers of pins over the transition limit less 10% take the next stronger
 # cell of their family and flavor, up to three rounds. This comes last, since
@@ -113,9 +124,15 @@ proc stronger_master {name} {
 }
 set slew_limit [expr {0.9 * 320}]
 set_max_transition $slew_limit [current_design]
-set upsized 0
-for {set round 1} {$round <= 3} {incr round} {
-  with_output_to_variable violators {report_check_types -max_slew -violators}
+
+# Drivers of the pins over the target, by instance name
+proc slew_drivers {} {
+  set report [file join $::env(RESULTS_DIR) 5_7_slew.rpt]
+  report_check_types -max_slew -violators > $report
+  set stream [open $report]
+  set violators [read $stream]
+  close $stream
+  file delete $report
   set drivers {}
   foreach line [split $violators "\n"] {
     if {![regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
@@ -131,12 +148,18 @@ for {set round 1} {$round <= 3} {incr round} {
       dict set drivers [get_full_name [get_cells -of_objects $one]] 1
     }
   }
-  if {[dict size $drivers] == 0} {
+  return [dict keys $drivers]
+}
+
+set upsized 0
+for {set round 1} {$round <= 3} {incr round} {
+  set drivers [slew_drivers]
+  if {[llength $drivers] == 0} {
     break
   }
   set count 0
-  foreach name [dict keys $drivers] {
-    set inst [[ord::get_db_block] findInst $name]
+  foreach name $drivers {
+    set inst [$block findInst $name]
     if {$inst eq "NULL"} {
       continue
     }
@@ -146,12 +169,62 @@ for {set round 1} {$round <= 3} {incr round} {
       incr count
     }
   }
-  utl::info FLW 973 "Slew round $round: [dict size $drivers] drivers of pins over $slew_limit ps, $count upsized."
+  utl::info FLW 973 "Slew round $round: [llength $drivers] drivers of pins over $slew_limit ps, $count upsized."
   incr upsized $count
   if {$count == 0} {
     break
   }
 }
+
+# A long net whose driver is already the strongest of its family gets one
+# buffer halfway to its loads. On the flow of c75aaec three two-pin nets of 73
+# to 88 um in the pattern stores, driven by AO21x2 and OA211x2, read 296 to
+# 315 ps at sign-off after sizing.
+proc cell_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+set repeaters 0
+foreach name [slew_drivers] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [stronger_master [[$inst getMaster] getName]] ne ""} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set loads {}
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        lappend loads [$load getInst]
+      }
+    }
+    if {[llength $loads] == 0 || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    lassign [cell_centre $inst] x0 y0
+    set x1 0.0
+    set y1 0.0
+    foreach load $loads {
+      lassign [cell_centre $load] x y
+      set x1 [expr {$x1 + $x / double([llength $loads])}]
+      set y1 [expr {$y1 + $y / double([llength $loads])}]
+    }
+    set units [$block getDbUnitsPerMicron]
+    set distance [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / $units}]
+    if {$distance < 40.0} {
+      continue
+    }
+    insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_L \
+      -location [list [expr {($x0 + $x1) / 2.0 / $units}] [expr {($y0 + $y1) / 2.0 / $units}]] \
+      -buffer_name eco_repeater_$repeaters
+    utl::info FLW 1077 [format "Net %s, %.1f um from %s to its loads, buffered halfway." [$net getName] $distance $name]
+    incr repeaters
+  }
+}
+utl::info FLW 1078 "$repeaters long nets buffered halfway."
 report_slack "After the repairs, changed nets estimated from global routes"
 
 # New and resized cells move, the rest stays

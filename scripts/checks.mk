@@ -122,7 +122,7 @@ check_gate_coverage_fault:
 	@CHECK_ODB=$(CHECKS_WORK)/faults/gate_bypass.odb $(CHECKS_OPENROAD) $(CHECKS_ROOT)/scripts/gate_coverage.tcl \
 	  > $(CHECKS_WORK)/faults/gate_coverage.log 2>&1; status=$$?; cat $(CHECKS_WORK)/faults/gate_coverage.log; \
 	  if [ $$status -eq 0 ]; then echo "check_gate_coverage accepted the bypassed gate."; exit 1; fi
-	@grep -q "FLW-0973" $(CHECKS_WORK)/faults/gate_coverage.log || \
+	@grep -q "FLW-1076" $(CHECKS_WORK)/faults/gate_coverage.log || \
 	  { echo "check_gate_coverage failed for another reason than the share."; exit 1; }
 	@echo "check_gate_coverage rejects the bypassed lane A gate, as it must."
 

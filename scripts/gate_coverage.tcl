@@ -124,7 +124,7 @@ foreach name $regional_gates {
 puts [format "%-14s %6d flops (%.1f%%)" ungated [expr {$flops - $gated}] [expr {100.0 * ($flops - $gated) / $flops}]]
 set share [expr {100.0 * $gated / $flops}]
 if {$share < $minimum_share} {
-  utl::error FLW 973 [format "%d of %d core_clk flops (%.1f%%) are behind the regional gates, at least %.0f%% are required, on %s." \
+  utl::error FLW 1076 [format "%d of %d core_clk flops (%.1f%%) are behind the regional gates, at least %.0f%% are required, on %s." \
     $gated $flops $share $minimum_share $::env(CHECK_ODB)]
 }
 puts [format "PASS: %d of %d core_clk flops (%.1f%%) are behind the regional gates, at least %.0f%% required." \

@@ -76,7 +76,6 @@ Open and known weaknesses:
   (`make views views_fault`); no top level has used them yet.
 
 ## Tools
-## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off, and OpenROAD-flow-scripts with the
 ASAP7 platform (`$FLOW_HOME`), Yosys with `read_slang`, OpenROAD, Verilator and Icarus Verilog, GNU make and

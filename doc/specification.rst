@@ -567,4 +567,11 @@ Changes after the freeze:
   netlist with the RTL (the rtl check) found 17 registers of the RTL and 32 of the netlist without a partner, all
   in state machines that synthesis had recoded one-hot, and the next states of most registers then differed in
   its random runs. The attribute changes no function; it keeps the netlist's state registers those of the RTL.
-
+- Request fields per lane (the bridge's ``lane_cfg_write``, ``lane_cfg_address`` and ``lane_cfg_write_data``
+  became one copy for each lane, loaded at decode only for an access in that lane's address space). Reason: the
+  sign-off of the final database of c75aaec had its 295 worst setup endpoints at SS, down to +202 ps, on paths from
+  the one shared copy in the middle of the die to both lanes' pattern stores and entry tables. The worst of them
+  (+25.1 ps) spent 528 ps in eight repair buffers between ``lane_cfg_address[4]`` and lane B's pattern store.
+  A lane uses its fields only while its own access runs, so the behaviour at the ports is unchanged. The copy
+  adds 45 flops, and the floorplan now sets the frozen outline directly instead of deriving it from the
+  utilization, so the die stays 411.572 by 105.893 um.

@@ -37,9 +37,12 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 
 # Floorplan
-export CORE_UTILIZATION = 53
-export CORE_ASPECT_RATIO = 0.25
-export CORE_MARGIN = 2
+# The outline is fixed at RTL freeze: the die that 53% utilization of the
+# core gave the frozen netlist, with a core four times as wide as high and
+# 2 um margins. A netlist that grows later keeps it.
+export DIE_AREA = 0 0 411.572 105.893
+export CORE_AREA = 2.052 2.160 409.536 103.680
+export PLANNED_UTILIZATION = 53
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macro_place.tcl
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1

@@ -81,9 +81,9 @@ module blanding_atr #(
 
   logic [1:0]          lane_pending;
   logic [1:0]          lane_cfg_start;
-  logic                lane_cfg_write;
-  logic [11:0]         lane_cfg_address;
-  logic [31:0]         lane_cfg_write_data;
+  logic [1:0]          lane_cfg_write;
+  logic [1:0][11:0]    lane_cfg_address;
+  logic [1:0][31:0]    lane_cfg_write_data;
   logic [1:0]          lane_cfg_done;
   logic [1:0][31:0]    lane_cfg_read_data;
   logic [1:0]          lane_arm;
@@ -285,9 +285,9 @@ module blanding_atr #(
     .beat_start      (beat_a_start),
     .beat_end        (beat_a_end),
     .cfg_start       (lane_cfg_start[0]),
-    .cfg_write       (lane_cfg_write),
-    .cfg_address     (lane_cfg_address),
-    .cfg_write_data  (lane_cfg_write_data),
+    .cfg_write       (lane_cfg_write[0]),
+    .cfg_address     (lane_cfg_address[0]),
+    .cfg_write_data  (lane_cfg_write_data[0]),
     .cfg_done        (lane_cfg_done[0]),
     .cfg_read_data   (lane_cfg_read_data[0]),
     .arm             (lane_arm[0]),
@@ -349,9 +349,9 @@ module blanding_atr #(
     .beat_start      (beat_b_start),
     .beat_end        (beat_b_end),
     .cfg_start       (lane_cfg_start[1]),
-    .cfg_write       (lane_cfg_write),
-    .cfg_address     (lane_cfg_address),
-    .cfg_write_data  (lane_cfg_write_data),
+    .cfg_write       (lane_cfg_write[1]),
+    .cfg_address     (lane_cfg_address[1]),
+    .cfg_write_data  (lane_cfg_write_data[1]),
     .cfg_done        (lane_cfg_done[1]),
     .cfg_read_data   (lane_cfg_read_data[1]),
     .arm             (lane_arm[1]),

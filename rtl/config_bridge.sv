@@ -18,9 +18,9 @@ module config_bridge #(
   output logic               config_enable,
   output logic [1:0]         lane_pending,
   output logic [1:0]         lane_cfg_start,
-  output logic               lane_cfg_write,
-  output logic [11:0]        lane_cfg_address,
-  output logic [31:0]        lane_cfg_write_data,
+  output logic [1:0]         lane_cfg_write,
+  output logic [1:0][11:0]   lane_cfg_address,
+  output logic [1:0][31:0]   lane_cfg_write_data,
   input  logic [1:0]         lane_cfg_done,
   input  logic [1:0][31:0]   lane_cfg_read_data,
   output logic [1:0]         lane_arm,
@@ -176,17 +176,26 @@ module config_bridge #(
     endcase
   end
 
-  // Decode result. The lanes get their own copy of the request fields, because it fans out to every entry
-  // register and would otherwise load the decode.
+  // Decode result
   always_ff @(posedge config_clk) begin
     if (state == STATE_DECODE) begin
       selected <= register_decoded;
       access_status <= status_decoded;
       selected_lane <= lane_index;
       needs_drain <= lane_needs_disarmed;
-      lane_cfg_write <= write;
-      lane_cfg_address <= address[11:0];
-      lane_cfg_write_data <= write_data;
+    end
+  end
+
+  // Each lane gets its own copy of the request fields, loaded only for an access in its address space. The fields
+  // fan out to every entry register and pattern word of a lane, and one shared copy had to drive both lanes from
+  // the middle of the die. Lane fields are used only while that lane's access runs.
+  for (genvar lane = 0; lane < 2; lane++) begin : gen_lane_fields
+    always_ff @(posedge config_clk) begin
+      if (state == STATE_DECODE && lane_index == 1'(lane)) begin
+        lane_cfg_write[lane] <= write;
+        lane_cfg_address[lane] <= address[11:0];
+        lane_cfg_write_data[lane] <= write_data;
+      end
     end
   end
 

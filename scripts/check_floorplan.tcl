@@ -42,8 +42,8 @@ foreach inst [[[$synthesis getChip] getBlock] getInsts] {
   set synthesized_area [expr {$synthesized_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 set utilization [expr {100 * $synthesized_area / $core_area}]
-if {abs($utilization - $::env(CORE_UTILIZATION)) > 1.0} {
-  fail [format "Utilization at the floorplan is %.1f%%, planned %s%%." $utilization $::env(CORE_UTILIZATION)]
+if {abs($utilization - $::env(PLANNED_UTILIZATION)) > 1.0} {
+  fail [format "Utilization at the floorplan is %.1f%%, planned %s%%." $utilization $::env(PLANNED_UTILIZATION)]
 }
 set aspect [expr {($core_right - $core_left) / ($core_top - $core_bottom)}]
 if {abs($aspect - 4.0) > 0.1} {

@@ -6,7 +6,7 @@ SIGNOFF_OUT = build/signoff
 include flow/flow.mk
 include scripts/checks.mk
 
-.PHONY: all test bench coverage early signoff signoff_base clean
+.PHONY: all test bench coverage proofs early signoff signoff_base clean
 
 all: place
 
@@ -19,6 +19,10 @@ bench:
 
 coverage:
 	signoff run $(SIGNOFF_CONFIG) --only coverage -j 4 --out $(SIGNOFF_OUT)/coverage
+
+# Equivalence proofs of the two header-decoder mutants that the mutants check leaves as survivors
+proofs:
+	python3 tests/proofs/run_proofs.py build/proofs
 
 # Constraints and taps on the globally placed database
 early: global_place

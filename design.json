@@ -40,7 +40,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=resets", "+test=collisions", "+test=review", "+test=ring", "+test=tlp", "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3 +downspread=1", "+test=entries", "+test=fields"]
+    "plusargs": ["+test=workload", "+test=resets", "+test=collisions", "+test=review", "+test=ring", "+test=tlp", "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3 +downspread=1", "+test=entries", "+test=fields", "+test=gaps +downspread=1"]
   },
   "spec": "doc/specification.rst",
   "model": "model/atr_model.sv",

@@ -2314,6 +2314,91 @@ package atr_bench_pkg;
       end
     endtask
 
+    // Payload gaps: the first payload dword, which takes First BE, is dword 0 of the beat after the start beat
+    function tlp next_beat_write(bit [63:0] address, int length, bit [3:0] first_be);
+      tlp packet = case_write(address, length);
+      packet.format = 3'b011;
+      packet.prefixes = 4;
+      packet.first_be = first_be;
+      return packet;
+    endfunction
+
+    function bit payload_in_next_beat(beat_t beat);
+      bit [31:0] header = beat.data[128+:32];
+      if (!beat.start || beat.dword_valid != 8'hFF) return 0;
+      for (int i = 0; i < 4; i++) begin
+        if (beat.data[32*i+5+:3] != 3'b100) return 0;
+      end
+      return header[7:0] == 8'h60 && !header[22];
+    endfunction
+
+    // Core cycles without a beat after each such start beat, from the FIFO exits of lane A
+    function void start_gaps(ref int gaps[$]);
+      gaps.delete();
+      for (int i = 0; i + 1 < port[0].exited.size(); i++) begin
+        if (payload_in_next_beat(port[0].exited[i].beat))
+          gaps.push_back(int'(port[0].exited[i+1].exit_cycle - port[0].exited[i].exit_cycle) - 1);
+      end
+    endfunction
+
+    task test_gaps();
+      bit [63:0] block = LANE_BASE[0] + 64'h3000;
+      bit [3:0] first_be[3] = '{4'h6, 4'h8, 4'h1};
+      int gaps[$];
+      int bubbles = 0;
+      tlp packet;
+      beat_t beats[$];
+      beat_t spaced[$];
+
+      start_up();
+      program_exact(0, 0, block, 64'h0000_00FF_FF00_0000);
+      for (int step = 0; step < 4; step++) set_step(step, 32'h1, 32'h0);
+      arm(2'b01);
+      port[0].keep_exits = 1;
+
+      // Idle tap cycles between the start beat and the first payload beat
+      foreach (first_be[k]) begin
+        for (int idle = 1; idle <= 3; idle++) begin
+          string label = $sformatf("First BE %h after %0d idle tap cycles", first_be[k], idle);
+          packet = next_beat_write(block + 64'd24, 3, first_be[k]);
+          case_data(0, block, block, packet, 1);
+          beats.delete();
+          packet.to_beats(stimulus, beats);
+          spaced.delete();
+          spaced.push_back(beats[0]);
+          repeat (idle) spaced.push_back(port[0].idle_beat(noise.wide()));
+          spaced.push_back(beats[1]);
+          port[0].exited.delete();
+          run_case(0, 0, block, block, packet, spaced, 1, label);
+          start_gaps(gaps);
+          if (gaps.size() != 1 || gaps[0] < idle)
+            fail($sformatf("%s: %0d such start beats, the first followed by %0d core cycles without a beat; %s %0d",
+                           label, gaps.size(), (gaps.size() != 0) ? gaps[0] : -1, "the test expects 1 with at least",
+                           idle));
+        end
+      end
+
+      // Back-to-back writes on a slower rx clock, whose FIFO runs empty now and then, and a write that completes
+      // the mask. Each write carries non-matching data in the bytes that its First BE excludes, so that a write of
+      // any of them keeps the last write from firing.
+      beats.delete();
+      for (int i = 0; i < 1000; i++) begin
+        packet = next_beat_write(block + 64'd24, 3, first_be[i%3]);
+        case_data(0, block, block, packet, 1);
+        packet.to_beats(stimulus, beats);
+      end
+      packet = case_write(block + 64'd36, 1);
+      case_data(0, block, block, packet, 1);
+      packet.to_beats(stimulus, beats);
+      port[0].exited.delete();
+      run_case(0, 0, block, block, packet, beats, 1, "back-to-back writes, then the write that completes the mask");
+      start_gaps(gaps);
+      foreach (gaps[i]) bubbles += int'(gaps[i] > 0);
+      $display("lane 0: %0d of %0d start beats were followed by core cycles without a beat", bubbles, gaps.size());
+      if (rx_period[0] > period_ns && bubbles == 0) fail("no core cycle without a beat fell after a start beat");
+      port[0].keep_exits = 0;
+    endtask
+
     function new(virtual atr_bench_if vif);
       this.vif = vif;
       if ($value$plusargs("test=%s", test_name)) begin
@@ -2359,6 +2444,7 @@ package atr_bench_pkg;
         "random": test_random();
         "entries": test_entries();
         "fields": test_fields();
+        "gaps": test_gaps();
         default: fail({"unknown test ", test_name});
       endcase
 

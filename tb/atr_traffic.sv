@@ -207,6 +207,10 @@ package atr_traffic_pkg;
     longint first_exit;
     longint final_exit;
 
+    // Certain beats that left the FIFO, kept while a test asks for them
+    bit keep_exits;
+    fifo_slot exited[$];
+
     function new(int direction);
       this.direction = direction;
       driven = idle_beat('0);
@@ -216,6 +220,7 @@ package atr_traffic_pkg;
       discard = DISCARD;
       last_exit = 0;
       errors = 0;
+      keep_exits = 0;
       clear_statistics();
     endfunction
 
@@ -313,6 +318,7 @@ package atr_traffic_pkg;
           if (first_exit < 0) first_exit = slot.exit_cycle;
           final_exit = slot.exit_cycle;
           exits++;
+          if (keep_exits) exited.push_back(slot);
         end
         model.process_beat(direction, slot.beat, slot.exit_cycle, slot.certain);
       end

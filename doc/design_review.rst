@@ -5,12 +5,13 @@ Design review
 The architecture plan was reviewed against the requirements before design work, and each finding came with a
 failing case. The plan was then fixed as listed, and no requirement was eased. Rows R1 to R10 are the findings of
 that review. Rows S1 to S3 are cases found in a second reading of the plan. Bench runs are named by their
-``+test=`` plusarg. Every bench run named here passes on the RTL as committed. An entry marked planned has not
-been run yet.
+``+test=`` plusarg. The last column gives each case's result: bench runs as run by ``signoff run --only bench`` on
+the RTL and bench of b25d4ad (all twelve runs pass), layout checks on the sign-off run of the final database of
+c75aaec, the last design signed off.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 17 28 8 24 18
+   :widths: 5 15 24 7 21 16 12
 
    * - 
      - Finding
@@ -18,6 +19,7 @@ been run yet.
      - Severity
      - Fix, or reason for none
      - Covered by
+     - Result
    * - R1
      - Small TLPs need more than one beat per cycle at full link rate.
      - Back-to-back 64-byte writes with a 3DW header arrive every 2.67 ns and take three beats each, which is
@@ -27,6 +29,7 @@ been run yet.
        tap delivers. The specification states the limit for the tap's designers (section Throughput).
      - ``workload`` with single-beat writes back to back on both taps, no beat lost, and the throughput figure
        (also in ``review``)
+     - ``workload`` passes, 32.0 GB/s
    * - R2
      - One stale bit per entry covers only one of its two state rows.
      - Entry 0 watches a whole block whose rows hold all ones from before the arm. A write to the low half
@@ -37,6 +40,7 @@ been run yet.
        precedence.
      - ``review``, re-arm over all-ones rows and write the halves in turn, no trigger until every masked byte
        has been written again, and ``entries``, the same for every entry and half of both lanes
+     - ``review`` and ``entries`` pass
    * - R3
      - The lane clock wakes one cycle too late for a lone beat.
      - On an idle lane an 8-byte write is read from the register file in cycle c. In cycle c + 1 the FIFO is
@@ -45,6 +49,7 @@ been run yet.
      - The lane-gate enable includes a register-file read in flight, and the stage-0 register sits behind the
        lane gate.
      - ``review``, single-beat writes on an idle lane, each triggering at the stated latency
+     - ``review`` passes
    * - R4
      - Gate-enable flops clocked early from the trunk break the 80 ps skew limit.
      - An enable flop clocked at the gate's 150 ps sits beside lane flops at 300 to 350 ps, a skew of 150 to
@@ -52,7 +57,9 @@ been run yet.
      - serious
      - The enable flops are ordinary sinks on balanced leaves. The enable path keeps about 730 ps to its gate
        and closes without an exception.
-     - Clock report after the clock tree, enable flops included (planned)
+     - Sign-off's clock skew check and ``make check_clock_targets`` (insertion delay and spread at every
+       register, enable flops included)
+     - sign-off clock skew 41.0 ps; core_clk 299.3 ps late with 43.1 ps of spread at SS
    * - R5
      - A synchronous reset does not reach flops behind a closed gate.
      - With lane A armed on an idle link, ``core_rst_n`` is pulsed. No gate enable is true, the entries stay
@@ -62,6 +69,7 @@ been run yet.
        asserted, and each clock runs at least four cycles while its reset pin is low.
      - ``review``, core reset with both lanes armed and idle and lane accesses in the first cycle after
        release, and ``resets``
+     - ``review`` and ``resets`` pass
    * - R6
      - Resets that act in other domains were synchronized only in the domain of their pin.
      - The core reset releases asynchronously to ``rxa_clk`` while a start beat is captured. The write pointer
@@ -72,7 +80,8 @@ been run yet.
        rx domains and the ring), declared as reset crossings in mode ``func`` with separate entries in
        mode ``shift``.
      - ``resets``, each reset alone in mid-traffic with an access in the first cycle after release. The
-       sign-off crossings check is planned.
+       sign-off crossings check covers the synchronizers.
+     - ``resets`` passes; sign-off crossings check passes
    * - R7
      - Arming a lane with beats in flight lets old state through.
      - A beat that read an entry's row just before the arm writes back its old bits after the arm has set the
@@ -82,6 +91,7 @@ been run yet.
        back nor forwards.
      - ``review``, arm while writes to an entry's block are in the pipeline, no trigger from bytes written
        before the arm
+     - ``review`` passes
    * - R8
      - A ring request that straddles a short core reset is performed after an error response.
      - The ring node raises a write request, the core is reset for 3 ns and comes back with the synchronized
@@ -90,20 +100,23 @@ been run yet.
      - After its reset the bridge takes a request only once it has seen the request low.
      - ``review``, a ring write across a core reset shorter than one ring cycle, error response, register
        unchanged, next write performed
+     - ``review`` passes
    * - R9
      - The stage budget was optimistic.
      - 1,000 ps less 30 ps uncertainty, 80 ps skew and the 5% derate leaves about 820 ps, not 900, and about
        730 ps on an enable path from a leaf to a trunk gate.
      - minor
      - The budgets use these figures (specification, section Clocking).
-     - Placed timing at SS with ideal clocks (run record First full-size placement); sign-off setup slack +25.1 ps at
-       SS on the final database (run record Clock estimates, column drivers and a sizing-only ECO).
+     - Placed timing at SS with ideal clocks (run record First full-size placement) and sign-off's setup check
+       on the final database
+     - setup +25.1 ps at SS; +207.1 ps placed with ideal clocks on e959d7c (+152.3 ps on c75aaec)
    * - R10
      - The FIFO register files cannot face the logic to the south.
      - Their pins are on the left edge on M4, and a 90-degree turn would make them run the wrong way.
      - minor
      - They sit in the north row as two face-to-face pairs per lane with a pin channel in each pair.
      - Floorplan check, which holds the pairs' orientations (run record First full-size placement)
+     - floorplan check passes, in CI and on the placed database of e959d7c
    * - S1
      - A reset asserted asynchronously reaches synchronous logic in domains that keep running.
      - One flop of a one-hot state machine sees the assertion and another misses it, and the ring hangs.
@@ -111,8 +124,8 @@ been run yet.
      - Each reset synchronizer's output passes through two plain flops in the receiving domain, so both edges
        are synchronous.
      - ``resets`` (each reset alone in mid-traffic) and ``ring`` (requests during a core reset are answered
-       with status 0x02 and the ring carries the next request). The sign-off crossings check passes on the final database
-       (run record Clock estimates, column drivers and a sizing-only ECO).
+       with status 0x02 and the ring carries the next request), and the sign-off crossings check
+     - ``resets`` and ``ring`` pass; sign-off crossings check passes
    * - S2
      - A ring response that reaches the next instance with hop count 0 would be performed as a request.
      - The first instance answers a read, and its response passes the second instance with hop count 0 and is
@@ -121,6 +134,7 @@ been run yet.
      - Responses carry separate operation codes (bit 3 set), and each node forwards a response unchanged.
      - ``ring``, a response with hop count 0 arriving at ``ring_in`` is forwarded unchanged and nothing is
        written
+     - ``ring`` passes
    * - S3
      - Arming an armed lane keeps old forwarded match bits.
      - The second arm sets the stale bits while armed write-backs are in flight. Their forwarded bits take
@@ -129,3 +143,4 @@ been run yet.
      - Arming an armed lane is refused with status 0x01, and the lane must be disarmed first. Re-arming the
        sequencer alone leaves lane match state unchanged.
      - ``collisions``, arming an armed lane is refused and its match state is kept
+     - ``collisions`` passes

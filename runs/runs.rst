@@ -118,3 +118,23 @@ functional mode, in ps. Hold, overflow and DRC stay empty until a run reaches th
      - 0 router markers
      - 62,054 (routed)
      - 8,717.9 (routed)
+   * - Clean checkout of 1b630b7 (the flow of c75aaec), make signoff stopped at the timing ECO
+     - Clean sign-off runs
+     - detailed route; extraction (databases identical to c75aaec's)
+     - +18.4 (flow extraction, before the ECO)
+     - 0
+     - +1.6 (FF, flow extraction, before the ECO)
+     - 0
+     - 0 router markers
+     - 62,049 (global route)
+     - 8,716.9 (global route)
+   * - Request fields per lane, fixed outline (e959d7c), placed
+     - Flow and sign-off correlation
+     - placement
+     - +207.1 (placement, ideal clocks; c75aaec +152.3)
+     - 0
+     -
+     -
+     -
+     - 55,883
+     - 8,069.8

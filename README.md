@@ -15,15 +15,22 @@ lane's north corner, and lane B mirroring lane A. The colours give the placement
 
 ## Targets and results
 
-The design is signed off: the whole `signoff run` on the final database gives SIGNOFF PASS, and every own check
-passes. Figures are from the flow of commit `c75aaec` run from synthesis (run record Clock estimates, column
-drivers and a sizing-only ECO). The sign-off figures come from the recorded run on the final database, with
-the timing ECO (`signoff run signoff/blanding_atr.toml -j 4 --record`, which wrote `runs/signoff.csv`), and the
-own checks from `make checks checks_faults` on it. The steps of `make signoff` were run one at a time on that
-database (`make final`, the sign-off run, `make checks checks_faults`, `make views views_fault`), not as one
-`make signoff`. Every figure on a path through a macro rests on the macros'
-typical-only timing view and is an estimate; so are power and IR drop, which rest on the macros' typical power
-view.
+The design of commit `e959d7c` and later is not signed off yet. It gives each lane its own copy of the
+configuration request fields, fixes the outline at the frozen die, and changes the timing ECO (constraints read
+again on the routed tree, an 8 ps hold margin, halfway buffers on long nets); see the run records Flow and
+sign-off correlation and Clean sign-off runs. Its `make signoff` from a clean checkout
+reached the timing ECO: the routed design read setup +39.3 ps at SS (+18.4 ps on `c75aaec` at the same point)
+and hold -5.3 ps at FF before the ECO, with 0 router markers, and the ECO repaired 53 hold endpoints to +8.0 ps on
+its extraction. The sign-off of that run was not finished when this was written, so no figure of that design
+is signed off.
+
+The table gives the last signed-off design, the flow of commit `c75aaec` run from synthesis (run record Clock
+estimates, column drivers and a sizing-only ECO). For it the whole `signoff run` on the final database gave
+SIGNOFF PASS (`signoff run signoff/blanding_atr.toml -j 4 --record`, which wrote `runs/signoff.csv`), and every
+own check passed (`make checks checks_faults`). Its steps were run one at a time on that database. A clean
+checkout of `1b630b7` rebuilt its databases byte for byte up to the routed design. Every figure on a path through
+a macro rests on the macros' typical-only timing view and is an estimate; so are power and IR drop, which rest on
+the macros' typical power view.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -55,23 +62,31 @@ The final database of that run, supplies hidden; `runs/routed_clock.png` shows t
 ## Status
 
 Closed: the specification and interface description, the reference model, the RTL at full size (ENTRIES = 12),
-the testbench with its eleven runs, mutants and coverage (checked in CI), the constraints for both modes, the
+the testbench with its twelve runs, mutants and coverage (checked in CI), the constraints for both modes, the
 flow from synthesis through scan, the planned clock trunk and tree, global and detailed routing, the timing ECO,
-fill and GDS, and sign-off of the final database (SIGNOFF PASS) with every own check passing.
-RTL freeze is declared (see the specification's RTL freeze section), with one change since, recorded there with
-its reason: the state machines keep their binary encodings.
+fill and GDS, and, for the design of `c75aaec`, sign-off of the final database (SIGNOFF PASS) with every own
+check passing. RTL freeze is declared (see the specification's RTL freeze section), with two changes since,
+recorded there with their reasons: the state machines keep their binary encodings, and each lane has its own
+copy of the request fields.
 
 Open and known weaknesses:
 
-- Hold at FF is met by 1.9 ps only.
-- The idle-power check accepts its first bad input (lane A's gate held open reads 14.7% against the 18% limit);
-  only the second, both lane gates open, is rejected. It stands in `signoff/pending`.
-- Five mutants survive sign-off's bench. Three only change the top byte of a beat counter, which the bench never
-  reaches. The own check `check_beat_count` sends just over 2^24 beats on each lane and catches them when they
-  are applied to a copy of the RTL by hand (lane A reads 0x0000012c for 0x0100012c), but it takes about a
-  minute and is not part of sign-off's draw. The other two (lane B's header `advance` forced on beats without a
-  start, and lane A's `first_pending` reloaded on every edge) showed no difference at the ports over the eleven
-  bench runs and ten more random seeds; they are believed equivalent, and no proof was run.
+- The design of `e959d7c` is not signed off: its clean `make signoff` had not reached sign-off (run record Clean
+  sign-off runs). Its detailed route took 2 h 24 min against 1 h 07 min for `c75aaec`, the last 5 markers
+  taking over 30 iterations.
+- Hold at FF was met by 1.9 ps only on `c75aaec`. The flow had read its tap B input ports against a stale
+  reference pin; the ECO now reads the constraints on the routed tree and keeps 8 ps.
+- The flow's timing agrees with sign-off's once the constraints are read on the routed tree (hold per endpoint
+  within 0.4 ps at SS and 1.5 ps at FF on `c75aaec`); the global route's estimate of the clock tree was not
+  correlated again, and it read core_clk 43 ps later than extraction on an earlier run.
+- Three mutants survive sign-off's bench because they only change the top byte of a beat counter, which the
+  bench never reaches. The own check `check_beat_count` sends just over 2^24 beats on each lane and catches them
+  when they are applied to a copy of the RTL by hand, but it takes about a minute and is not part of sign-off's
+  draw. The other two survivors (lane B's header `advance` on every valid beat, lane A's `first_pending` loaded at
+  every edge) are proved equivalent by k-induction (`make proofs`), while sign-off's own bounded proofs of them stop
+  at 8 frames and still list them.
+- The configuration class still leads setup: with a copy per lane, the word select of one lane's pattern store
+  drives about 300 multiplexers through three buffers.
 - The LEF abstract and the slow and fast timing views were written from the final database and read back
   (`make views views_fault`); no top level has used them yet.
 
@@ -88,6 +103,8 @@ Python 3.
 | `make test` | the continuous-integration checks: lock, design description, bench, coverage and mutants; the four-state reset simulation and its bad-input case; the flow through global placement; `signoff run --early` on the placed database; the floorplan and scan check and its bad-input case |
 | `make bench` | lock, design description, bench, coverage and mutants on the RTL |
 | `make coverage` | line and branch coverage of the RTL by the bench |
+| `make proofs` | the equivalence proofs of the two header-decoder mutants that sign-off's draw leaves as survivors, with their controls |
+| `make correlate` | the flow's timing of the final database against a sign-off run of it, per corner and endpoint |
 | `make place` | synthesis, floorplan, power grid, scan insertion and placement, a database after each stage under `build/flow` |
 | `make early` | constraints and taps on the globally placed database |
 | `make check_floorplan` | the floorplan and scan rules on the placed database |
@@ -115,4 +132,4 @@ committed.
 | `signoff/` | the specification's limits and the sign-off configuration |
 | `doc/` | specification, interface description, design review and integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
-| `tests/` | the benches and models of the own checks, and their bad-input cases |
+| `tests/` | the benches and models of the own checks, their bad-input cases, and the mutant equivalence proofs |

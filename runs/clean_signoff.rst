@@ -71,6 +71,6 @@ over 30 passes. Its cause was not looked into.
      - +5.1 ps
      - +8.0 ps
 
-The routed hold at FF reads worse than on c75aaec because the flow now counts the port budgets from the
-reference pins chosen on the routed tree, as sign-off does; c75aaec's ECO had read +1.6 ps against a stale pin
-where sign-off read less. The sign-off of this run had not finished when this record was written.
+The flow now counts the port budgets from the reference pins chosen on the routed tree, as sign-off does, and on
+c75aaec that read tap B's inputs 1.9 ps worse than the stale pins. Which endpoints set the -5.3 ps here was not
+looked at. The sign-off of this run had not finished when this record was written.

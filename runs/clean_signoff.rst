@@ -70,7 +70,15 @@ over 30 passes. Its cause was not looked into.
    * - ECO's own reading after its repairs, hold at FF
      - +5.1 ps
      - +8.0 ps
+   * - After the ECO, routed again (0 markers) and extracted: setup at SS
+     - +25.1 ps
+     - +44.9 ps
+   * - the same, hold at SS and FF
+     - +11.3 ps, +3.0 ps
+     - +15.7 ps, +7.0 ps
 
 The flow now counts the port budgets from the reference pins chosen on the routed tree, as sign-off does, and on
 c75aaec that read tap B's inputs 1.9 ps worse than the stale pins. Which endpoints set the -5.3 ps here was not
-looked at. The sign-off of this run had not finished when this record was written.
+looked at. The changed nets lost 1.0 ps of hold at FF from the ECO's estimate to their extraction, inside the 2.1 ps that the
+margin allows. The final stage and the sign-off of this run had not finished when this record was written, so
+these figures are the flow's, not sign-off's.

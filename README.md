@@ -20,9 +20,10 @@ configuration request fields, fixes the outline at the frozen die, and changes t
 again on the routed tree, an 8 ps hold margin, halfway buffers on long nets); see the run records Flow and
 sign-off correlation and Clean sign-off runs. Its `make signoff` from a clean checkout
 reached the timing ECO: the routed design read setup +39.3 ps at SS (+18.4 ps on `c75aaec` at the same point)
-and hold -5.3 ps at FF before the ECO, with 0 router markers, and the ECO repaired 53 hold endpoints to +8.0 ps on
-its extraction. The sign-off of that run was not finished when this was written, so no figure of that design
-is signed off.
+and hold -5.3 ps at FF before the ECO, with 0 router markers. After the ECO (53 hold buffers, one halfway buffer,
+0 markers again) the flow's extraction reads setup +44.9 ps at SS and hold +7.0 ps at FF, where on `c75aaec` it
+read +25.1 ps and +3.0 ps. The final stage and the sign-off of that run were not finished when this was written,
+so no figure of that design is signed off.
 
 The table gives the last signed-off design, the flow of commit `c75aaec` run from synthesis (run record Clock
 estimates, column drivers and a sizing-only ECO). For it the whole `signoff run` on the final database gave

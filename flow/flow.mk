@@ -151,6 +151,14 @@ check_floorplan_fault: global_place
 	@grep -q "FAIL: Lane A value_low .* is R0, planned MY" $(FAULT_LOG) || { echo "check_floorplan failed for another reason"; exit 1; }
 	@echo "check_floorplan rejects the flipped macro, as it must."
 
+# Frozen outline and pin map from the globally placed database, written only on request
+PIN_MAP_BUILD ?= the build of commit $(shell git -C $(FLOW_ROOT) describe --always --dirty)
+
+.PHONY: pin_map
+pin_map: global_place
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/pin_map.tcl RUN_LOG_NAME_STEM=3_8_pin_map \
+	  PIN_MAP_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb PIN_MAP=$(FLOW_ROOT)/constraints/pin_map.csv PIN_MAP_BUILD='$(PIN_MAP_BUILD)'
+
 # The route stage's database finished without the timing ECO, in a build of its own
 # (build/flow_base), so that sign-off can judge the routed design while the ECO is open
 BASE_WORK = $(FLOW_ROOT)/build/flow_base

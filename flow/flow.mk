@@ -133,7 +133,7 @@ views_fault: views
 	  { echo "The view check failed for another reason."; exit 1; }
 	@echo "The view check rejects the model without tapa_valid, as it must."
 
-# Floorplan and scan rules on the placed database
+# Floorplan and scan rules, and the outline and pins against the pin map, on the placed database
 .PHONY: check_floorplan
 check_floorplan: global_place
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_8_check_floorplan \

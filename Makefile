@@ -11,7 +11,8 @@ include scripts/checks.mk
 all: place
 
 # Continuous integration
-test: bench check_reset_x check_reset_x_fault global_place early check_floorplan check_floorplan_fault
+test: bench check_reset_x check_reset_x_fault global_place early check_floorplan check_floorplan_fault \
+  check_floorplan_outline_fault
 
 # Function: lock, design description, bench, coverage and mutants on the RTL
 bench:

@@ -151,6 +151,21 @@ check_floorplan_fault: global_place
 	@grep -q "FAIL: Lane A value_low .* is R0, planned MY" $(FAULT_LOG) || { echo "check_floorplan failed for another reason"; exit 1; }
 	@echo "check_floorplan rejects the flipped macro, as it must."
 
+# The check must reject a database whose die is one site wider and whose core_clk is one track east
+OUTLINE_FAULT_ODB = $(FLOW_WORK)/faults/moved_pin.odb
+OUTLINE_FAULT_LOG = $(FLOW_WORK)/logs/asap7/blanding_atr/base/3_9_fault_outline_check.log
+
+.PHONY: check_floorplan_outline_fault
+check_floorplan_outline_fault: global_place
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/tests/faults/moved_pin.tcl RUN_LOG_NAME_STEM=3_9_fault_move FAULT_ODB=$(OUTLINE_FAULT_ODB)
+	@if $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_9_fault_outline_check \
+	  CHECK_ODB=$(OUTLINE_FAULT_ODB); then echo "check_floorplan accepted a wider die and a moved core_clk"; exit 1; fi
+	@grep -q "FAIL: The die is [0-9. ]* um, the reference [0-9. ]* um" $(OUTLINE_FAULT_LOG) && \
+	  grep -q "FAIL: Pin core_clk lies at [0-9. ]* um, the reference at [0-9. ]* um" $(OUTLINE_FAULT_LOG) && \
+	  [ "$$(grep -c 'FAIL: Pin .* lies at' $(OUTLINE_FAULT_LOG))" = 1 ] || \
+	  { echo "check_floorplan failed for another reason than the die and core_clk"; exit 1; }
+	@echo "check_floorplan rejects the wider die and the moved core_clk, as it must."
+
 # Frozen outline and pin map from the globally placed database, written only on request
 PIN_MAP_BUILD ?= the build of commit $(shell git -C $(FLOW_ROOT) describe --always --dirty)
 

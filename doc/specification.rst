@@ -557,7 +557,9 @@ The RTL is frozen at the ENTRIES = 12 design with full scan ports, whose first c
 describes. With it the outline is fixed: the die was 411.73 by 105.93 um (43,615 um²) and the core 407.65 by
 101.52 um. The state-encoding change below shrank the synthesised cell area by 16 um², and the outline that the
 starting utilization gives with it: the die is now 411.572 by 105.893 um (43,583 um²) and the core 407.484 by
-101.52 um. A later change to the RTL needs a reason from a report, a review finding or a failing test, and is recorded with
+101.52 um. The die, the core and every pin's edge, layer and box, as the clean build of commit 94c25a8 placed
+them, are kept in a pin map, and the floorplan check fails a build whose outline or pins differ from it by one
+database unit. A later change to the RTL needs a reason from a report, a review finding or a failing test, and is recorded with
 that reason.
 
 Changes after the freeze:

@@ -101,14 +101,15 @@ Python 3.
 
 | Command | What it does |
 |---|---|
-| `make test` | the continuous-integration checks: lock, design description, bench, coverage and mutants; the four-state reset simulation and its bad-input case; the flow through global placement; `signoff run --early` on the placed database; the floorplan and scan check and its bad-input case |
+| `make test` | the continuous-integration checks: lock, design description, bench, coverage and mutants; the four-state reset simulation and its bad-input case; the flow through global placement; `signoff run --early` on the placed database; the floorplan and scan check and its two bad-input cases (a flipped macro, a wider die with core_clk one track east) |
 | `make bench` | lock, design description, bench, coverage and mutants on the RTL |
 | `make coverage` | line and branch coverage of the RTL by the bench |
 | `make proofs` | the equivalence proofs of the two header-decoder mutants that sign-off's draw leaves as survivors, with their controls |
 | `make correlate` | the flow's timing of the final database against a sign-off run of it, per corner and endpoint |
 | `make place` | synthesis, floorplan, power grid, scan insertion and placement, a database after each stage under `build/flow` |
 | `make early` | constraints and taps on the globally placed database |
-| `make check_floorplan` | the floorplan and scan rules on the placed database |
+| `make check_floorplan` | the floorplan and scan rules on the placed database, and its die, core and every pin box against `constraints/pin_map.csv` to the database unit |
+| `make pin_map` | writes `constraints/pin_map.csv` again from the globally placed database, only on request, when the frozen outline or a pin is changed on purpose |
 | `make checks` | the project's own checks on the latest database: scan shift through every chain, control outputs known after reset in a four-state simulation, both beat counters past 2^24 beats from an arm in a Verilator run of the RTL, regional gate coverage, SLVT share, clock latency and spread by region at both corners, idle against full-load standard-cell power |
 | `make checks_faults` | each own check on its bad input, which it must reject |
 | `make final` | the flow on from placement: clock trunk and tree (spacing rule on the trunk, column drivers and balanced branches in the lanes), global and detailed routing, fill, the timing ECO on extracted parasitics (sizing and hold buffers), GDS |

@@ -334,39 +334,7 @@ foreach layer {M8 M9} {
 # Scan chains, traced from each scan input through SI and QN to the scan output.
 # Buffers that placement and repair put on the chain are passed through, and
 # at the end also the test_mode gate.
-proc port_bit {name bit} {
-  return [[ord::get_db_block] findBTerm "$name\[$bit\]"]
-}
-
-proc chain_loads {net through_gates} {
-  set loads {}
-  foreach bterm [$net getBTerms] {
-    lappend loads [list port [$bterm getName]]
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[[$iterm getMTerm] getName] eq "SI"} {
-      lappend loads [list flop $inst]
-      continue
-    }
-    set inputs 0
-    set output ""
-    foreach term [$inst getITerms] {
-      if {[$term isInputSignal]} {
-        incr inputs
-      } elseif {[$term isOutputSignal]} {
-        set output $term
-      }
-    }
-    if {$output ne "" && [$output getNet] ne "NULL" && ($inputs == 1 || ($through_gates && $inputs == 2))} {
-      lappend loads {*}[chain_loads [$output getNet] $through_gates]
-    }
-  }
-  return $loads
-}
+source [file join [file dirname [info script]] scan_trace.tcl]
 
 set chain_limit 500
 set in_chain {}
@@ -400,7 +368,7 @@ for {set bit 0} {[port_bit scan_in $bit] ne "NULL"} {incr bit} {
   if {[llength $flops] > $chain_limit} {
     fail "Chain $bit holds [llength $flops] flops, more than $chain_limit."
   }
-  set domains [lsort -unique [lmap flop $flops {clock_port_of [$flop findITerm CLK]}]]
+  set domains [lsort -unique [lmap flop $flops {flop_clock $flop}]]
   if {[llength $domains] != 1} {
     fail "Chain $bit mixes the clock domains $domains."
   }

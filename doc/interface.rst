@@ -130,7 +130,7 @@ Ports
      - south
      - scan chains
 
-``SCAN_CHAINS`` is a local parameter of the top. It is 24 until the first scan insertion fixes it. In the RTL
+``SCAN_CHAINS`` is 25, a local parameter of the top that scan insertion fixed. In the RTL
 ``scan_in`` is not read and ``scan_out`` is 0. Scan insertion stitches the chains and drives ``scan_out[i]`` from
 the last flop of chain i through an AND with ``test_mode``. In functional mode ``scan_out`` is therefore 0.
 

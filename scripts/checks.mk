@@ -1,4 +1,4 @@
-# Own checks of scan shift, reset, beat counters, clock gating, clock latency, threshold flavors and idle power,
+# Own checks of scan shift, scan chain count, reset, beat counters, clock gating, clock latency, threshold flavors and idle power,
 # each with its bad-input case
 
 CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
@@ -14,16 +14,17 @@ CHECK_ODB ?= $(firstword $(wildcard $(CHECKS_RESULTS)/6_final.odb) $(CHECKS_RESU
 CHECKS_RTL = $(shell python3 -c 'import json; print(*json.load(open("$(CHECKS_ROOT)/design.json"))["files"])')
 
 .PHONY: checks checks_faults
-.PHONY: check_scan_shift check_scan_shift_fault check_reset_x check_reset_x_fault
+.PHONY: check_scan_shift check_scan_shift_fault check_scan_chains check_scan_chains_fault
+.PHONY: check_reset_x check_reset_x_fault
 .PHONY: check_beat_count check_beat_count_fault
 .PHONY: check_gate_coverage check_gate_coverage_fault check_vt_share check_vt_share_fault
 .PHONY: check_idle_power check_idle_power_fault check_idle_power_fault_lanes
 .PHONY: check_clock_targets check_clock_targets_fault
 
-checks: check_scan_shift check_reset_x check_beat_count check_gate_coverage check_vt_share check_clock_targets \
+checks: check_scan_shift check_scan_chains check_reset_x check_beat_count check_gate_coverage check_vt_share check_clock_targets \
   check_idle_power
 
-checks_faults: check_scan_shift_fault check_reset_x_fault check_beat_count_fault check_gate_coverage_fault \
+checks_faults: check_scan_shift_fault check_scan_chains_fault check_reset_x_fault check_beat_count_fault check_gate_coverage_fault \
   check_vt_share_fault check_clock_targets_fault check_idle_power_fault check_idle_power_fault_lanes
 
 # Scan shift in the netlist of a database
@@ -42,6 +43,24 @@ check_scan_shift_fault:
 	  grep -q "^FAIL: 1 of " $(CHECKS_WORK)/faults/scan_shift.log || \
 	  { echo "check_scan_shift failed for another reason than chain 7."; exit 1; }
 	@echo "check_scan_shift rejects the cut chain, as it must."
+
+# Chain count of the documents and the RTL, and the chain table, against the chains stitched in a database
+check_scan_chains:
+	python3 $(CHECKS_ROOT)/scripts/scan_chains.py $(CHECK_ODB) --work $(CHECKS_WORK)/scan_chains
+
+check_scan_chains_fault:
+	@mkdir -p $(CHECKS_WORK)/faults
+	sed 's/``SCAN_CHAINS`` is 25\b/``SCAN_CHAINS`` is 24/' $(CHECKS_ROOT)/doc/interface.rst > $(CHECKS_WORK)/faults/interface_24.rst
+	@[ "$$(grep -c '``SCAN_CHAINS`` is 24' $(CHECKS_WORK)/faults/interface_24.rst)" = 1 ] || \
+	  { echo "The sed did not set SCAN_CHAINS to 24 in the copy of the interface description."; exit 1; }
+	@python3 $(CHECKS_ROOT)/scripts/scan_chains.py $(CHECK_ODB) --interface $(CHECKS_WORK)/faults/interface_24.rst \
+	  --work $(CHECKS_WORK)/scan_chains_fault > $(CHECKS_WORK)/faults/scan_chains.log 2>&1; status=$$?; \
+	  cat $(CHECKS_WORK)/faults/scan_chains.log; \
+	  if [ $$status -eq 0 ]; then echo "check_scan_chains accepted SCAN_CHAINS = 24."; exit 1; fi
+	@grep -q "^FAIL: SCAN_CHAINS is 24 in the interface description (.*/interface_24.rst), and the stitched netlist has 25 chains\.$$" \
+	  $(CHECKS_WORK)/faults/scan_chains.log || \
+	  { echo "check_scan_chains failed for another reason than the count of 24."; exit 1; }
+	@echo "check_scan_chains rejects the interface description stating 24 chains, as it must."
 
 # Control outputs known after reset, in a four-state simulation of the RTL.
 # $(1) work folder, $(2) root of the RTL

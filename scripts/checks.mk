@@ -1,5 +1,5 @@
-# Own checks of scan shift, scan chain count, reset, beat counters, clock gating, clock latency, threshold flavors and idle power,
-# each with its bad-input case
+# Own checks of scan shift, scan chain count, reset, beat counters, clock gating, clock latency, threshold flavors
+# and idle power, each with its bad-input case
 
 CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 CHECKS_WORK = $(CHECKS_ROOT)/build/checks
@@ -21,11 +21,11 @@ CHECKS_RTL = $(shell python3 -c 'import json; print(*json.load(open("$(CHECKS_RO
 .PHONY: check_idle_power check_idle_power_fault check_idle_power_fault_lanes
 .PHONY: check_clock_targets check_clock_targets_fault
 
-checks: check_scan_shift check_scan_chains check_reset_x check_beat_count check_gate_coverage check_vt_share check_clock_targets \
-  check_idle_power
+checks: check_scan_shift check_scan_chains check_reset_x check_beat_count check_gate_coverage check_vt_share \
+  check_clock_targets check_idle_power
 
-checks_faults: check_scan_shift_fault check_scan_chains_fault check_reset_x_fault check_beat_count_fault check_gate_coverage_fault \
-  check_vt_share_fault check_clock_targets_fault check_idle_power_fault check_idle_power_fault_lanes
+checks_faults: check_scan_shift_fault check_scan_chains_fault check_reset_x_fault check_beat_count_fault \
+  check_gate_coverage_fault check_vt_share_fault check_clock_targets_fault check_idle_power_fault check_idle_power_fault_lanes
 
 # Scan shift in the netlist of a database
 check_scan_shift:

@@ -8,6 +8,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import gate_models  # noqa: E402
+from scan_shift import read_chain_report  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 RESULTS = os.path.join(ROOT, "build/flow/results/asap7/blanding_atr/base")
@@ -45,7 +46,7 @@ def chain_table(text, where):
     else:
         raise CheckError(f"There is no chain table in {where}.")
     border = lines[start - 1] if start > 0 else ""
-    if not re.fullmatch(r"=+( +=+){4}", border) or lines[start + 1] != border:
+    if not re.fullmatch(r"=+( +=+){4}", border) or start + 1 >= len(lines) or lines[start + 1] != border:
         raise CheckError(f"The chain table of {where} is not a simple table of five columns.")
     rows = {}
     for line in lines[start + 2:]:
@@ -77,20 +78,6 @@ def table_text(chains):
         lines.append("  ".join(field.ljust(width) for field, width in zip(fields, widths)).rstrip())
     lines.append(border)
     return "\n".join(lines)
-
-
-def read_chain_report(path):
-    """Chains of the flow's scan_chains.txt."""
-    lines = read(path).splitlines()
-    if not lines or lines[0].split() != ["chain", "clock", "flops", "first", "last"]:
-        raise CheckError(f"{path} does not begin with the chain report's header.")
-    chains = {}
-    for line in lines[1:]:
-        fields = line.split()
-        if len(fields) != 5 or not fields[0].isdigit() or not fields[2].isdigit():
-            raise CheckError(f"Unparsed line in {path}: {line}")
-        chains[int(fields[0])] = (fields[1], int(fields[2]))
-    return chains
 
 
 def stitched_chains(odb, work):

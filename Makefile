@@ -4,6 +4,7 @@ SIGNOFF_CONFIG = signoff/blanding_atr.toml
 SIGNOFF_OUT = build/signoff
 
 include flow/flow.mk
+include flow/handoff.mk
 include scripts/checks.mk
 
 .PHONY: all test bench coverage proofs early signoff signoff_base clean

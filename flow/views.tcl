@@ -125,7 +125,7 @@ proc check_abstract {file} {
   utl::info FLW 1053 "$file: [llength [$master getMTerms]] pins as in the database, layers up to $::env(MAX_ROUTING_LAYER) obstructed."
 }
 
-proc check_model {file} {
+proc check_model {file mode} {
   set before [get_libs -quiet *]
   read_liberty $file
   set library [lmap library [get_libs *] {expr {$library in $before ? [continue] : $library}}]
@@ -181,8 +181,12 @@ proc check_model {file} {
       dict set checks [[$arc_set to] name] [[$arc_set from] name] [$arc_set role] 1
     }
   }
+  # In the shift mode the scan flops take scan_in, and the taps reach no check.
   set taps 0
   foreach {pattern clock} {tapa_* rxa_clk tapb_* rxb_clk} {
+    if {$mode eq "shift"} {
+      break
+    }
     foreach name [dict keys $ports $pattern] {
       incr taps
       foreach role {setup hold} {
@@ -193,8 +197,51 @@ proc check_model {file} {
     }
   }
 
+  # Clock to output arcs
+  set outputs {}
+  foreach arc_set [$cell timing_arc_sets] {
+    if {[$arc_set from] ne "NULL" && [$arc_set role] ni {setup hold}} {
+      dict set outputs [[$arc_set to] name] [[$arc_set from] name] 1
+    }
+  }
+  # trig_entry[4] is tied low, because a lane's 12 entries number in four bits.
+  set triggers 0
+  foreach name [dict keys $ports trig_*] {
+    if {[dict exists $outputs $name core_clk]} {
+      incr triggers
+    } elseif {$name ne "trig_entry\[4\]"} {
+      lappend problems "trigger output $name has no arc from core_clk"
+    }
+  }
+
+  # Scan ports, timed in the shift mode only
+  set scan_ports 0
+  if {$mode eq "shift"} {
+    foreach name [dict keys $ports scan_in*] {
+      incr scan_ports
+      set roles {}
+      if {[dict exists $checks $name]} {
+        dict for {clock clock_roles} [dict get $checks $name] {
+          lappend roles {*}[dict keys $clock_roles]
+        }
+      }
+      foreach role {setup hold} {
+        if {$role ni $roles} {
+          lappend problems "scan input $name has no $role check"
+        }
+      }
+    }
+    foreach name [dict keys $ports scan_out*] {
+      incr scan_ports
+      if {![dict exists $outputs $name]} {
+        lappend problems "scan output $name has no arc from a clock"
+      }
+    }
+  }
+
   report_problems $problems $file 1056
-  utl::info FLW 1057 "$file: [dict size $pins] pins as in the database, setup and hold on $taps tap inputs."
+  utl::info FLW 1057 "$file: [dict size $pins] pins as in the database, setup and hold on $taps tap inputs,\
+    $triggers trigger outputs and $scan_ports scan ports with arcs ($mode mode)."
 }
 
 suppress_message STA 1212
@@ -208,49 +255,83 @@ if {[info exists ::env(VIEWS_CHECK)]} {
     }
     if {[file extension $file] eq ".lef"} {
       check_abstract $file
+    } elseif {[info exists ::env(VIEWS_CHECK_SHIFT)] && $file in $::env(VIEWS_CHECK_SHIFT)} {
+      check_model $file shift
     } else {
-      check_model $file
+      check_model $file func
     }
   }
   exit
 }
 
 set corner $::env(VIEWS_CORNER)
-foreach library $::env([string toupper $corner]_LIB_FILES) {
+set mode [expr {[info exists ::env(VIEWS_MODE)] ? $::env(VIEWS_MODE) : "func"}]
+set model_file [file join $::env(RESULTS_DIR) blanding_atr_$corner.lib]
+if {[info exists ::env(VIEWS_LIB)]} {
+  set model_file $::env(VIEWS_LIB)
+}
+
+# Libraries of the corner
+# The configuration lists the slow and fast corners only. The typical one is the platform's list and the macros.
+if {$corner eq "typical"} {
+  set libraries [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)]
+} else {
+  set libraries $::env([string toupper $corner]_LIB_FILES)
+}
+foreach library $libraries {
   read_liberty $library
 }
 
 # Parasitics
-if {[design_is_routed]} {
+if {[info exists ::env(VIEWS_SPEF)]} {
+  read_spef $::env(VIEWS_SPEF)
+} elseif {[design_is_routed]} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
 } else {
   source [file join [file dirname [info script]] layer_rc.tcl]
-  estimate_parasitics -global_routing
-  utl::warn FLW 1058 "$::env(VIEWS_ODB) is not routed, so the $corner model rests on parasitics estimated from the global route."
+  estimate_parasitics [expr {[grt::have_routes] ? "-global_routing" : "-placement"}]
+  utl::warn FLW 1058 "$::env(VIEWS_ODB) is not routed, so the $corner model rests on estimated parasitics."
 }
 
-# Functional constraints as sign-off reads them
-# The flow's environment names SCRIPTS_DIR, which gives the constraints the flow's scan port delays. Without it
-# they apply the functional case analysis.
-unset ::env(SCRIPTS_DIR)
+# Constraints of the mode as sign-off reads them, without the port drivers
+# The flow's environment names SCRIPTS_DIR, which gives func.sdc the flow's scan port delays. Without it the
+# functional case analysis applies.
+# write_timing_model counts an input's driving cell into every arc from it, and a clock port's into every arc of
+# its clock, where the parent design brings its own drivers. set_driving_cell is ignored while the constraints
+# are read, so the port budgets are measured on clock trees driven by an ideal edge at the port.
+unset -nocomplain ::env(SCRIPTS_DIR)
 set ::clock_tree_built 1
-read_sdc [file join [file dirname [file dirname [file normalize [info script]]]] constraints func.sdc]
+rename ::set_driving_cell ::views_set_driving_cell
+proc ::set_driving_cell {args} {}
+read_sdc [file join [file dirname [file dirname [file normalize [info script]]]] constraints $mode.sdc]
+rename ::set_driving_cell {}
+rename ::views_set_driving_cell ::set_driving_cell
 set_propagated_clock [all_clocks]
 
-# write_timing_model counts an input's driving cell into every arc from it, and a clock port's into every arc of
-# its clock, where the parent design brings its own drivers. OpenSTA can't unset a driving cell, so each input
-# gets a null one (which write_sdc can't print afterwards).
-foreach port [all_inputs] {
-  sta::set_drive_cell_cmd NULL NULL $port NULL 0 0 NULL rise_fall all
+# Clock gates in the shift mode
+# OpenSTA passes no rising edge through an ICG whose SE is held at 1, which would leave the registers behind the
+# gates, and most scan chains, without arcs. The case analysis therefore moves from scan_en to the SE pins of the
+# scan flops, and the gates' SE is left free.
+if {$mode eq "shift"} {
+  set scan_enables {}
+  foreach pin [get_pins -hierarchical */SE] {
+    if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend scan_enables $pin
+    }
+  }
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 1 $scan_enables
+  utl::info FLW 1061 "scan_en held at the SE pins of [llength $scan_enables] scan flops, the clock gates' left free."
 }
-write_timing_model -library_name blanding_atr_$corner -cell_name blanding_atr \
-  [file join $::env(RESULTS_DIR) blanding_atr_$corner.lib]
 
-# Abstract, once, in the slow session
+write_timing_model -library_name [file rootname [file tail $model_file]] -cell_name blanding_atr $model_file
+utl::info FLW 1060 "Wrote the $mode model at the $corner corner to $model_file."
+
+# Abstract, once, in the slow functional session
 # Signal layers are obstructed over the whole block. Above them the supply mesh is drawn as built, and the
 # rectangles that are supply pins are left out of the obstructions.
-if {$corner eq "slow"} {
+if {$corner eq "slow" && $mode eq "func"} {
   set occupied_file [file join $::env(OBJECTS_DIR) blanding_atr_occupied.lef]
   set drawn_file [file join $::env(OBJECTS_DIR) blanding_atr_drawn.lef]
   write_abstract_lef -bloat_occupied_layers $occupied_file
@@ -280,7 +361,11 @@ if {$corner eq "slow"} {
     }
   }
   lappend lines "  END" "END blanding_atr" "END LIBRARY"
-  set channel [open [file join $::env(RESULTS_DIR) blanding_atr.lef] w]
+  set abstract_file [file join $::env(RESULTS_DIR) blanding_atr.lef]
+  if {[info exists ::env(VIEWS_LEF)]} {
+    set abstract_file $::env(VIEWS_LEF)
+  }
+  set channel [open $abstract_file w]
   puts $channel [join $lines \n]
   close $channel
 }

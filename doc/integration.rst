@@ -136,23 +136,56 @@ block.
 Hand-off views
 ==============
 
+``make handoff`` writes the views of the final database into ``build/handoff`` and reads each of them back. The
+folder's ``MANIFEST.tsv`` lists every file with its SHA-256, the commit and the command that wrote it, and the
+database it was written from.
+
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 32 68
 
-   * - View
+   * - File
      - Content
-   * - GDS
-     - layout of the routed block
-   * - LEF
-     - abstract with pins and blockages, for placement at the chip level
-   * - Liberty
-     - timing model of the block at the sign-off corners
-   * - Netlist
-     - gate-level Verilog with scan chains stitched
-   * - SPEF
-     - extracted parasitics of the routed block
-   * - SDC
-     - constraints for mode ``func`` and for mode ``shift``
+   * - ``blanding_atr.gds``
+     - layout of the routed and filled block
+   * - ``blanding_atr.lef``
+     - abstract with the pins on their layers and positions, M1 to M7 obstructed over the whole block, the supply
+       mesh above M7 drawn as built, and the ``VDD`` and ``VSS`` pins on M9
+   * - ``blanding_atr_func_ss.lib``, ``_tt``, ``_ff``
+     - timing model in mode ``func`` at SS, TT and FF
+   * - ``blanding_atr_shift_ss.lib``
+     - timing model in mode ``shift`` at SS
+   * - ``blanding_atr.v``
+     - gate-level netlist with scan chains stitched, logic cells only
+   * - ``blanding_atr_physical.v``
+     - the same with fill, tap and decap cells
+   * - ``blanding_atr_pg.v``
+     - the same with fill, tap and decap cells and the supply connections, for LVS against the LEF's supply pins
+   * - ``blanding_atr.spef``
+     - parasitics of the routed block, extracted with the kit's RC rules
+   * - ``blanding_atr_func.sdc``, ``blanding_atr_shift.sdc``
+     - constraints of each mode for the chip
+   * - ``clock_regions.txt``
+     - trunk latency and skew of each clock region at each corner
 
-The trunk latency and skew of each clock region at each corner will come with these views.
+Each timing model is written in an OpenROAD session of its own from the sign-off constraints of its mode, because
+with several corners loaded the fast model took the slow corner's clock-to-output. The port drivers are left out
+when the models are written, since ``write_timing_model`` would count a driver into every arc and the chip brings
+its own. The models include the clock gates as the block's trees see them and the port budgets' setup, hold and
+clock-to-output arcs. Mode ``func`` holds ``scan_en``, ``test_mode`` and ``scan_in`` by case analysis, so the
+functional models have no arcs on the scan ports, and scan timing at the chip uses the shift model. The macros
+have typical views only, so every figure of a path through them is an estimate at SS and FF.
+
+In mode ``shift`` the clock gates are held open. OpenSTA passes no rising edge through a gate whose ``SE`` is
+held at 1, so the shift model holds ``scan_en`` at the scan flops' ``SE`` pins instead and leaves the gates' ``SE``
+free. The macros are then clocked through their open gates, and the tap inputs keep setup and hold arcs to them in
+the shift model.
+
+The kit's extraction rules hold a single RC corner, which sign-off extracts for each of SS, TT and FF. One SPEF
+therefore serves all three corners.
+
+The SDC files are written by OpenSTA from the sign-off constraints of each mode as read at SS. They keep the
+clocks, uncertainties, case analysis, drivers, loads, derates, port budgets and the bounds on the reset pins. The
+exceptions whose ends all lie inside the block (FIFO pointers, the register ring's handshake and its fields) are
+left out, since the block's own sign-off covers them. Each port budget counts from the register named by its
+``-reference_pin``, the one whose clock arrival is nearest the clock's mean at SS.

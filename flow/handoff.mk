@@ -72,9 +72,9 @@ handoff_views:
 # Netlist read-back in OpenSTA. $(1) log, $(2) netlist, $(3) kind, $(4) parasitics and constraints
 define handoff_sta
 	@env HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_NETLIST=$(HANDOFF_DIR)/$(2) HANDOFF_NETLIST_KIND=$(3) $(4) \
-	  $(HANDOFF_STA) $(FLOW_ROOT)/flow/handoff_check.tcl > $(HANDOFF_WORK)/$(1).log 2>&1; status=$$$$?; \
+	  $(HANDOFF_STA) $(FLOW_ROOT)/flow/handoff_check.tcl > $(HANDOFF_WORK)/$(1).log 2>&1; status=$$?; \
 	  grep -v "^Warning\|^ " $(HANDOFF_WORK)/$(1).log; \
-	  [ $$$$status -eq 0 ] && grep -q "^PASS: $(HANDOFF_DIR)/$(2)$$$$" $(HANDOFF_WORK)/$(1).log
+	  [ $$status -eq 0 ] && grep -q "^PASS: $(HANDOFF_DIR)/$(2)$$" $(HANDOFF_WORK)/$(1).log
 
 endef
 
@@ -94,8 +94,8 @@ handoff_check:
 # Each read-back must reject its bad input with the expected FAIL line.
 # $(1) log, $(2) command, $(3) expected line, $(4) what is wrong
 define handoff_reject
-	@$(2) > $(HANDOFF_WORK)/faults/$(1).log 2>&1; status=$$$$?; grep "FAIL" $(HANDOFF_WORK)/faults/$(1).log; \
-	  if [ $$$$status -eq 0 ]; then echo "The read-back accepted $(4)."; exit 1; fi
+	@$(2) > $(HANDOFF_WORK)/faults/$(1).log 2>&1; status=$$?; grep "FAIL" $(HANDOFF_WORK)/faults/$(1).log; \
+	  if [ $$status -eq 0 ]; then echo "The read-back accepted $(4)."; exit 1; fi
 	@grep -q "$(strip $(3))" $(HANDOFF_WORK)/faults/$(1).log || \
 	  { echo "The read-back failed on $(4) for another reason."; exit 1; }
 	@echo "The read-back rejects $(4), as it must."
@@ -133,3 +133,10 @@ handoff_fault:
 	  HANDOFF_NETLIST=$(HANDOFF_FAULTS)/blanding_atr.v HANDOFF_NETLIST_KIND=logic \
 	  $(HANDOFF_STA) $(FLOW_ROOT)/flow/handoff_check.tcl,\
 	  FAIL: ports of .*: 620$(HANDOFF_COMMA) expected 621,a netlist without the port trig_valid)
+
+	$(HANDOFF_PYTHON) $(FLOW_ROOT)/tests/faults/gds_rename_top.py $(HANDOFF_DIR)/blanding_atr.gds blanding_atr_top \
+	  $(HANDOFF_FAULTS)/blanding_atr.gds
+	$(call handoff_reject,renamed_top,$(HANDOFF_PYTHON) $(FLOW_ROOT)/flow/handoff_gds.py \
+	  $(HANDOFF_FAULTS)/blanding_atr.gds --expected $(HANDOFF_WORK)/expected.tsv \
+	  --tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt,\
+	  FAIL: top cells blanding_atr_top$(HANDOFF_COMMA) expected blanding_atr,a GDS whose top cell is not blanding_atr)

@@ -5,7 +5,6 @@ HANDOFF_WORK = $(FLOW_ROOT)/build/handoff_work
 HANDOFF_ODB ?= $(FLOW_RESULTS)/6_final.odb
 HANDOFF_GDS ?= $(FLOW_RESULTS)/6_final.gds
 HANDOFF_CLOCK_REPORT = $(FLOW_ROOT)/build/clock_regions/clock_regions.txt
-HANDOFF_LOGS = $(FLOW_WORK)/logs/asap7/blanding_atr/base
 HANDOFF_CORES = 2
 HANDOFF_PYTHON = $(or $(PYTHON_EXE),python3)
 HANDOFF_STA = timeout 1200 sta -no_init -no_splash -exit

@@ -90,6 +90,10 @@ Open and known weaknesses:
   drives about 300 multiplexers through three buffers.
 - The LEF abstract and the slow and fast timing views were written from the final database and read back
   (`make views views_fault`); no top level has used them yet.
+- `make handoff` has been run on the clock tree database of the clean run of `94c25a8` only, with parasitics
+  estimated from placement and a GDS streamed from that database's DEF for the read-back. Its extraction, the
+  SPEF read-back on extracted parasitics and the GDS of a final database have not been through it yet. It stops
+  at the clock region report until `make clock_regions` exists.
 
 ## Tools
 

@@ -114,6 +114,11 @@ handoff_fault:
 	$(call handoff_reject,no_tapa_valid,$(HANDOFF_VIEWS) VIEWS_CHECK=$(HANDOFF_FAULTS)/blanding_atr_func_ss.lib \
 	  RUN_LOG_NAME_STEM=9_5_handoff_fault_lib,FAIL: port tapa_valid has no pin,a model without tapa_valid)
 
+	awk '/^  PIN core_clk$$/ { pin = 1 } pin && $$1 == "RECT" { $$2 += 1; $$4 += 1; pin = 0; print "        " $$0; next } \
+	  { print }' $(HANDOFF_DIR)/blanding_atr.lef > $(HANDOFF_FAULTS)/blanding_atr.lef
+	$(call handoff_reject,moved_core_clk,$(HANDOFF_VIEWS) VIEWS_CHECK=$(HANDOFF_FAULTS)/blanding_atr.lef \
+	  RUN_LOG_NAME_STEM=9_5_handoff_fault_lef,FAIL: pin core_clk at,an abstract with core_clk 1 um off its port)
+
 	cp $(HANDOFF_DIR)/blanding_atr_func_ss.lib $(HANDOFF_FAULTS)/blanding_atr_shift_ss.lib
 	$(call handoff_reject,functional_shift,$(HANDOFF_VIEWS) VIEWS_CHECK=$(HANDOFF_FAULTS)/blanding_atr_shift_ss.lib \
 	  VIEWS_CHECK_SHIFT=$(HANDOFF_FAULTS)/blanding_atr_shift_ss.lib RUN_LOG_NAME_STEM=9_5_handoff_fault_shift,\

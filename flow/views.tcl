@@ -72,7 +72,7 @@ proc check_abstract {file} {
     lappend problems "size [$master getWidth] by [$master getHeight], the die is [$die dx] by [$die dy]"
   }
 
-  # Pins and their layers
+  # Pins on their layers and positions
   set ports [block_ports]
   set pins {}
   foreach mterm [$master getMTerms] {
@@ -82,22 +82,22 @@ proc check_abstract {file} {
       lappend problems "pin $name is no port of the database"
       continue
     }
-    set pin_layers {}
+    set pin_shapes {}
     foreach mpin [$mterm getMPins] {
       foreach box [$mpin getGeometry] {
-        lappend pin_layers [[$box getTechLayer] getName]
+        lappend pin_shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
     }
-    set port_layers {}
+    set port_shapes {}
     foreach bpin [[dict get $ports $name] getBPins] {
       foreach box [$bpin getBoxes] {
-        lappend port_layers [[$box getTechLayer] getName]
+        lappend port_shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
     }
-    set pin_layers [lsort -unique $pin_layers]
-    set port_layers [lsort -unique $port_layers]
-    if {$pin_layers ne $port_layers} {
-      lappend problems "pin $name on [join $pin_layers], the port on [join $port_layers]"
+    set pin_shapes [lsort -unique $pin_shapes]
+    set port_shapes [lsort -unique $port_shapes]
+    if {$pin_shapes ne $port_shapes} {
+      lappend problems "pin $name at [lrange $pin_shapes 0 1], the port at [lrange $port_shapes 0 1]"
     }
   }
   foreach name [dict keys $ports] {
@@ -122,7 +122,8 @@ proc check_abstract {file} {
   }
 
   report_problems $problems $file 1052
-  utl::info FLW 1053 "$file: [llength [$master getMTerms]] pins as in the database, layers up to $::env(MAX_ROUTING_LAYER) obstructed."
+  utl::info FLW 1053 "$file: [llength [$master getMTerms]] pins on the layers and at the places of the database's ports,\
+    layers up to $::env(MAX_ROUTING_LAYER) obstructed."
 }
 
 proc check_model {file mode} {
@@ -174,43 +175,46 @@ proc check_model {file mode} {
     }
   }
 
-  # Setup and hold of every tap input against its clock
+  # Setup and hold of every budgeted input against its clock
+  # In the shift mode the scan flops take scan_in, and only the ring keeps its functional checks.
   set checks {}
   foreach arc_set [$cell timing_arc_sets] {
     if {[$arc_set from] ne "NULL" && [$arc_set role] in {setup hold}} {
       dict set checks [[$arc_set to] name] [[$arc_set from] name] [$arc_set role] 1
     }
   }
-  # In the shift mode the scan flops take scan_in, and the taps reach no check.
-  set taps 0
-  foreach {pattern clock} {tapa_* rxa_clk tapb_* rxb_clk} {
-    if {$mode eq "shift"} {
-      break
-    }
+  set clocked_inputs {tapa_* rxa_clk tapb_* rxb_clk ring_in* ring_clk}
+  if {$mode eq "shift"} {
+    set clocked_inputs {ring_in* ring_clk}
+  }
+  set inputs 0
+  foreach {pattern clock} $clocked_inputs {
     foreach name [dict keys $ports $pattern] {
-      incr taps
+      incr inputs
       foreach role {setup hold} {
         if {![dict exists $checks $name $clock $role]} {
-          lappend problems "tap input $name has no $role check against $clock"
+          lappend problems "input $name has no $role check against $clock"
         }
       }
     }
   }
 
   # Clock to output arcs
+  # trig_entry[4] is tied low, because a lane's 12 entries number in four bits.
   set outputs {}
   foreach arc_set [$cell timing_arc_sets] {
     if {[$arc_set from] ne "NULL" && [$arc_set role] ni {setup hold}} {
       dict set outputs [[$arc_set to] name] [[$arc_set from] name] 1
     }
   }
-  # trig_entry[4] is tied low, because a lane's 12 entries number in four bits.
-  set triggers 0
-  foreach name [dict keys $ports trig_*] {
-    if {[dict exists $outputs $name core_clk]} {
-      incr triggers
-    } elseif {$name ne "trig_entry\[4\]"} {
-      lappend problems "trigger output $name has no arc from core_clk"
+  set clocked_outputs 0
+  foreach {pattern clock} {trig_* core_clk ring_out* ring_clk} {
+    foreach name [dict keys $ports $pattern] {
+      if {[dict exists $outputs $name $clock]} {
+        incr clocked_outputs
+      } elseif {$name ne "trig_entry\[4\]"} {
+        lappend problems "output $name has no arc from $clock"
+      }
     }
   }
 
@@ -240,8 +244,8 @@ proc check_model {file mode} {
   }
 
   report_problems $problems $file 1056
-  utl::info FLW 1057 "$file: [dict size $pins] pins as in the database, setup and hold on $taps tap inputs,\
-    $triggers trigger outputs and $scan_ports scan ports with arcs ($mode mode)."
+  utl::info FLW 1057 "$file: [dict size $pins] pins as in the database, setup and hold on $inputs inputs,\
+    arcs to $clocked_outputs outputs, $scan_ports scan ports with arcs ($mode mode)."
 }
 
 suppress_message STA 1212

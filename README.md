@@ -120,7 +120,7 @@ Python 3.
 | `make signoff_base` | the whole `signoff run` and every own check on that database |
 | `make views` | the LEF abstract and one Liberty view a corner, each corner in a session of its own |
 | `make handoff` | the hand-off to chip integration in `build/handoff`: GDS, LEF, Liberty of mode func at SS, TT and FF and of mode shift at SS, netlists, SPEF, the SDC of each mode, the clock region report and a manifest, each file read back (`make handoff_check`) |
-| `make handoff_fault` | the hand-off read-back on bad inputs (a model without `tapa_valid`, the functional model as the shift view, a SPEF without a net, a netlist without a port), which it must reject |
+| `make handoff_fault` | the hand-off read-back on bad inputs (a model without `tapa_valid`, an abstract with a pin off its port, the functional model as the shift view, a SPEF without a net, a netlist without a port, a GDS with another top cell), which it must reject |
 | `make signoff` | the flow to GDS and the views, the whole `signoff run`, every own check and its bad-input case |
 
 A stage of the flow runs again when the content of its inputs changes. `build/` holds every result and is not

@@ -252,7 +252,9 @@ suppress_message STA 1212
 read_db [file join $::env(RESULTS_DIR) $::env(VIEWS_ODB)]
 
 # Views read back in a session of their own
+# The functional and shift models of the block have different arcs, which OpenSTA reports on every one (STA-1111).
 if {[info exists ::env(VIEWS_CHECK)]} {
+  suppress_message STA 1111
   foreach file $::env(VIEWS_CHECK) {
     if {![file exists $file]} {
       utl::error FLW 1059 "$file does not exist."

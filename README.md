@@ -90,10 +90,13 @@ Open and known weaknesses:
   drives about 300 multiplexers through three buffers.
 - The LEF abstract and the slow and fast timing views were written from the final database and read back
   (`make views views_fault`); no top level has used them yet.
-- `make handoff` has been run on the clock tree database of the clean run of `94c25a8` only, with parasitics
-  estimated from placement and a GDS streamed from that database's DEF for the read-back. Its extraction, the
-  SPEF read-back on extracted parasitics and the GDS of a final database have not been through it yet. It stops
-  at the clock region report until `make clock_regions` exists.
+- `make handoff` has not been run on a final database. On the clock tree database of the clean run of `94c25a8`
+  (parasitics estimated from placement, a GDS streamed from its DEF) every file was written and read back, and
+  every bad input was rejected. On that run's routed database before its timing ECO, the scripts extracted a SPEF
+  equal in size to the flow's own, and the netlist, SPEF, functional SDC, SS model and abstract read back clean.
+  The netlist with supply connections failed there: the fill and decap cells (106,489 of 174,219 instances) have
+  no supply connection in that database. The final database must connect them, as sign-off's grid check
+  requires. `make handoff` stops at the clock region report until `make clock_regions` exists.
 
 ## Tools
 

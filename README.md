@@ -90,6 +90,13 @@ Open and known weaknesses:
   drives about 300 multiplexers through three buffers.
 - The LEF abstract and the slow and fast timing views were written from the final database and read back
   (`make views views_fault`); no top level has used them yet.
+- `make handoff` has not been run on a final database. On the clock tree database of the clean run of `94c25a8`
+  (parasitics estimated from placement, a GDS streamed from its DEF) every file was written and read back, and
+  every bad input was rejected. On that run's routed database before its timing ECO, the scripts extracted a SPEF
+  equal in size to the flow's own, and the netlist, SPEF, functional SDC, SS model and abstract read back clean.
+  The netlist with supply connections failed there: the fill and decap cells (106,489 of 174,219 instances) have
+  no supply connection in that database. The final database must connect them, as sign-off's grid check
+  requires. `make handoff` stops at the clock region report until `make clock_regions` exists.
 
 ## Tools
 
@@ -116,6 +123,8 @@ Python 3.
 | `make final_base` | the route stage's database finished (fill, final report, GDS, pictures) without the timing ECO, in `build/flow_base` |
 | `make signoff_base` | the whole `signoff run` and every own check on that database |
 | `make views` | the LEF abstract and one Liberty view a corner, each corner in a session of its own |
+| `make handoff` | the hand-off to chip integration in `build/handoff`: GDS, LEF, Liberty of mode func at SS, TT and FF and of mode shift at SS, netlists, SPEF, the SDC of each mode, the clock region report and a manifest, each file read back (`make handoff_check`) |
+| `make handoff_fault` | the hand-off read-back on bad inputs (a model without `tapa_valid`, an abstract with a pin off its port, the functional model as the shift view, a SPEF without a net, a netlist without a port, a GDS with another top cell), which it must reject |
 | `make signoff` | the flow to GDS and the views, the whole `signoff run`, every own check and its bad-input case |
 
 A stage of the flow runs again when the content of its inputs changes. `build/` holds every result and is not

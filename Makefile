@@ -5,6 +5,7 @@ SIGNOFF_OUT = build/signoff
 
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/clock_views.mk
 
 .PHONY: all test bench coverage proofs early signoff signoff_base clean
 

@@ -224,10 +224,16 @@ foreach library $::env([string toupper $corner]_LIB_FILES) {
 if {[design_is_routed]} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-} else {
+} elseif {[grt::have_routes]} {
   source [file join [file dirname [info script]] layer_rc.tcl]
   estimate_parasitics -global_routing
   utl::warn FLW 1058 "$::env(VIEWS_ODB) is not routed, so the $corner model rests on parasitics estimated from the global route."
+} else {
+  source [file join [file dirname [info script]] layer_rc.tcl]
+  # Clock wires on M5, as the tree stage estimates them
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  utl::warn FLW 1058 "$::env(VIEWS_ODB) has no routes, so the $corner model rests on parasitics estimated from the placement."
 }
 
 # Functional constraints as sign-off reads them

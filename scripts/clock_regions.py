@@ -104,7 +104,8 @@ def main():
         if clock == "core_clk":
             regions = CORE_REGIONS + [region for region in regions if region not in CORE_REGIONS]
         else:
-            regions = [region for region in sorted(regions) if region != "all sinks"] + ["all sinks"]
+            gates = sorted(region for region in regions if region not in ("trunk", "ungated", "all sinks"))
+            regions = [region for region in ["trunk"] + gates + ["ungated", "all sinks"] if region in regions]
         for region in regions:
             for corner in order:
                 row = corners[corner][1].get((clock, region))

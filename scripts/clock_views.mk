@@ -61,7 +61,10 @@ VIEWS_TIMING_SPEF ?=
 VIEWS_TIMING_ESTIMATE ?= 0
 VIEWS_TIMING_SIGNOFF ?=
 VIEWS_TIMING_WORK ?= $(CLOCK_VIEWS_ROOT)/build/views_timing
-VIEWS_TIMING_TOLERANCE ?= 6
+# The model's setup and hold values are characterized with an ideal transition at each data pin, where the
+# flat timing has the 35 to 40 ps of the BUFx2 driving cell. That moves the tap checks by up to 6.3 ps on the
+# pre-route databases, hence 8 ps.
+VIEWS_TIMING_TOLERANCE ?= 8
 VIEWS_TIMING_DEFAULT = $(filter $(CLOCK_VIEWS_RESULTS)/blanding_atr_slow.lib,$(VIEWS_TIMING_SS_LIB))
 
 # $(1) corner, $(2) Liberty, $(3) work folder

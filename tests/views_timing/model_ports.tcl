@@ -106,7 +106,7 @@ proc top_port {instance name} {
   if {$base eq "ring_out"} {
     return [expr {$instance eq "u_second" ? $name : ""}]
   }
-  return [string trimleft [string range $instance 1 end] _]_$base$bit
+  return [string range $instance 2 end]_$base$bit
 }
 
 # Netlist

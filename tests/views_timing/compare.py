@@ -235,6 +235,14 @@ def main():
     lines += ["", "Ring hop from u_first's ring_out to u_second's ring_in, one ring_clk at both instances:"]
     lines += [f"  {line}" for line in hops]
     lines.append("")
+    for corner in dict.fromkeys(corner for corner, _, _ in groups):
+        shares = [(max(figures["expected"]), group, check) for here, (group, check), figures in groups
+                  if here == corner and figures["expected"]]
+        if shares:
+            share, group, check = max(shares)
+            lines.append(f"At {corner} the model reads port checks up to {share:.1f} ps better than the flat timing "
+                         f"({group} {check}), the derate share that it does not carry.")
+    lines.append("")
     lines += misses
     if misses:
         lines.append(f"FAIL: {len(misses)} port checks of the model differ from the flat timing")

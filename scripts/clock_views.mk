@@ -34,7 +34,8 @@ clock_regions: $(if $(filter $(CLOCK_VIEWS_RESULTS)/6_final.odb,$(CLOCK_REGIONS_
 	  > $(CLOCK_REGIONS_WORK)/clock_regions.txt; status=$$?; cat $(CLOCK_REGIONS_WORK)/clock_regions.txt; exit $$status
 
 # Lane B's gate clocked through eight extra buffers: the lane runs late, and the check must find the
-# skew at SS beyond the limit with the latest sink in lane B
+# skew at SS beyond the limit with the latest sink in lane B. The bad database is extracted afresh, since
+# no SPEF of the good one fits it.
 CLOCK_REGIONS_FAULT = $(CLOCK_REGIONS_WORK)/fault
 
 clock_regions_fault: $(if $(filter $(CLOCK_VIEWS_RESULTS)/6_final.odb,$(CLOCK_REGIONS_ODB)),final)
@@ -43,7 +44,7 @@ clock_regions_fault: $(if $(filter $(CLOCK_VIEWS_RESULTS)/6_final.odb,$(CLOCK_RE
 	  $(CLOCK_VIEWS_OPENROAD) $(CLOCK_VIEWS_ROOT)/tests/faults/gate_clock_delay.tcl
 	@if $(MAKE) --no-print-directory -f $(CLOCK_VIEWS_ROOT)/scripts/clock_views.mk clock_regions \
 	    CLOCK_REGIONS_ODB=$(CLOCK_REGIONS_FAULT)/gate_clock_delay.odb CLOCK_REGIONS_WORK=$(CLOCK_REGIONS_FAULT)/check \
-	    CLOCK_REGIONS_CORNERS=SS > $(CLOCK_REGIONS_FAULT)/check.log 2>&1; then \
+	    CLOCK_REGIONS_CORNERS=SS CLOCK_REGIONS_SPEF= > $(CLOCK_REGIONS_FAULT)/check.log 2>&1; then \
 	  cat $(CLOCK_REGIONS_FAULT)/check.log; echo "clock_regions accepted the delayed lane B gate."; exit 1; fi
 	@cat $(CLOCK_REGIONS_FAULT)/check.log
 	@grep -q "^FAIL: core_clk skew at SS is .* to .* (lane B gate) at .* above $(CLOCK_MAX_SKEW) ps" \

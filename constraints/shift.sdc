@@ -14,9 +14,8 @@ set_clock_uncertainty -setup 300 [get_clocks ring_clk]
 set_clock_uncertainty -hold 8 [get_clocks ring_clk]
 
 # Test controls
-# Scan flops shift and clock gates are open
-set_case_analysis 1 [get_ports scan_en]
-# Reset synchronizers are bypassed and the scan outputs are enabled
+# test_mode stays at 1 for the whole test and never switches with the shift clocks, so it is held here. Its value
+# bypasses the reset synchronizers and enables the scan outputs.
 set_case_analysis 1 [get_ports test_mode]
 
 # Drivers and loads
@@ -59,6 +58,13 @@ set_output_delay {*}$outside -min 0 [get_ports ring_out*]
 # Scan ports, each against the clock of its chain
 source [file join [file dirname [info script]] scan_ports.tcl]
 scan_port_delays 5000
+
+# scan_en is left free, so that its arrival at every scan flop's scan enable and every clock gate's test enable is
+# timed against the shift budget. It reaches flops of all four clocks, and we count it from core_clk's mean arrival,
+# as the flow does. Functional paths are timed at the shift period too, which costs nothing at 10 ns.
+set outside [at_mean_arrival core_clk]
+set_input_delay {*}$outside -max 5000 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
 
 # Crossings keep their functional bounds, well inside the shift period
 

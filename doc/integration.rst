@@ -213,10 +213,9 @@ clock-to-output arcs. Mode ``func`` holds ``scan_en``, ``test_mode`` and ``scan_
 functional models have no arcs on the scan ports, and scan timing at the chip uses the shift model. The macros
 have typical views only, so every figure of a path through them is an estimate at SS and FF.
 
-In mode ``shift`` the clock gates are held open. OpenSTA passes no rising edge through a gate whose ``SE`` is
-held at 1, so the shift model holds ``scan_en`` at the scan flops' ``SE`` pins instead and leaves the gates' ``SE``
-free. The macros are then clocked through their open gates, and the tap inputs keep setup and hold arcs to them in
-the shift model.
+In mode ``shift`` only ``test_mode`` is held. ``scan_en`` is timed against its 5.0 ns budget at every scan flop's
+``SE`` pin and every clock gate's test enable, so the shift model has setup and hold arcs for it, for every scan
+port, and for the functional inputs at the shift period.
 
 The kit's extraction rules hold a single RC corner, which sign-off extracts for each of SS, TT and FF. One SPEF
 therefore serves all three corners.

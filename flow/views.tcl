@@ -176,7 +176,7 @@ proc check_model {file mode} {
   }
 
   # Setup and hold of every budgeted input against its clock
-  # In the shift mode the scan flops take scan_in, and only the ring keeps its functional checks.
+  # In the shift mode the ring and scan_en must have their checks, and the taps may have them.
   set checks {}
   foreach arc_set [$cell timing_arc_sets] {
     if {[$arc_set from] ne "NULL" && [$arc_set role] in {setup hold}} {
@@ -185,7 +185,7 @@ proc check_model {file mode} {
   }
   set clocked_inputs {tapa_* rxa_clk tapb_* rxb_clk ring_in* ring_clk}
   if {$mode eq "shift"} {
-    set clocked_inputs {ring_in* ring_clk}
+    set clocked_inputs {ring_in* ring_clk scan_en core_clk}
   }
   set inputs 0
   foreach {pattern clock} $clocked_inputs {
@@ -320,22 +320,6 @@ read_sdc [file join [file dirname [file dirname [file normalize [info script]]]]
 rename ::set_driving_cell {}
 rename ::views_set_driving_cell ::set_driving_cell
 set_propagated_clock [all_clocks]
-
-# Clock gates in the shift mode
-# OpenSTA passes no rising edge through an ICG whose SE is held at 1, which would leave the registers behind the
-# gates, and most scan chains, without arcs. The case analysis therefore moves from scan_en to the SE pins of the
-# scan flops, and the gates' SE is left free.
-if {$mode eq "shift"} {
-  set scan_enables {}
-  foreach pin [get_pins -hierarchical */SE] {
-    if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
-      lappend scan_enables $pin
-    }
-  }
-  unset_case_analysis [get_ports scan_en]
-  set_case_analysis 1 $scan_enables
-  utl::info FLW 1061 "scan_en held at the SE pins of [llength $scan_enables] scan flops, the clock gates' left free."
-}
 
 write_timing_model -library_name [file rootname [file tail $model_file]] -cell_name blanding_atr $model_file
 utl::info FLW 1060 "Wrote the $mode model at the $corner corner to $model_file."

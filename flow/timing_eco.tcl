@@ -13,6 +13,11 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_route_base.odb 5_route.sdc
 set block [ord::get_db_block]
+
+# load_design leaves the don't-use list unset, and the stages set it themselves. Without it the hold repair of
+# the clean run of 94c25a8 took 51 HB4xp67 delay cells, which the platform bars, and one of them drove its
+# 6 um net at 0.39 ns at SS at sign-off, against 0.32.
+set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 
 # Layers and adjustments of the flow's global route

@@ -79,10 +79,13 @@ set_max_delay -ignore_clock_latency 1000 -from [get_clocks rxa_clk] -to $sideban
 set_false_path -hold -from [get_clocks rxa_clk] -to $sideband_capture ;# stable whenever the core samples it
 
 # core_clk to rxa_clk: FIFO A
+# The core_clk crossings start at their registers, not at the clock, because scan_en is timed from core_clk here and
+# reaches the synchronizers' scan enables, where it must keep its shift budget and its hold check.
 set read_pointer_sync [get_cells u_fifo_a*u_sync_read_pointer*sync_first*]
+set read_pointer [get_cells u_fifo_a?read_*]
 # The Gray read pointer moves one bit a beat, so with 1000 ps a sample sees at most one bit in flight
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks core_clk] -to $read_pointer_sync
-set_false_path -hold -from [get_clocks core_clk] -to $read_pointer_sync ;# no hold relation between asynchronous clocks
+set_max_delay -ignore_clock_latency 1000 -from $read_pointer -to $read_pointer_sync
+set_false_path -hold -from $read_pointer -to $read_pointer_sync ;# no hold relation between asynchronous clocks
 
 # rxb_clk to core_clk: FIFO B
 set write_pointer_sync [get_cells u_fifo_b*u_sync_write_pointer*sync_first*]
@@ -96,9 +99,10 @@ set_false_path -hold -from [get_clocks rxb_clk] -to $sideband_capture ;# stable 
 
 # core_clk to rxb_clk: FIFO B
 set read_pointer_sync [get_cells u_fifo_b*u_sync_read_pointer*sync_first*]
+set read_pointer [get_cells u_fifo_b?read_*]
 # The Gray read pointer moves one bit a beat, so with 1000 ps a sample sees at most one bit in flight
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks core_clk] -to $read_pointer_sync
-set_false_path -hold -from [get_clocks core_clk] -to $read_pointer_sync ;# no hold relation between asynchronous clocks
+set_max_delay -ignore_clock_latency 1000 -from $read_pointer -to $read_pointer_sync
+set_false_path -hold -from $read_pointer -to $read_pointer_sync ;# no hold relation between asynchronous clocks
 
 # ring_clk to core_clk: register ring request
 set request_sync [get_cells u_bridge*u_sync_request*sync_first*]
@@ -112,10 +116,11 @@ set_false_path -hold -from [get_clocks ring_clk] -to $request_capture ;# stable 
 
 # core_clk to ring_clk: register ring acknowledge
 set acknowledge_sync [get_cells u_ring*u_sync_acknowledge*sync_first*]
+set acknowledge [get_cells u_bridge?acknowledge*]
 set response [get_cells u_bridge?response_*]
 # The acknowledge is a four-phase handshake level into a synchronizer, bounded like the fields it qualifies
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks core_clk] -to $acknowledge_sync
-set_false_path -hold -from [get_clocks core_clk] -to $acknowledge_sync ;# no hold relation between asynchronous clocks
+set_max_delay -ignore_clock_latency 1000 -from $acknowledge -to $acknowledge_sync
+set_false_path -hold -from $acknowledge -to $acknowledge_sync ;# no hold relation between asynchronous clocks
 # Read data and status hold while the acknowledge is high, and the ring node takes them two ring edges after the
 # acknowledge's first sample
 set_max_delay -ignore_clock_latency 1000 -from $response -to [get_clocks ring_clk]

@@ -14,6 +14,8 @@ CLASSES = [
     ("configuration fields in the bridge", r"^u_bridge/", r"^u_bridge/"),
     ("lane access data to the bridge", r"^u_lane_.*/access_read_data", r"^u_bridge/"),
     ("scan input port", r"^scan_in", r""),
+    ("scan enable port", r"^scan_en$", r""),
+    ("reset pin (bounded delay)", r"^(core|rxa|rxb|ring)_rst_n$", r""),
     ("scan output port", r"", r"^scan_out"),
     ("scan shift between registers", r"", r"/SI$"),
     ("tap input port", r"^tap[ab]_", r""),

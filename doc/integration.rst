@@ -91,7 +91,10 @@ Port budgets
    * - ``ring_in``, ``ring_out``
      - 5.0 ns
      - 5.0 ns
-   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+   * - ``test_mode``
+     - constant
+     - constant
+   * - ``scan_en``, ``scan_in``, ``scan_out``
      - constant
      - 5.0 ns
 
@@ -140,7 +143,9 @@ Chain  Clock         Flops  Scan input       Scan output
 24     ``ring_clk``  89     ``scan_in[24]``  ``scan_out[24]``
 =====  ============  =====  ===============  ================
 
-``test_mode`` and ``scan_en`` are static inputs and set the mode.
+``test_mode`` is static for the whole test and, with ``scan_en``, sets the mode. ``scan_en`` switches between shift
+and capture, and its 5.0 ns budget counts from core_clk's mean arrival at every scan flop and clock gate of all four
+clocks.
 
 .. list-table::
    :header-rows: 1

@@ -160,7 +160,8 @@ Clocks and modes
      - 
 
 The four clocks are asynchronous to each other. In mode ``func`` both ``test_mode`` and ``scan_en`` are 0, and in
-mode ``shift`` both are 1.
+mode ``shift`` both are 1. ``test_mode`` is static for the whole test, while ``scan_en`` switches between shift
+and capture and is timed in mode ``shift``.
 
 A reset pin may fall and rise at any time with respect to any clock, and each clock must run at least four cycles
 while its reset pin is low. Each domain that a reset acts on sees a synchronized copy of it. In simulation that

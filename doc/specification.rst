@@ -474,8 +474,10 @@ Scan is full. Every flop except the asynchronous-clear flops of the reset synchr
 class). Chains stay within one clock domain and hold at most 450 flops, which leaves later changes room below the
 limit of 500. No chain ends on a synchronizer's first stage (``sync_first``). In shift mode ``test_mode`` and
 ``scan_en`` are 1, the clock gates are held open through their test enable, and the reset synchronizers are
-bypassed, which lets each reset pin drive its domain's logic directly. The chain count, ``SCAN_CHAINS``, is fixed
-by the first scan insertion.
+bypassed, which lets each reset pin drive its domain's logic directly. The shift constraints hold ``test_mode``
+at 1, since it stays there for the whole test, and leave ``scan_en`` free with its 5.0 ns budget counted from
+core_clk's mean arrival, so that its arrival at every scan enable and every clock gate's test enable is checked.
+The chain count, ``SCAN_CHAINS``, is fixed by the first scan insertion.
 
 
 Main sizes

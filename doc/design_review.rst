@@ -4,10 +4,11 @@ Design review
 
 The architecture plan was reviewed against the requirements before design work, and each finding came with a
 failing case. The plan was then fixed as listed, and no requirement was eased. Rows R1 to R10 are the findings of
-that review. Rows S1 to S3 are cases found in a second reading of the plan. Bench runs are named by their
+that review. Rows S1 to S3 are cases found in a second reading of the plan. Rows H1 to H5 are faults found in a hand-off
+reading of the repository at 99a699d, by the standard of a chip team accepting the block. Bench runs are named by their
 ``+test=`` plusarg. The last column gives each case's result: bench runs as run by ``signoff run --only bench`` on
-the RTL and bench of b25d4ad (all twelve runs pass), layout checks on the sign-off run of the final database of
-c75aaec, the last design signed off.
+the RTL and bench of b25d4ad (all twelve runs pass), layout checks on the sign-off run of the clean ``make signoff`` of 94c25a8 (the design of
+e959d7c), whose verdict was FAIL on the transition limit and the record, and whose other checks all passed.
 
 .. list-table::
    :header-rows: 1
@@ -59,7 +60,7 @@ c75aaec, the last design signed off.
        and closes without an exception.
      - Sign-off's clock skew check and ``make check_clock_targets`` (insertion delay and spread at every
        register, enable flops included)
-     - sign-off clock skew 41.0 ps; core_clk 299.3 ps late with 43.1 ps of spread at SS
+     - sign-off clock skew 50.2 ps; core_clk latest sink 291.9 ps with 57.3 ps of spread at SS
    * - R5
      - A synchronous reset does not reach flops behind a closed gate.
      - With lane A armed on an idle link, ``core_rst_n`` is pulsed. No gate enable is true, the entries stay
@@ -109,14 +110,14 @@ c75aaec, the last design signed off.
      - The budgets use these figures (specification, section Clocking).
      - Placed timing at SS with ideal clocks (run record First full-size placement) and sign-off's setup check
        on the final database
-     - setup +25.1 ps at SS; +207.1 ps placed with ideal clocks on e959d7c (+152.3 ps on c75aaec)
+     - setup +74.5 ps at SS; +207.1 ps placed with ideal clocks (+152.3 ps on c75aaec)
    * - R10
      - The FIFO register files cannot face the logic to the south.
      - Their pins are on the left edge on M4, and a 90-degree turn would make them run the wrong way.
      - minor
      - They sit in the north row as two face-to-face pairs per lane with a pin channel in each pair.
      - Floorplan check, which holds the pairs' orientations (run record First full-size placement)
-     - floorplan check passes, in CI and on the placed database of e959d7c
+     - floorplan check passes, in CI and on the placed database of the clean run
    * - S1
      - A reset asserted asynchronously reaches synchronous logic in domains that keep running.
      - One flop of a one-hot state machine sees the assertion and another misses it, and the ring hangs.
@@ -144,3 +145,50 @@ c75aaec, the last design signed off.
        sequencer alone leaves lane match state unchanged.
      - ``collisions``, arming an armed lane is refused and its match state is kept
      - ``collisions`` passes
+   * - H1
+     - The flow does not fix the outline.
+     - The core was sized from a utilization and an aspect ratio, so each synthesis moved the die, the LEF outline
+       and every pin. It moved after the freeze, from 411.73 x 105.93 um to 411.572 x 105.893 um.
+     - serious
+     - The die and core are set to the frozen outline in the flow's configuration. The pin map holds the frozen
+       die, core and every pin box, and the floorplan check compares the built design with it.
+     - ``make check_floorplan`` and ``make check_floorplan_outline_fault`` (a die one site wider and core_clk one
+       track east), both in CI
+     - passes in CI on a fresh clone of bc73b5a, which also rejects the bad database
+   * - H2
+     - ``scan_en`` is timed in neither mode.
+     - Mode ``func`` holds it at 0 and mode ``shift`` at 1, so its net to every scan enable and clock gate test
+       enable has no checked arrival, while the integration notes give it a 5.0 ns shift budget.
+     - serious
+     - Mode ``shift`` leaves ``scan_en`` free with its budget from core_clk's mean arrival. ``test_mode`` stays
+       held, because it is static for the whole test.
+     - Sign-off's setup and hold checks in mode ``shift``
+     - ``signoff run --only timing`` with the shift constraints of bc73b5a on the clean run's database: all 42
+       slack items pass, ``scan_en`` worst setup +4,112 ps at SS (tap A's clock gate), worst hold +41.8 ps at FF
+   * - H3
+     - The documents give ``SCAN_CHAINS`` as 24 and the stitched design has 25 chains.
+     - An integrator sizing the tester's scan channels from the notes misses one chain.
+     - minor
+     - Both documents corrected, with a table of the chains (clock, length, ports) in the integration notes.
+     - ``make check_scan_chains`` (documents, RTL parameter and chain table against the chains traced in the
+       database) and ``make check_scan_chains_fault`` (an interface description stating 24)
+     - passes on the clean run's final database (25 chains); the bad input is rejected
+   * - H4
+     - The README quoted figures that no committed record held.
+     - Hold at TT and SS, the sign-off skew and the clock transition "at every corner", where sign-off checks
+       clock slew at TT only.
+     - minor
+     - The README quotes only ``runs/signoff.csv`` and committed excerpts of the sign-off reports, and names the
+       corner of each check.
+     - Run record Clean sign-off runs and its excerpts
+     - the README's table comes from the clean run's excerpts
+   * - H5
+     - The flow's final SDC cannot serve as the hand-off SDC.
+     - It is the flow's variant of the functional constraints (scan delays of 0, no case analysis), and a timing
+       view written under functional case analysis has no arcs for the scan ports.
+     - serious
+     - ``make handoff`` writes an SDC for each mode from the sign-off constraints, and a shift-mode model besides
+       the functional ones.
+     - ``make handoff`` and its read-back (``handoff_check``), with its bad inputs (``handoff_fault``)
+     - ``make handoff_views handoff_check`` on the clean run's final database: every view read back
+       (the Liberty views still differ from flat timing (``check_views_timing`` fails))

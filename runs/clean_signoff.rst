@@ -36,49 +36,121 @@ could use the memory for its detailed route; no sign-off of this run was made.
    * - detailed route (0 markers, 1 h 07 min in the router)
      - 71
 
-Design of the README (clone of e959d7c)
-=======================================
+Design of e959d7c (clone of 94c25a8)
+====================================
 
 e959d7c adds the changes of the run record Flow and sign-off correlation: the request fields per lane, the fixed
 outline, the constraints read again on the routed tree in the ECO, a hold margin of 8 ps and halfway buffers on
-long nets.
-
-The stages to the routed design took 175 minutes (synthesis 2, floorplan 1, global placement 5, placement 1,
-clock tree 10, global route 10, detailed route 144). Placement read the same +207.1 ps as the trial placement of
-the run record Flow and sign-off correlation, so this part of the flow is repeatable too. Detailed route reached
-0 markers, but took 2 h 24 min: 1,749 markers after the fourth pass where c75aaec had 427, and the last 5 took
-over 30 passes. Its cause was not looked into.
+long nets. 94c25a8 differs from it only in documents and records. A first clean run of e959d7c reached the timing
+ECO before it had to stop; the second, below, ran ``make signoff`` as one command (fresh clone, ``build/`` linked
+to an empty folder under ``/var/cache``, 8 threads) and finished.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure (the flow's extraction)
-     - c75aaec
-     - e959d7c
-   * - Setup WNS at SS, routed, before the ECO
-     - +18.4 ps
-     - +39.3 ps
-   * - Hold WNS at SS, routed, before the ECO
-     - +10.4 ps
-     - +2.6 ps
-   * - Hold WNS at FF, routed, before the ECO
-     - +1.6 ps
-     - -5.3 ps
-   * - ECO: hold endpoints repaired, long nets buffered
-     - 7, none
-     - 53, 1 (90.6 um in lane B's pattern store)
-   * - ECO's own reading after its repairs, hold at FF
-     - +5.1 ps
-     - +8.0 ps
-   * - After the ECO, routed again (0 markers) and extracted: setup at SS
-     - +25.1 ps
-     - +44.9 ps
-   * - the same, hold at SS and FF
-     - +11.3 ps, +3.0 ps
-     - +15.7 ps, +7.0 ps
+   * - Stage
+     - Wall time (min)
+   * - synthesis
+     - 3
+   * - floorplan
+     - 1
+   * - global placement and its setup check
+     - 5
+   * - placement
+     - 2
+   * - clock tree
+     - 13
+   * - global route
+     - 13
+   * - detailed route (0 markers)
+     - 143
+   * - timing ECO (extraction, repairs, routing of 137 nets, extraction)
+     - 56
+   * - final report, fill, GDS
+     - 5
+   * - views
+     - 2
+   * - ``signoff run``
+     - 17
 
-The flow now counts the port budgets from the reference pins chosen on the routed tree, as sign-off does, and on
-c75aaec that read tap B's inputs 1.9 ps worse than the stale pins. Which endpoints set the -5.3 ps here was not
-looked at. The changed nets lost 1.0 ps of hold at FF from the ECO's estimate to their extraction, inside the 2.1 ps that the
-margin allows. The final stage and the sign-off of this run had not finished when this record was written, so
-these figures are the flow's, not sign-off's.
+Every database and figure of the flow equalled those of the first clean run of e959d7c: placement +207.1 ps,
+the routed design +39.3 ps of setup at SS and -5.3 ps of hold at FF before the ECO, and +44.9 ps and +7.0 ps on the
+flow's extraction after it. Detailed route again took 2 h 23 min, 1 h 16 min longer than for c75aaec: 34 passes, of which
+the last 13 worked on 5 or fewer markers, mostly on one thread (cause not looked into).
+
+The verdict was SIGNOFF FAIL, on two checks:
+
+- electrical: two pins over the 0.32 ns transition limit at SS in both modes, ``hold17269/Y`` at 0.393 ns and the
+  scan input it drives, ``u_lane_b/u_pattern_store/staging[186]$_DFF_P_/SI``, at 0.395 ns. ``hold17269`` is an
+  HB4xp67 delay cell that the timing ECO's hold repair put in, 6 um from its load. The ECO's session never set
+  the platform's don't-use list, which bars every ``*xp*`` cell, and it took 51 HB4xp67. The ECO's slew rounds
+  cannot size an HB cell, and the net is too short for a halfway buffer.
+- record: setup slack +74.5 ps against the +25.1 ps recorded for c75aaec, outside the 20 ps that the check
+  allows. The design changed (request fields per lane), and this is the gain of that change, not drift.
+
+Every other check passed. The figures, with c75aaec's sign-off beside them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - c75aaec
+     - e959d7c, clean run
+   * - Setup WNS, func, SS
+     - +25.1 ps
+     - +74.5 ps
+   * - Hold WNS, FF (func and shift)
+     - +1.9 ps
+     - +7.0 ps
+   * - Hold WNS, SS and TT (func)
+     - not recorded
+     - +18.9 ps, +15.7 ps
+   * - Worst transition at SS
+     - 0.315 ns
+     - 0.395 ns (limit 0.32)
+   * - Clock-pin slew at TT
+     - not recorded
+     - 49.4 ps (limit 60)
+   * - Clock skew
+     - 41.0 ps
+     - 50.2 ps
+   * - Static IR drop
+     - 2.44%
+     - 2.41% (estimate)
+   * - Cells after synthesis, placed
+     - 55,487, 62,901
+     - 56,373, 63,670
+   * - Die
+     - 43,583 um2
+     - 43,583 um2
+
+The cause of the transition miss is fixed in ``flow/timing_eco.tcl`` (the ECO sets the don't-use list). On the
+same routed database the fixed ECO's own session inserts 52 BUFx2 in place of the 51 HB4xp67 and estimates the
+same hold, +8.0 ps at FF. The whole ECO stage was then run from the routed database in a
+copy of the build. Its detailed route stopped 10 minutes in with DRT-1231 (no access point on
+``u_lane_a/u_entry_table/entry_mask[535]$_DFFE_PP_/SE``), the flow added that net to the nets to route again and
+retried, and the retry was killed when the machine ran out of memory: a hand-off target in another copy of the
+build had started a second ECO run at the same time, since the ECO script's change made the stage stale there too.
+The fix therefore has no routed result, and the next clean run must show it.
+
+The own checks ran on the clean run's final database from a clone of 25e248f, whose check scripts are the
+closing ones (``make checks``: all pass; ``make checks_faults``: all nine bad inputs rejected). Excerpts of the sign-off report are in
+``runs/clean_signoff_94c25a8_excerpts.txt``, of the own checks in ``runs/clean_checks_94c25a8_excerpts.txt``, and the worst endpoints by class in
+``runs/worst_paths_94c25a8.txt``.
+
+Worst paths by class
+====================
+
+On the clean run, the 20 worst setup endpoints at SS in mode ``func`` all start at the bridge's request fields
+and end in lane A's pattern store (+74.5 ps): the word select of one lane still fans out to about 300
+multiplexers through three buffers. The next classes are far behind: tap B's valid into its clock gate's enable
+(+118.9 ps), the entry table's register read (+143.7 ps) and the FIFO into the header decoder (+189.0 ps). The
+request fields no longer need repair buffers across the die (the class led c75aaec at +25.1 ps). What we would
+change next is a registered, one-hot word select in each pattern store, which would cut the fan-out per flop to a
+few dozen.
+
+The 20 worst hold endpoints at FF are the same in both modes: 15 scan shift paths between neighbouring flops
+(+7.0 ps), 3 tap B input ports (+8.0 ps), one pattern SRAM write-data pin and one match-state register file write
+enable (+8.1 and +8.3 ps). All are set by the ECO's 8 ps margin, as intended. What limits them is that the ECO
+stops repairing at that margin. In mode ``shift`` the worst setup endpoints are the bounded FIFO crossings
+(+713.4 ps against their 1000 ps bound).

@@ -138,3 +138,13 @@ functional mode, in ps. Hold, overflow and DRC stay empty until a run reaches th
      -
      - 55,883
      - 8,069.8
+   * - Clean make signoff of 94c25a8 (the design of e959d7c), one command from a fresh clone
+     - Clean sign-off runs
+     - detailed route, timing ECO, final report and GDS; sign-off (FAIL: transition, record)
+     - +74.5 (sign-off)
+     - 0
+     - +7.0 (FF, sign-off)
+     - 0
+     - 0 router markers
+     - 63,670 (placed)
+     - 8,861.5 (final)

@@ -190,5 +190,5 @@ e959d7c), whose verdict was FAIL on the transition limit and the record, and who
      - ``make handoff`` writes an SDC for each mode from the sign-off constraints, and a shift-mode model besides
        the functional ones.
      - ``make handoff`` and its read-back (``handoff_check``), with its bad inputs (``handoff_fault``)
-     - ``make handoff_views handoff_check`` on the clean run's final database: every view read back
-       (the Liberty views still differ from flat timing (``check_views_timing`` fails))
+     - ``make handoff_views handoff_check`` on the clean run's final database: every view read back.
+       The Liberty views still differ from flat timing, and ``check_views_timing`` fails.

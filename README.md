@@ -71,7 +71,8 @@ freeze is declared (see the specification's RTL freeze section), with two change
 their reasons: the state machines keep their binary encodings, and each lane has its own copy of the request
 fields. The last design with SIGNOFF PASS is that of `c75aaec`; its record is in `runs/`.
 
-Open and known weaknesses:
+Open and known weaknesses (the sign-off misses and the failing own check stand in `signoff/pending` with their
+figures):
 
 - The clean run of the design of `e959d7c` is not signed off: one net at SS breaks the 0.32 ns transition limit
   (0.395 ns), on a delay cell that the timing ECO took because its session did not set the platform's don't-use

@@ -7,6 +7,7 @@ include flow/flow.mk
 include flow/handoff.mk
 include scripts/checks.mk
 include scripts/clock_views.mk
+include scripts/integration.mk
 
 .PHONY: all test bench coverage proofs early signoff signoff_base clean
 

@@ -3,8 +3,8 @@ Blanding-ATR integration notes
 ==============================
 
 The analyzer chip carries two Blanding-ATR instances, each tapping both directions of one PCIe 5.0 x8 link. Both
-sit on the chip's register ring and drive the capture buffer's trigger inputs. No layout figures are measured yet,
-and they will be added here with the hand-off views.
+sit on the chip's register ring and drive the capture buffer's trigger inputs. The layout tables below are written by
+``make integration_figures`` from the reports of one build, and each table's title names the run it comes from.
 
 
 Parameters
@@ -33,8 +33,8 @@ For example, a read of the ID register of the second instance is the request 0x1
 description, section Register ring.
 
 
-Clocks and resets
-=================
+Clocks
+======
 
 .. list-table::
    :header-rows: 1
@@ -55,8 +55,66 @@ Clocks and resets
 
 The four clocks are asynchronous to each other. An rx clock must not run faster than ``core_clk``, because the
 block takes one beat per rx cycle and reads one per core cycle, and its FIFO would otherwise overflow and drop
-TLPs. Each reset is active low and may be asserted and released at any time, because the block synchronizes each
-reset in each domain it acts on. Each clock must run at least four cycles while its reset pin is low.
+TLPs.
+
+Each clock has its own tree inside the block, starting at its pin. The tables give the latency from the pin to the
+clock pins of the block's flops and macros at each corner. It is the late arrival of the rising edge with the
+functional constraints' derates, on parasitics extracted at that corner, with the pin driven as in the port
+budgets. The trunk rows list the clock inputs of the regional gates and of the taps that feed the ungated flops,
+so they count no sinks. Gate in and Gate out are the latencies at a regional gate's clock input and output. The
+block holds ``core_clk`` within 350 ps and 80 ps of skew over all its sinks at every corner (specification, section
+Clocking).
+
+.. include:: integration_clocks.rst
+
+The port budgets count from each clock's mean register arrival in the last table, not from the pin. The chip's tree
+must therefore deliver each clock to the pin earlier than to the chip's registers at the other end of the port paths,
+by that mean arrival. Any difference is taken from the port budget, one for one. For example, if the capture
+buffer's registers see ``core_clk`` 50 ps before the block's registers do on average, the trigger outputs leave
+the chip 400 ps instead of 450 ps.
+
+
+Resets
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 46 32
+
+   * - Pin
+     - Synchronized into
+     - Bound from the pin inside the block
+   * - ``core_rst_n``
+     - ``core_clk``, ``rxa_clk``, ``rxb_clk``, ``ring_clk``
+     - 1.0 ns in ``func``, 10 ns in ``shift``
+   * - ``rxa_rst_n``, ``rxb_rst_n``
+     - own rx clock, ``core_clk``
+     - 1.0 ns in ``func``, 10 ns in ``shift``
+   * - ``ring_rst_n``
+     - ``ring_clk``
+     - 1.0 ns in ``func``, 10 ns in ``shift``
+
+Each reset is active low and may be asserted and released at any time. In each domain it acts on, it passes
+through a reset synchronizer of two flops with asynchronous clear followed by two plain flops, so the chip needs no
+synchronizer of its own for the block. The bound is a maximum delay without a hold check, from the pin to the
+synchronizers in ``func`` and to the reset logic in ``shift``, where the synchronizers are bypassed. Each clock must run at least four cycles while its reset pin is low. When a synchronized copy takes
+effect is given in the interface description, section Clocks and modes, and what each reset clears in the
+specification, section Resets.
+
+The block itself needs no order between its resets, but the register ring does. An instance whose ``ring_rst_n`` is
+low forwards nothing, so the second instance cannot be reached while the first one's ring reset is asserted. A
+request that arrives while the ring copy of ``core_rst_n`` is asserted is answered with status 0x02 and not
+performed. At power-up the chip therefore does the following:
+
+#. Hold every reset pin of both instances low while each clock runs for at least four of its cycles.
+#. Release ``core_rst_n``, ``rxa_rst_n`` and ``rxb_rst_n``.
+#. Release ``ring_rst_n`` of both instances, no earlier than ``core_rst_n``.
+#. Send the first ring packet no earlier than six ``ring_clk`` cycles after the last of these pins has risen. The
+   copies release at the fifth edge in simulation and can take one edge more in silicon.
+
+The taps need no wait. Each lane drops tap beats until the copies of its rx reset and of ``core_rst_n`` in its rx
+domain have released, and then takes the tap from its next ``start`` beat. A reset asserted later, in mid-traffic, acts as the interface description
+gives in section Resets.
 
 
 Taps and trigger
@@ -98,8 +156,9 @@ Port budgets
      - constant
      - 5.0 ns
 
-Ports are timed with a ``BUFx2_ASAP7_75t_R`` driver and clocks with a ``BUFx4_ASAP7_75t_R``, and each output
-drives 10 fF.
+Each budget counts from the mean register arrival of the port's clock (see Clocks), and each has a hold bound of
+0 ps from the same point. Ports are timed with a ``BUFx2_ASAP7_75t_R`` driver and clocks with a
+``BUFx4_ASAP7_75t_R``, and each output drives 10 fF.
 
 
 Scan
@@ -167,12 +226,54 @@ clocks.
 Only these two modes have constraints.
 
 
+Outline, pins and obstructions
+==============================
+
+The outline and pins below are read from the hand-off LEF, and the generator stops if they differ from the pin map
+against which the floorplan check holds every build. Signal pins sit on the outline, on M5 at the north and south
+edges and on M4 at the west and east edges. Each tap's bus lies above its lane's FIFO register files, ``core_clk``
+and ``core_rst_n`` near the middle of the north edge, the trigger at the middle of the south edge, the scan ports
+along the rest of it, and the ring at mid-height of the west (in) and east (out) edges. A run of pins is listed
+from west to east or from south to north, so ``tapb_data[255:128]`` begins with bit 255 at its west end. The LEF
+gives the position of every pin.
+
+.. include:: integration_pins.rst
+
+The abstract obstructs M1 to M7 over the whole outline, so the chip must route nothing over the block on those
+layers. On M8 it obstructs only the block's supply straps, and on M9 it has the supply pins and no obstruction.
+The LEF thus leaves M8 between the straps, M9 between the pins and the layer above M9 open to the chip. The block
+itself routes signals on M1 to M7 only, and its parasitics and sign-off contain no wire above M7 other than its own
+supply mesh. A chip net routed over the block on M8 or M9 therefore couples to the block's M7 wires without the
+block's timing knowing it, and it must be covered by the chip's own extraction of both.
+
+The abstract has no halo, and the flow defines no keep-out around the block. The block's cells stay inside the
+core (see the outline table), and only wires reach between core and outline. The chip may therefore abut the
+outline, as long as it reaches each pin from outside on the pin's own layer and keeps the tracks in front of each run
+of pins free for that.
+
+
 Power
 =====
 
-The block holds its static IR drop within 3% of the supply on each rail, measured at the block's supply pins on
-the M8 and M9 mesh. The chip grid's drop adds to it, and the chip's budget must therefore leave that share to the
-block.
+The block has one supply domain and takes ``VDD`` and ``VSS`` only at its M9 pins, straps that run north to south
+over the core. Inside the block the grid continues down through M8, M7, M6 and M5 straps to the M2 and M1
+rails, and the macros have M5 straps over their M4 supply pins.
+
+.. include:: integration_power.rst
+
+The chip's grid must connect to every M9 strap of both nets, either with M9 straps of its own on the same positions,
+reaching into the outline far enough to overlap the pins, or from the layer above through V9 vias. The IR analysis
+feeds each net at the ideal supply over all its straps, so a strap left open raises the block's drop above the
+table's figure. The M8 straps are obstructions in the abstract and are no connection point. The lower strap of each M8 pair
+is ``VSS`` and the upper one ``VDD``, as read from the final database of the clean run of 94c25a8.
+
+The requirements give the block a static IR drop of at most 3% of the supply on each rail, and sign-off measures it
+from ideal supplies at the M9 pins. The drop of the chip's grid up to those pins adds to it. The block uses the
+worst figure of the table, and the rest of the 3% (Left) is what remains for the chip. A chip that holds every cell
+within 3% of its supply may thus drop at most that much between its supply and the block's pins, at the power in
+the table. A chip with a larger overall budget must still count the block's worst figure in it. The figures are
+estimates, because the analysis takes the macros' power from their typical views, with the 8, 2 and 4 mW per macro
+of the specification (section Power) added, and the activity from the testbench's workload run.
 
 
 Hand-off views
@@ -184,31 +285,42 @@ database it was written from.
 
 .. list-table::
    :header-rows: 1
-   :widths: 32 68
+   :widths: 30 52 18
 
    * - File
      - Content
+     - Mode and corner
    * - ``blanding_atr.gds``
      - layout of the routed and filled block
+     - 
    * - ``blanding_atr.lef``
-     - abstract with the pins on their layers and positions, M1 to M7 obstructed over the whole block, the supply
-       mesh above M7 drawn as built, and the ``VDD`` and ``VSS`` pins on M9
+     - abstract with the pins on their layers and positions, M1 to M7 obstructed over the whole block, the M8
+       supply straps as obstructions, and the M9 supply straps as the ``VDD`` and ``VSS`` pins
+     - 
    * - ``blanding_atr_func_ss.lib``, ``_tt``, ``_ff``
-     - timing model in mode ``func`` at SS, TT and FF
+     - timing model
+     - ``func`` at SS, TT and FF
    * - ``blanding_atr_shift_ss.lib``
-     - timing model in mode ``shift`` at SS
+     - timing model
+     - ``shift`` at SS
    * - ``blanding_atr.v``
      - gate-level netlist with scan chains stitched, logic cells only
+     - 
    * - ``blanding_atr_physical.v``
      - the same with fill, tap and decap cells
+     - 
    * - ``blanding_atr_pg.v``
      - the same with fill, tap and decap cells and the supply connections, for LVS against the LEF's supply pins
+     - 
    * - ``blanding_atr.spef``
      - parasitics of the routed block, extracted with the kit's RC rules
+     - one RC corner for SS, TT and FF
    * - ``blanding_atr_func.sdc``, ``blanding_atr_shift.sdc``
      - constraints of each mode for the chip
+     - ``func`` and ``shift``, as read at SS
    * - ``clock_regions.txt``
-     - trunk latency and skew of each clock region at each corner
+     - latency and skew of each clock region, the source of the latency tables above
+     - SS, TT and FF
 
 Each timing model is written in an OpenROAD session of its own from the sign-off constraints of its mode, because
 with several corners loaded the fast model took the slow corner's clock-to-output. The port drivers are left out

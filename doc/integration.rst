@@ -45,7 +45,7 @@ Clocks
      - Source
    * - ``core_clk``
      - 1.0 ns
-     - chip PLL through the clock spine, pin at the middle of the north edge
+     - chip PLL through the clock spine, pin near the middle of the north edge
    * - ``rxa_clk``, ``rxb_clk``
      - 1.0 ns
      - each direction's PCS, with spread-spectrum downspread only
@@ -97,24 +97,24 @@ Resets
 Each reset is active low and may be asserted and released at any time. In each domain it acts on, it passes
 through a reset synchronizer of two flops with asynchronous clear followed by two plain flops, so the chip needs no
 synchronizer of its own for the block. The bound is a maximum delay without a hold check, from the pin to the
-synchronizers in ``func`` and to the reset logic in ``shift``, where the synchronizers are bypassed. Each clock must run at least four cycles while its reset pin is low. When a synchronized copy takes
-effect is given in the interface description, section Clocks and modes, and what each reset clears in the
-specification, section Resets.
+synchronizers in ``func`` and to the reset logic in ``shift``, where the synchronizers are bypassed. Each clock
+must run at least four cycles while its reset pin is low. When a synchronized copy takes effect is given in the
+interface description, section Clocks and modes, and what each reset clears in the specification, section Resets.
 
-The block itself needs no order between its resets, but the register ring does. An instance whose ``ring_rst_n`` is
-low forwards nothing, so the second instance cannot be reached while the first one's ring reset is asserted. A
-request that arrives while the ring copy of ``core_rst_n`` is asserted is answered with status 0x02 and not
-performed. At power-up the chip therefore does the following:
+The block needs no order between its resets, but the register ring needs a wait after them. An instance whose
+``ring_rst_n`` is low forwards nothing, so the second instance cannot be reached while the first one's ring reset
+is asserted. A request that arrives while the ring copy of ``core_rst_n`` is asserted is answered with status 0x02
+and not performed. At power-up the chip therefore does the following:
 
 #. Hold every reset pin of both instances low while each clock runs for at least four of its cycles.
-#. Release ``core_rst_n``, ``rxa_rst_n`` and ``rxb_rst_n``.
-#. Release ``ring_rst_n`` of both instances, no earlier than ``core_rst_n``.
-#. Send the first ring packet no earlier than six ``ring_clk`` cycles after the last of these pins has risen. The
-   copies release at the fifth edge in simulation and can take one edge more in silicon.
+#. Release the reset pins in any order.
+#. Send the first ring packet no earlier than six ``ring_clk`` cycles after the last ``core_rst_n`` or
+   ``ring_rst_n`` of the two instances has risen. The copies release at the fifth edge in simulation and can take
+   one edge more in silicon.
 
 The taps need no wait. Each lane drops tap beats until the copies of its rx reset and of ``core_rst_n`` in its rx
-domain have released, and then takes the tap from its next ``start`` beat. A reset asserted later, in mid-traffic, acts as the interface description
-gives in section Resets.
+domain have released, and then takes the tap from its next ``start`` beat. A reset asserted later, in mid-traffic,
+acts as the interface description gives in section Resets.
 
 
 Taps and trigger
@@ -264,8 +264,8 @@ rails, and the macros have M5 straps over their M4 supply pins.
 The chip's grid must connect to every M9 strap of both nets, either with M9 straps of its own on the same positions,
 reaching into the outline far enough to overlap the pins, or from the layer above through V9 vias. The IR analysis
 feeds each net at the ideal supply over all its straps, so a strap left open raises the block's drop above the
-table's figure. The M8 straps are obstructions in the abstract and are no connection point. The lower strap of each M8 pair
-is ``VSS`` and the upper one ``VDD``, as read from the final database of the clean run of 94c25a8.
+table's figure. The M8 straps are obstructions in the abstract and are no connection point. The lower strap of each
+M8 pair is ``VSS`` and the upper one ``VDD``, as read from the final database of the clean run of 94c25a8.
 
 The requirements give the block a static IR drop of at most 3% of the supply on each rail, and sign-off measures it
 from ideal supplies at the M9 pins. The drop of the chip's grid up to those pins adds to it. The block uses the

@@ -7,8 +7,8 @@ INTEGRATION_RUN ?= the build of commit $(INTEGRATION_COMMIT)
 
 .PHONY: integration_figures
 
-# No stage target here: the tables are only written from reports that already exist, and a missing one stops the
-# generator. The build needs make signoff, make clock_regions and make handoff done.
+# The tables come only from reports that already exist, so no flow stage runs, and a missing report stops the
+# generator. The build needs make signoff, make clock_regions and make handoff done first.
 integration_figures:
 	python3 $(INTEGRATION_ROOT)/scripts/integration_figures.py --build $(INTEGRATION_BUILD) \
 	  --commit $(INTEGRATION_COMMIT) --run '$(INTEGRATION_RUN)'

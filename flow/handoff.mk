@@ -130,6 +130,10 @@ handoff_fault:
 	  HANDOFF_NETLIST=$(HANDOFF_DIR)/blanding_atr.v HANDOFF_NETLIST_KIND=logic \
 	  HANDOFF_SPEF=$(HANDOFF_FAULTS)/blanding_atr.spef $(HANDOFF_STA) $(FLOW_ROOT)/flow/handoff_check.tcl,\
 	  FAIL: unannotated driver .* of [1-9][0-9]* loads after,a SPEF without the net of trig_valid)
+	$(call handoff_reject,model_no_trig_valid_net,$(HANDOFF_VIEWS) VIEWS_SPEF=$(HANDOFF_FAULTS)/blanding_atr.spef \
+	  VIEWS_MODE=func VIEWS_CORNER=fast VIEWS_LIB=$(HANDOFF_FAULTS)/blanding_atr_func_ff.lib \
+	  RUN_LOG_NAME_STEM=9_5_handoff_fault_model,\
+	  FLW-1062.* loaded drivers without parasitics,a model written on a SPEF without the net of trig_valid)
 
 	sed -e '/^    trig_valid,$$/d' -e '/^ output trig_valid;$$/d' $(HANDOFF_DIR)/blanding_atr.v \
 	  > $(HANDOFF_FAULTS)/blanding_atr.v

@@ -288,24 +288,6 @@ foreach library $libraries {
   read_liberty $library
 }
 
-# Parasitics
-if {[info exists ::env(VIEWS_SPEF)]} {
-  read_spef $::env(VIEWS_SPEF)
-} elseif {[design_is_routed]} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-} elseif {[grt::have_routes]} {
-  source [file join [file dirname [info script]] layer_rc.tcl]
-  estimate_parasitics -global_routing
-  utl::warn FLW 1058 "$::env(VIEWS_ODB) is not routed, so the $corner model rests on parasitics estimated from the global route."
-} else {
-  source [file join [file dirname [info script]] layer_rc.tcl]
-  # Clock wires on M5, as the tree stage estimates them
-  set_wire_rc -clock -layer M5
-  estimate_parasitics -placement
-  utl::warn FLW 1058 "$::env(VIEWS_ODB) has no routes, so the $corner model rests on parasitics estimated from the placement."
-}
-
 # Constraints of the mode as sign-off reads them, without the port drivers
 # The flow's environment names SCRIPTS_DIR, which gives func.sdc the flow's scan port delays. Without it the
 # functional case analysis applies.
@@ -320,6 +302,62 @@ read_sdc [file join [file dirname [file dirname [file normalize [info script]]]]
 rename ::set_driving_cell {}
 rename ::views_set_driving_cell ::set_driving_cell
 set_propagated_clock [all_clocks]
+
+# Parasitics
+# Read after the constraints. The extraction annotates no timing corner of this session, so its SPEF is read back.
+if {[info exists ::env(VIEWS_SPEF)]} {
+  read_spef $::env(VIEWS_SPEF)
+} elseif {[design_is_routed]} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef_file [file join $::env(OBJECTS_DIR) blanding_atr_views_$corner.spef]
+  write_spef $spef_file
+  read_spef $spef_file
+} elseif {[grt::have_routes]} {
+  source [file join [file dirname [info script]] layer_rc.tcl]
+  estimate_parasitics -global_routing
+  utl::warn FLW 1058 "$::env(VIEWS_ODB) is not routed, so the $corner model rests on parasitics estimated from the global route."
+} else {
+  source [file join [file dirname [info script]] layer_rc.tcl]
+  # Clock wires on M5, as the tree stage estimates them
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  utl::warn FLW 1058 "$::env(VIEWS_ODB) has no routes, so the $corner model rests on parasitics estimated from the placement."
+}
+
+# Every driver with a load annotated, unless the model rests on estimates
+# Outputs that drive nothing (spare macro read bits, the tree's dummy loads, unused tie outputs) have no wire.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set lines [split [string trim $annotation] \n]
+if {![regexp {^Found (\d+) unannotated drivers\.$} [lindex $lines 0] -> unannotated]} {
+  utl::error FLW 1061 "Unparsed parasitic annotation report: [lindex $lines 0]"
+}
+set loaded {}
+foreach line [lrange $lines 1 end] {
+  set name [string trim $line]
+  if {[regexp {^Found (\d+) partially unannotated drivers\.$} $name -> partial]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set pin [get_ports -quiet $name]
+  }
+  if {$pin eq ""} {
+    utl::error FLW 1061 "Unparsed parasitic annotation line: $line"
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net ne "" && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
+    lappend loaded $name
+  }
+}
+if {![info exists partial]} {
+  utl::error FLW 1061 "The parasitic annotation report has no count of partially annotated drivers."
+}
+if {[design_is_routed] && [llength $loaded] + $partial > 0} {
+  utl::error FLW 1062 "[llength $loaded] loaded drivers without parasitics ([lrange $loaded 0 4]) and $partial partly\
+    annotated in the $corner session."
+}
+utl::info FLW 1063 "$unannotated drivers without parasitics in the $corner session, [llength $loaded] of them with loads."
 
 write_timing_model -library_name [file rootname [file tail $model_file]] -cell_name blanding_atr $model_file
 utl::info FLW 1060 "Wrote the $mode model at the $corner corner to $model_file."

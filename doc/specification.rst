@@ -331,44 +331,128 @@ Floorplan
 =========
 
 The outline is 4:1, wide along the north and south edges, between the PCS taps to the north and the capture buffer
-to the south. Its size follows from the synthesis at a starting utilization of 53%, which gives a core of 407.48 by
-101.52 um (see Main sizes). The outline is fixed at RTL freeze, and moves only with a recorded RTL change (see RTL
-freeze).
+to the south. The flow fixes a die of 411.572 by 105.893 um (43,583 um²) and, about 2 um inside it, a core of
+407.484 by 101.52 um, and the clean run of 94c25a8 was built on them. This is the outline that a starting
+utilization of 53% gave the netlist frozen at RTL freeze (see Main sizes and RTL freeze). A netlist that grows later
+keeps it, and the die area is a locked goal of at most 43,600 um².
 
-Lane A sits in the west half and lane B mirrors it in the east half. The FIFO register files of each lane sit in
-the lane's outer north corner, beside the tap pins, as two face-to-face pairs (MY and R0) with a 10 um pin channel
-between the two macros of each pair. Their pins are on the left edge on M4 and would run the wrong way after a
-90-degree turn, so the read data turns south out of the pin channels. We first put the pairs above the compare
-channels, where their read data had to cross the entry-table logic, and a trial global route overflowed there
-(the run record FIFO register files moved to the lane corner). The pattern SRAMs stand flush with the south core
-edge. The value and mask macros of one half face each other across a compare channel, which also holds that
-half's state register file. With 521 signal pins on each SRAM, a facing pair brings 1,042 into its channel. We give
-each pin half an M5 track (0.024 um) of width, because about half of the nets end on cells in the channel and the
-rest leave it on M5 or M7, so a compare channel is 25 um wide. The eight SRAMs and four channels take 366 um of
-the 407.48 um core, which leaves about 41 um for the centre column. In height the SRAMs (46.8 um) and the register
-files (28 um) leave about 27 um between them for the decoders, rotators and entry tables. The pin channels and
-their mouths carry soft placement blockages, and the rows stop 1 um short of every macro.
+Lane A sits in the west half and lane B mirrors it in the east half. The FIFO register files of each lane sit in the
+lane's outer north corner, beside the tap pins, as two face-to-face pairs (MY and R0) with a pin channel between the
+two macros of each pair. Their pins are on the left edge on M4 and would run the wrong way after a 90-degree turn,
+so the read data turns south out of the pin channels. We first put the pairs above the compare channels, where their
+read data had to cross the entry-table logic, and a trial global route overflowed there (the run record FIFO
+register files moved to the lane corner). The pattern SRAMs stand flush with the south core edge. The value and mask
+macros of one half face each other across a compare channel, which also holds that half's state register file at its
+upper end. A channel gets half an M5 track (0.024 um) of width for each pin that faces into it, because about half
+of the nets end on cells in the channel and the rest leave it on M5 or M7. A facing pair of SRAMs thus brings 1,042
+signal pins into a channel 25.01 um wide (clean run of 94c25a8). The pin channels and their mouths carry soft
+placement blockages, and the rows stop 1 um short of every macro.
 
-The centre column holds the clock spine, the config bridge, the sequencer and the trigger pins. Pin sides are
-listed in the interface description, section Ports. Signals route on M1 to M7, and M8 and M9 carry power only. The
-power grid has M1 rails with M2 followpins, M5 and M6 straps, and an M8 and M9 mesh that carries the supply pins.
-The SRAMs get M5 straps over their M4 supply pins.
+The table gives the macro rows as the clean run of 94c25a8 placed them. Macro sizes are those of the kit's LEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 20 30
+
+   * - Item
+     - Count
+     - Size (um)
+     - Set by
+   * - Pattern SRAM (``fakeram7_64x256``)
+     - 8
+     - 33.25 x 46.8
+     - LEF, 521 signal pins
+   * - Compare channel
+     - 4
+     - 25.01 wide
+     - 2 x 521 pins at 0.024 um
+   * - State register file (``fakeregfile_32x46``)
+     - 4
+     - 6.08 x 16.8
+     - LEF
+   * - FIFO register file (``fakeregfile_64x64``)
+     - 8
+     - 8.36 x 28
+     - LEF, 208 signal pins
+   * - FIFO pin channel
+     - 4
+     - 9.98 wide
+     - 2 x 208 pins at 0.024 um
+   * - SRAM row of one lane
+     - 2
+     - 183.02 wide
+     - four SRAMs and two compare channels
+   * - Centre column
+     - 1
+     - 41.45 wide
+     - core less both SRAM rows
+   * - Space between the SRAMs and the FIFO register files
+     - 
+     - 26.69 high
+     - SRAMs at the south core edge, FIFO register files at the north
+
+The decoders, rotators and entry tables sit in the space between the SRAMs and the FIFO register files. The
+centre column holds the clock spine, the config bridge, the sequencer and the trigger pins. Pin sides are listed
+in the interface description, section Ports.
+
+Signals may route on M1 to M7, and M8 and M9 carry power only. The clean run of 94c25a8 has its signal wires on M2
+to M7 and none on M1, M8 or M9, and it was built with the power grid below. M6 and M8 both run east-west, so M7
+straps join them under the M9 straps. The M9 straps are the block's supply pins (38 shapes on each net), and the
+abstract lists the M8 straps as obstructions. Every macro, the register files included, gets M5 straps at 1.08 um
+across its M4 supply pins, joined to the M6 straps above. At a pitch of 2.7 um the match-state register files
+dropped 3.22% in sign-off's static analysis of the routed database of the flow of 496eebc (run record Margins before
+routing and the first routed sign-off), against the limit of 3%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 20 20
+
+   * - Layer
+     - Shapes
+     - Width (um)
+     - Pitch (um)
+   * - M1, M2
+     - rails along the cell rows
+     - 0.018
+     - 0.54
+   * - M5
+     - straps, denser over the macros
+     - 0.12
+     - 5.4 (1.08 over macros)
+   * - M6
+     - straps
+     - 0.288
+     - 5.4
+   * - M7
+     - straps joining M6 to M8
+     - 0.544
+     - 10.8
+   * - M8
+     - mesh
+     - 1.6
+     - 10.8
+   * - M9
+     - mesh and supply pins
+     - 1.6
+     - 10.8
 
 
 Clocking
 ========
 
-``core_clk`` enters at the middle of the north edge. A spine buffer at mid-height drives a trunk that runs east
-and west to the centre of each lane. The three regional gates (lane A, lane B, configuration) are ``clock_gate``
-instances, each an ``ICGx2_ASAP7_75t_R`` in the RTL, placed on the trunk and swapped to the SLVT flavor of the same
-cell in the layout. The lane gates sit straight on the trunk, without a buffer at the end of each arm. Below a lane
-gate a driver feeds one column driver at the centre of each column of the lane (four in lane A, five in lane B),
-and each column driver feeds the branch buffers of its column, one at the centre of each row (twelve branches in
-lane A, fifteen in lane B). Each branch drives about ten leaf buffers of up to 30 sinks, and a flop more than
-20 um from its leaf moves to a nearer leaf of the same gate. The SRAM and register-file clock pins hang on the
-same subtrees as the flops, each through a buffer of its own fed beside the nearest leaf. The trunk and the two
-lane driver nets are routed at twice the spacing and the normal width. The configuration subtree and the taps of the ungated
-flops are smaller than the lane subtrees and are padded to their delay, and the branches of a lane to each other.
+``core_clk`` enters on the north edge at x = 211.788 um, 6.0 um east of the die's centre line (205.786 um), which
+is the east end of the window that the pin placement allows it (clean run of 94c25a8). A spine buffer on the
+centre line at mid-height drives a trunk that runs east and west to the centre of each lane. The three regional
+gates (lane A, lane B, configuration) are ``clock_gate`` instances, each an ``ICGx2_ASAP7_75t_R`` in the RTL,
+placed on the trunk and swapped to the SLVT flavor of the same cell in the layout. The lane gates sit straight on
+the trunk, without a buffer at the end of each arm. Below a lane gate a driver feeds one column driver at the
+centre of each column of the lane, and each column driver feeds the branch buffers of its column, one at the
+centre of each row. Each branch drives about ten leaf buffers of up to 30 sinks, and a flop more than 20 um from
+its leaf moves to a nearer leaf of the same gate. In the clean run of 94c25a8 each lane has 5 columns and 15
+branches over 146 leaf buffers. The SRAM and register-file clock pins hang on the same subtrees as the flops, each
+through a buffer of its own fed beside the nearest leaf. The trunk and the two lane driver nets are routed at
+twice the spacing and the normal width. The configuration subtree and the taps of the ungated flops are smaller
+than the lane subtrees and are padded to their delay, and the branches of a lane to each other.
 
 .. list-table::
    :header-rows: 1
@@ -392,24 +476,50 @@ flops are smaller than the lane subtrees and are padded to their delay, and the 
        state machine, the sequencer's running and step state, the step decision and trigger registers, reset
        synchronizers
 
-About 120 of the roughly 8,150 ``core_clk`` flops stay ungated, which puts well over the required 85% behind the
-three gates. A lone beat on an idle lane shows why the read-in-flight term is needed. The FIFO is empty again in
-the cycle after the beat is read, and without that term the gate would close before the stage-0 register captures
-it (design review, R3).
+In the clean run of 94c25a8, 116 of the 8,771 ``core_clk`` flops stay ungated. The lane gates clock 4,188 flops
+each and the configuration gate 279, which puts 98.7% behind the three gates against the required 85%. A lone beat
+on an idle lane shows why the read-in-flight term is needed. The FIFO is empty again in the cycle after the beat
+is read, and without that term the gate would close before the stage-0 register captures it (design review, R3).
 
 The flops that compute the enables are ordinary sinks on balanced leaves. Clocked early from the trunk they would
-sit 150 ps or more from the lane flops around them and break the skew limit (design review, R4). We plan 130 ps of
-insertion delay from the pin to the gates and 190 ps below them, gate delay included, which gives 320 ps against
-the limit of 350 ps and leaves 30 ps. Skew is held within 80 ps across the whole domain, macro clock pins
-included.
+sit ahead of the lane flops by the whole depth of the subtree below the gate and break the skew limit (design
+review, R4). The limits are 350 ps of insertion delay at every sink and 80 ps of skew across the whole domain, macro
+clock pins included. We planned 130 ps from the pin to the gates and 190 ps below them, gate delay included, which
+gives 320 ps and leaves 30 ps. These planned figures remain the budget for the stage timing below. The built tree is
+faster, as the table shows for the slow corner (late arrival with the 5% derate, on parasitics extracted from the
+routing). At TT and FF its latest sinks are at 234.1 and 207.1 ps, with 50.4 and 55.8 ps of skew.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 22 32
+
+   * - ``core_clk`` at SS
+     - Budget or limit (ps)
+     - Clean run of 94c25a8 (ps)
+   * - Pin to the lane gates' clock inputs
+     - 130
+     - 74.3 (lane A), 81.6 (lane B)
+   * - Pin to the configuration gate's clock input
+     - 130
+     - 139.7, behind its padding
+   * - Lane gate's clock input to its sinks
+     - 190
+     - 160 to 210
+   * - Latest sink
+     - 320, limit 350
+     - 291.9, which leaves 58
+   * - Skew over the domain
+     - limit 80
+     - 57.3
 
 A core stage has 1,000 ps. Taking off 30 ps of setup uncertainty and 80 ps of skew leaves 890 ps. The 5% derate
-adds about 16 ps on each of the two 320 ps clock paths and stretches the data path by 5%, so (890 - 32) / 1.05,
-about 820 ps, remain for clock to output, logic and setup. On paths through a macro the macro's delays carry the
-10% derate of its timing view instead. An enable path starts at a leaf flop about 190 ps after its gate has seen
-the same edge. Because the trunk is common to both ends, only the 190 ps below the gate is derated (about 10 ps),
-and (1,000 - 30 - 190 - 10) / 1.05 leaves about 730 ps from the leaf to the gate. That closes without a timing
-exception.
+adds about 16 ps on each of the two 320 ps clock paths of the budget and stretches the data path by 5%, so
+(890 - 32) / 1.05, about 820 ps, remain for clock to output, logic and setup. On paths through a macro the
+macro's delays carry the 10% derate of its timing view instead. An enable path starts at a leaf flop about 190 ps
+after its gate has seen the same edge. Because the trunk is common to both ends, only the 190 ps below the gate
+is derated (about 10 ps), and (1,000 - 30 - 190 - 10) / 1.05 leaves about 730 ps from the leaf to the gate. That
+closes without a timing exception. At sign-off of the clean run of 94c25a8 the enable paths of the lane B, lane A
+and configuration gates had +260.3, +311.3 and +387.3 ps of setup slack at SS.
 
 ``rxa_clk``, ``rxb_clk`` and ``ring_clk`` have separate trees. In each rx domain the tap data registers (data,
 dword valids, start, end) sit behind a gate enabled by the tap's valid port or a reset of that domain, and the
@@ -421,34 +531,55 @@ take ``scan_en`` as their test enable.
 Closure margins
 ---------------
 
-Each repair stage keeps a margin against the error of the timing it works on. Before routing the flow repairs on
-placement and global-route estimates, which read setup and transitions better than the extracted routed design
-(the first sign-off of a routed database read setup -95.5 ps and 213 pins over the 320 ps transition limit).
+Each repair stage keeps a margin against the error of the timing it works on, on top of the clock uncertainty of
+the constraints (30 ps for setup and 8 ps for hold), which sign-off applies as well. Before routing the flow
+repairs on placement and global-route estimates, which read setup and transitions better than the extracted
+routed design. The sign-off of the routed database of the flow of 3e492a5, which had neither these margins nor a
+timing ECO, read setup -95.5 ps at SS and 213 pins over the 320 ps transition limit (worst 428 ps).
+
 The timing ECO repairs on the extracted routed design. Its extraction is the same as sign-off's (the parasitics
-files of the final database of c75aaec differ only in their header), and once the constraints are read again on
-the routed tree its endpoints read as at sign-off (see the run record Flow and sign-off correlation).
+files of the final database of c75aaec differ only in their header). Once the constraints are read again on the
+routed tree, the flow and sign-off agree closely on that database. Hold agreed within 0.4 ps at every endpoint at
+SS and within 1.5 ps at FF, setup within 0.5 ps at 21,596 of the 22,370 endpoints that both time, and the worst
+transitions were the same pins with the same values (run record Flow and sign-off correlation). The setup
+endpoints that differ more are those that the flow's single set of constraints and sign-off's two modes
+constrain differently.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 13 13 16 36
+   :widths: 20 10 10 14 12 34
 
    * - Stage
      - Setup
      - Hold
      - Transition
+     - Capacitance
      - Reason
    * - Placement, tree and global route
      - 30 ps
      - 10 ps
      - 30% (224 ps)
-     - Estimates before routing. A hold margin of 20 ps took over 12,000 buffers after the tree.
+     - 20%
+     - Estimates before routing. On the flow of cbf376a a hold margin of 20 ps took 12,328 buffers after the
+       tree and stopped at the resizer's buffer limit with -4.2 ps left, so the rest of hold is left to the ECO.
+       With a transition margin of 20%, the routed design of the flow of 5619aba had 17 pins over the limit at
+       SS (worst 0.346 ns).
    * - Timing ECO
      - 10 ps
      - 8 ps
      - 10% (288 ps)
+     - not repaired
      - Nets that the ECO changes are routed again after it. On c75aaec they lost 2.1 ps of hold from their
-       global-route estimate to extraction, and the flow's fast corner read hold up to 1.5 ps better than sign-off
-       at single endpoints. About 4 ps is left at sign-off.
+       global-route estimate to extraction, and the flow's fast corner read hold up to 1.5 ps better than
+       sign-off at single endpoints, so 8 ps should leave about 4 ps at sign-off. Transitions read as at
+       sign-off, so 10% is enough.
+
+In the clean run of 94c25a8 the routed design read setup +39.3 ps at SS and hold -5.3 ps at FF on the flow's
+extraction before the ECO. The ECO's own estimate was hold +8.0 ps at FF. Its changed nets lost 1.0 ps on
+extraction, and sign-off read the same +7.0 ps at FF and setup +74.5 ps at SS. The same sign-off found two pins over
+the transition limit at SS (0.395 ns). Both are on the net of an HB4xp67 delay cell, which the platform bars and
+which the ECO's hold repair took because its session had not set the platform's don't-use list. The ECO now sets the
+list, and no routed run has shown the fix yet.
 
 The ECO repairs transitions by sizing. A long net whose driver is already the strongest of its family gets one
 buffer halfway along.
@@ -461,10 +592,46 @@ Standard-cell power with both links idle must stay at or below 18% of full load.
 write-port and lane gates close, and what still toggles is the spine and trunk up to the gates, the ungated flops
 listed above, the captured-valid and pointer flops of the rx domains and the ring node. Full load is the
 ``workload`` run with a beat every cycle on both taps, which also gives the switching activity for the power
-analysis. SLVT cells may make up at most 35% of all cells, and LVT is unrestricted.
+analysis. SLVT cells may make up at most 35% of all cells, and LVT is unrestricted. Static IR drop must stay
+within 3% on each rail, with the supplies fed at the M9 pins.
 
-Static IR drop must stay within 3% on each rail. For that analysis each ``fakeram7_64x256`` draws 8 mW, each
-``fakeregfile_32x46`` 2 mW and each ``fakeregfile_64x64`` 4 mW, which is 104 mW for the 20 macros.
+The macros' timing views are typical-only, and sign-off takes each macro's power from that view at the workload's
+activity and adds a fixed figure to each instance. Power and IR drop therefore rest on those views, and every
+figure below is an estimate. The table gives the macro power of the clean run of 94c25a8 at TT.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 20 20 22
+
+   * - Macro
+     - Count
+     - From the view (mW each)
+     - Added (mW each)
+     - Total (mW)
+   * - ``fakeram7_64x256``
+     - 8
+     - 2.8
+     - 8
+     - 86.5
+   * - ``fakeregfile_32x46``
+     - 4
+     - 5.5
+     - 2
+     - 30.0
+   * - ``fakeregfile_64x64``
+     - 8
+     - 5.5
+     - 4
+     - 76.3
+   * - All macros
+     - 20
+     - 
+     - 104 in all
+     - 192.8
+
+In the same run the whole block drew 230.5 mW at TT on the ``workload`` run, and the static drop was 2.41% on
+VDD and 2.39% on VSS. Idle standard-cell power was 5.8% of full load (2.179 of 37.541 mW), and SLVT cells made up
+23.9% of the 63,670 cells.
 
 
 Scan

@@ -32,11 +32,12 @@ proofs:
 early: global_place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out $(SIGNOFF_OUT)/early
 
-# Full sign-off on the routed design and the own checks, all of them whatever one of them finds
+# Full sign-off on the routed design, the own checks and the hand-off, all of them whatever one of them finds
 signoff: final views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full || status=1; \
-	$(MAKE) --no-print-directory -k checks checks_faults views_fault || status=1; \
+	$(MAKE) --no-print-directory -k checks checks_faults views_fault check_views_timing check_views_timing_fault \
+	  handoff handoff_fault clock_regions_fault || status=1; \
 	exit $$status
 
 # Sign-off and the own checks on the route stage's database finished without the timing ECO

@@ -5,7 +5,8 @@ Design review
 The architecture plan was reviewed against the requirements before design work, and each finding came with a
 failing case. The plan was then fixed as listed, and no requirement was eased. Rows R1 to R10 are the findings of
 that review. Rows S1 to S3 are cases found in a second reading of the plan. Rows H1 to H5 are faults found in a hand-off
-reading of the repository at 99a699d, by the standard of a chip team accepting the block. Bench runs are named by their
+reading of the repository at 99a699d, by the standard of a chip team accepting the block, and H6 one that the
+timing view check found. Bench runs are named by their
 ``+test=`` plusarg. The last column gives each case's result: bench runs as run by ``signoff run --only bench`` on
 the RTL and bench of b25d4ad (all twelve runs pass), layout checks on the sign-off run of the clean ``make signoff`` of 94c25a8 (the design of
 e959d7c), whose verdict was FAIL on the transition limit and the record, and whose other checks all passed.
@@ -192,3 +193,15 @@ e959d7c), whose verdict was FAIL on the transition limit and the record, and who
      - ``make handoff`` and its read-back (``handoff_check``), with its bad inputs (``handoff_fault``)
      - ``make handoff_views handoff_check`` on the clean run's final database: every view read back.
        The Liberty views still differ from flat timing, and ``check_views_timing`` fails.
+   * - H6
+     - The timing views were written without wire parasitics.
+     - The views session extracted the routed database but read the result into no timing corner, so every
+       model held cell delays only. The slow model's clock-to-output of ``trig_valid`` was 281 ps, where the flat
+       timing of the same path reads 419 ps, and the models' port slacks differed from flat timing by up to 262 ps.
+     - serious
+     - The views session writes its extraction and reads it back after the constraints, and stops when a driver
+       with loads has no parasitics.
+     - ``make check_views_timing`` (two model instances against the flat timing, port by port) and, in
+       ``make handoff_fault``, a model session on a SPEF without the ``trig_valid`` net
+     - found by ``check_views_timing`` on the clean run of 94c25a8 (3,001 port checks outside 8 ps); with the fix,
+       the same database's models pass it (4,408 port checks, 44 within their listed bounds)

@@ -579,7 +579,8 @@ extraction before the ECO. The ECO's own estimate was hold +8.0 ps at FF. Its ch
 extraction, and sign-off read the same +7.0 ps at FF and setup +74.5 ps at SS. The same sign-off found two pins over
 the transition limit at SS (0.395 ns). Both are on the net of an HB4xp67 delay cell, which the platform bars and
 which the ECO's hold repair took because its session had not set the platform's don't-use list. The ECO now sets the
-list, and no routed run has shown the fix yet.
+list. In the clean run of 851a0f6 (release 1.0) it took 52 BUFx2 in their place, the worst transition at SS was
+0.288 ns, and hold at FF and setup at SS read +7.0 ps and +74.3 ps at sign-off.
 
 The ECO repairs transitions by sizing. A long net whose driver is already the strongest of its family gets one
 buffer halfway along.

@@ -138,6 +138,106 @@ closing ones (``make checks``: all pass; ``make checks_faults``: all nine bad in
 ``runs/clean_signoff_94c25a8_excerpts.txt``, of the own checks in ``runs/clean_checks_94c25a8_excerpts.txt``, and the worst endpoints by class in
 ``runs/worst_paths_94c25a8.txt``.
 
+Release 1.0 (clone of 851a0f6)
+==============================
+
+851a0f6 adds to 94c25a8 the ECO's don't-use list (so that hold repair takes no barred delay cell) and the closing
+shift constraints, with ``scan_en`` timed against its budget. ``make signoff`` ran as one command from a fresh
+clone, with ``build/`` linked to an empty folder under ``/var/cache`` and 8 threads, beside lighter work on the
+machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Wall time (min)
+   * - synthesis, floorplan, global placement, placement
+     - 10
+   * - clock tree
+     - 11
+   * - global route
+     - 14
+   * - detailed route (0 markers), fill
+     - 174
+   * - timing ECO (extraction, repairs, routing of 138 nets, extraction)
+     - 66
+   * - final report, fill, GDS
+     - 5
+   * - views
+     - 2
+   * - ``signoff run``
+     - 19
+
+The flow repeated the earlier clean runs up to the ECO: +39.3 ps of setup at SS and -5.3 ps of hold at FF on the
+routed design, and marker reports of detailed routing identical pass for pass. Detailed route took 31 minutes
+longer than before because other sessions shared the cores. The ECO inserted 53 cells, 52 of them BUFx2 hold
+buffers where the earlier run took HB4xp67, and its detailed route finished at the first attempt (the DRT-1231 of
+the earlier trial on the same database did not recur). The flow's extraction then read setup +44.7 ps at SS and
+hold +7.0 ps at FF:
+
+.. code-block:: text
+
+   [INFO FLW-0975] After the repairs, changed nets estimated from global routes, fast: setup WNS 292.6 ps, hold WNS 8.0 ps.
+   [INFO FLW-0976] 0 cells removed, 53 added, 16 resized or moved, 0 nets deleted, 138 nets to route again.
+   [INFO FLW-0978] 5_7_timing_eco.odb, slow: setup WNS 44.7 ps, TNS 0.0 ps, hold WNS 15.7 ps.
+   [INFO FLW-0978] 5_7_timing_eco.odb, fast: setup WNS 295.5 ps, TNS 0.0 ps, hold WNS 7.0 ps.
+
+The run's own ``signoff run`` (at 851a0f6) passed every check but two, as expected: the transition limit now
+held (0.288 ns at SS), so the pending row that listed its earlier miss had nothing left under it, which sign-off
+reports as a failure of electrical, and the record was pending, still that of c75aaec. We then renewed the record
+from the same database (``signoff run --record`` at 757beeb), removed both rows, and ran ``signoff run`` at
+59abc35 on the final database of this run (``-D results=``). It read SIGNOFF PASS, with every check passing and the record check comparing its figures with the renewed record. The own checks, the timing views
+against flat timing, the clock regions at three corners and the hand-off ran on the same database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Clean run of 94c25a8
+     - Release 1.0
+   * - Setup WNS, func, SS
+     - +74.5 ps
+     - +74.3 ps
+   * - Hold WNS, FF (func and shift)
+     - +7.0 ps
+     - +7.0 ps
+   * - Worst transition at SS
+     - 0.395 ns (limit 0.32)
+     - 0.288 ns
+   * - Clock-pin slew at TT, clock skew
+     - 49.4 ps, 50.2 ps
+     - 49.4 ps, 50.2 ps
+   * - core_clk latest sink and skew, SS, TT, FF
+     - 291.9, 234.1, 207.1 ps; 57.3, 50.4, 55.8 ps
+     - the same
+   * - Static IR drop
+     - 2.41%
+     - 2.4% (estimate)
+   * - Cells after synthesis, placed
+     - 56,373, 63,670
+     - 56,373, 63,671
+   * - Timing views against flat timing
+     - 3,001 port checks outside 8 ps
+     - 4,408 port checks, 44 within listed bounds
+   * - Verdict
+     - SIGNOFF FAIL (transition, record)
+     - SIGNOFF PASS (at 59abc35, record check passing)
+
+In the clean run, ``make checks`` passed (25 chains shift, the longest 439 flops; 98.7% of core_clk flops gated;
+23.9% SLVT; core_clk latest sink 291.9 ps at SS; idle power 5.8% of full load), and ``make checks_faults`` and
+``make views_fault`` rejected every bad input. From a clone of 757beeb on the same database, the timing views of
+the corrected views session passed ``check_views_timing`` (4,408 port checks, 4,364 within 8 ps, 44 within their
+listed bounds, at most 21.9 ps) and its fault was rejected; ``clock_regions`` passed at SS, TT and FF and rejected
+the delayed lane B gate; ``make handoff_views handoff_check`` wrote and read back every view (LEF 623 pins, func
+models at SS, TT and FF, the shift model with 50 scan ports, three netlists, SDC of both modes, GDS), and
+``make handoff_fault`` rejected all seven bad inputs, among them a model written on a SPEF without a net.
+
+Worst paths by class on this run (``worst_paths_851a0f6.txt``) are those of the clean run of 94c25a8 below,
+within 0.2 ps, except tap B's valid into its clock gate's enable, now +218.6 ps at SS.
+
+Excerpts: ``runs/release_signoff_59abc35_excerpts.txt`` (sign-off), ``runs/release_checks_851a0f6_excerpts.txt``
+(own checks, views timing, hand-off), ``runs/clock_regions_851a0f6.txt`` and ``runs/worst_paths_851a0f6.txt``.
+
 Worst paths by class
 ====================
 

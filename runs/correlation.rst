@@ -84,3 +84,15 @@ routed tree. The die stays at the frozen outline, which the floorplan now sets d
 Not run: the global-route estimate of the clock tree was not correlated again. On the first run of the record
 Clock estimates, column drivers and a sizing-only ECO it read core_clk 382.6 ps late against 339.7 ps extracted,
 and the balance still measures on the placement estimate.
+
+
+Release 1.0
+===========
+
+``make correlate`` on the final database of the clean run of 851a0f6, against the record run of that database,
+gave the same picture (``correlation_851a0f6.txt``). With the constraints read again on the routed tree, as the
+ECO reads them, hold agreed with sign-off within 0.5 ps at 32,170 of 32,172 endpoints at FF (at most 4.8 ps) and
+within 1.6 ps at every endpoint at SS. The stage SDC alone differed by up to 5.3 ps at FF. Setup agreed within
+0.5 ps at about 21,300 endpoints at each corner, and the rest differ because the flow's one SDC and sign-off's two
+modes constrain them differently. The ECO's 8 ps hold margin therefore left +7.0 ps at sign-off, as its +8.0 ps
+estimate and the flow's extraction after it (+7.0 ps) said.

@@ -148,3 +148,13 @@ functional mode, in ps. Hold, overflow and DRC stay empty until a run reaches th
      - 0 router markers
      - 63,670 (placed)
      - 8,861.5 (final)
+   * - Clean make signoff of 851a0f6, one command from a fresh clone; sign-off at 59abc35 (release 1.0)
+     - Clean sign-off runs, section Release 1.0
+     - detailed route, timing ECO, final report and GDS, views; sign-off PASS with the record check, hand-off
+     - +74.3 (sign-off)
+     - 0
+     - +7.0 (FF, sign-off)
+     - 0
+     - 0 router markers
+     - 63,671 (placed)
+     - 8,860.1 (final)

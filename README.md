@@ -15,91 +15,86 @@ lane's north corner, and lane B mirroring lane A. The colours give the placement
 
 ## Targets and results
 
-The design of `e959d7c` is not signed off yet. Its clean `make signoff` read SIGNOFF FAIL on one net's transition
-at SS and on the record check, and every other sign-off check passed; every own check passed and rejected its bad
-input. The transition miss came from delay cells that the platform bars, which the timing ECO took because its
-session never set the don't-use list. The ECO of the flow from `3e2642e` on sets it, but has not finished a run:
-on the clean run's routed database its detailed route stopped on a pin without an access point (DRT-1231), and
-the flow's retry ran out of memory beside a second ECO run. The last design with SIGNOFF PASS is still that of
-`c75aaec` (setup +25.1 ps at SS, hold +1.9 ps at FF, its record in `runs/signoff.csv`).
-
-The table gives the clean run: one `make signoff` from a fresh clone of commit `94c25a8` (the design of
-`e959d7c`; the later commits change documents, records, checks, the shift constraints and the timing ECO), with
-`build/` on an empty folder. Its `signoff run` read SIGNOFF FAIL on two checks, the transition limit (two pins at
-SS) and the record (the setup slack moved with the design change). The figures come from the excerpts of that
-run's sign-off report (`runs/clean_signoff_94c25a8_excerpts.txt`) and of the own checks
-(`runs/clean_checks_94c25a8_excerpts.txt`); the run record is Clean sign-off runs. Every figure on a path
-through a macro rests on the macros' typical-only timing view and is an estimate, and so are power and IR drop.
+Release 1.0 (`59abc35`) is signed off. Its design was built by one `make signoff` from a fresh clone of `851a0f6`,
+with `build/` on an empty folder, and no flow stage input has changed since. On that final database `signoff run`
+at `59abc35`, with the record renewed from the same database, read SIGNOFF PASS with the record check passing.
+Every own check passed and rejected its bad input, the timing views matched the flat timing within their bounds,
+and the hand-off views were written and read back. The run record is the section Release 1.0 of Clean sign-off runs, and
+the figures below come from its committed excerpts (`runs/release_signoff_59abc35_excerpts.txt`,
+`runs/release_checks_851a0f6_excerpts.txt`, `runs/clock_regions_851a0f6.txt`). Every figure on a path through a
+macro rests on the macros' typical-only timing view and is an estimate, and so are power and IR drop.
 
 | Target | Limit | Measured | Corners, run |
 |---|---|---|---|
 | Throughput | at least 32.0 GB/s | 32.0 GB/s | bench `workload` in sign-off |
 | Trigger latency after the FIFO | at most 12 core cycles | 8 | bench, all runs, in sign-off |
-| Cells | about 50,000 | 56,373 after synthesis, 63,670 placed in the final database | sign-off |
+| Cells | about 50,000 | 56,373 after synthesis, 63,671 placed in the final database | sign-off |
 | Die | fixed at RTL freeze, at most 43,600 um2 | 411.572 x 105.893 um, 43,583 um2 | sign-off |
 | Utilization | 53% at the floorplan | 57.4% in the final database | sign-off |
-| Setup, 1.0 GHz | slack at least 0 | +74.5 ps at SS, +257.2 ps at TT, +335.4 ps at FF (func): met | sign-off, each corner |
-| Hold | slack at least 0 | +7.0 ps at FF, +15.7 ps at TT, +18.9 ps at SS (func); shift +7.0, +13.3, +15.4 ps: met | sign-off, each corner and mode |
-| Max transition | 0.32 ns | 0.395 ns at SS on one net (two pins): **not met**; 0.258 ns at TT, 0.270 ns at FF | sign-off, each corner |
-| Clock-pin transition | 60 ps | 49.4 ps: met | sign-off, at TT only |
+| Setup, 1.0 GHz | slack at least 0 | +74.3 ps at SS, +299.4 ps at TT, +378.1 ps at FF (func); shift +713.4 ps at SS | sign-off, each corner and mode |
+| Hold | slack at least 0 | +7.0 ps at FF, +15.7 ps at TT, +18.9 ps at SS (func); shift +7.0, +13.3, +17.3 ps | sign-off, each corner and mode |
+| Max transition | 0.32 ns | 0.288 ns at SS, 0.262 ns at TT, 0.275 ns at FF | sign-off, each corner |
+| Clock-pin transition | 60 ps | 49.4 ps | sign-off, at TT only |
 | Clock skew | | 50.2 ps | sign-off |
-| Static IR drop | at most 3% per rail | 2.41%: met (estimate) | sign-off |
-| Final netlist against the RTL | every register and output matches | met; 7 of 33,085 compare points rest on random cycles | sign-off |
+| Static IR drop | at most 3% per rail | 2.4% (estimate) | sign-off |
+| Final netlist against the RTL | every register and output matches | met | sign-off |
 | Detailed route | no marker | 0 markers after the route stage and after the ECO | sign-off |
-| core_clk insertion delay | at most 350 ps | 291.9 ps at SS, 207.0 ps at FF, extracted: met | `make check_clock_targets`, SS and FF |
-| core_clk skew | at most 80 ps | 57.3 ps spread at SS, 55.7 ps at FF, extracted: met | `make check_clock_targets`, SS and FF |
-| core_clk latency and skew at every corner | at most 350 ps, at most 80 ps | latest sink 291.9, 234.1, 207.1 ps and skew 57.3, 50.4, 55.8 ps at SS, TT, FF: met | `make clock_regions` (`runs/clock_regions_94c25a8.txt`) |
-| SLVT share | at most 35% | 23.9% of 63,670 cells | `make check_vt_share` |
+| core_clk latency at every corner | at most 350 ps to every sink | latest sink 291.9, 234.1, 207.1 ps at SS, TT, FF | `make clock_regions`, extracted per corner |
+| core_clk skew at every corner | at most 80 ps | 57.3, 50.4, 55.8 ps at SS, TT, FF | `make clock_regions`, extracted per corner |
+| SLVT share | at most 35% | 23.9% of 63,671 cells | `make check_vt_share` |
 | Scan chains | at most 500 flops each | 25 chains, longest 439, each shifts a pattern through the final netlist | `make check_scan_shift`, `make check_scan_chains` |
 | Regional gate coverage of core_clk flops | at least 85% | 98.7% (8,655 of 8,771) | `make check_gate_coverage` |
-| Idle standard-cell power | at most 18% of full load | 5.8% (2.179 of 37.541 mW), estimate | `make check_idle_power` |
+| Idle standard-cell power | at most 18% of full load | 5.8% (2.180 of 37.543 mW), estimate | `make check_idle_power` |
+| Timing views against flat timing | within 8 ps, or a listed bound with its reason | 4,408 port checks at SS and FF: 4,364 within 8 ps, 44 within their bounds (largest 21.9 ps) | `make check_views_timing` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | sign-off |
 | RTL coverage | 90% of lines and branches | 98.8% lines, 98.1% branches | sign-off |
 
 ![Routed design: signal and clock wiring](runs/routed.png)
 
-The final database of the clean run, supplies hidden; `runs/routed_clock.png` shows the clock nets alone.
+The final database of release 1.0, supplies hidden; `runs/routed_clock.png` shows the clock nets alone.
 
 ## Status
 
 Closed: the specification and interface description, the reference model, the RTL at full size (ENTRIES = 12),
 the testbench with its twelve runs, mutants and coverage (checked in CI), the constraints for both modes, the
 flow from synthesis through scan, the planned clock trunk and tree, global and detailed routing, the timing ECO,
-fill and GDS, a clean `make signoff` that rebuilds the design from committed files, and the hand-off target with
-its read-backs. The outline and every pin are fixed at RTL freeze and checked in CI against the pin map. RTL
-freeze is declared (see the specification's RTL freeze section), with two changes since, recorded there with
-their reasons: the state machines keep their binary encodings, and each lane has its own copy of the request
-fields. The last design with SIGNOFF PASS is that of `c75aaec`; its record is in `runs/`.
+fill and GDS, sign-off of the release (SIGNOFF PASS with the record check), and the hand-off: GDS, LEF, Liberty
+models of mode func at SS, TT and FF and of mode shift at SS, netlists, SPEF, SDC of each mode and the clock
+report, each read back by an installed tool, with the integration notes' pin, clock and power tables generated
+from the release run. The outline and every pin are fixed at RTL freeze and checked in CI against the pin map.
+RTL freeze is declared (see the specification's RTL freeze section), with two changes since, recorded there with
+their reasons.
 
-Open and known weaknesses (the sign-off misses and the failing own check stand in `signoff/pending` with their
-figures):
+Open and known weaknesses:
 
-- The clean run of the design of `e959d7c` is not signed off: one net at SS breaks the 0.32 ns transition limit
-  (0.395 ns), on a delay cell that the timing ECO took because its session did not set the platform's don't-use
-  list. The ECO now sets it; its first run on the clean run's routed database stopped in the ECO's detailed route
-(DRT-1231 on a scan enable pin in lane A's entry table), and the retry that the flow then makes ran out of
-memory beside a second ECO run, so the fix has no routed result yet. Until a clean `make signoff` of the closing commit reads SIGNOFF PASS,
-  `runs/signoff.csv` stays that of `c75aaec`, and the record check fails on the setup slack (+74.5 ps against
-  +25.1 ps), which moved with the design change.
-- Detailed route of this design takes 2 h 23 min against 1 h 07 min for `c75aaec`, its last 13 passes on 5 or
-  fewer markers. The cause was not looked into.
-- The configuration class still leads setup at SS (+74.5 ps): the word select of one lane's pattern store drives
+- The release's `make signoff` was one command from a fresh clone of `851a0f6`, not of the release commit. The
+  commits between change the views session, the hand-off and check targets, documents and the record, and no
+  flow stage input. The views, sign-off and hand-off were run again at the release's scripts on that database.
+  The clean run's own `signoff run` (at `851a0f6`) read SIGNOFF FAIL only because the pending row of the earlier
+  transition miss had nothing left under it, with the stale record pending, as expected.
+- Hold at FF is met by 7.0 ps, the ECO's 8 ps margin less the flow-to-sign-off gap. A top level's flat timing may
+  read a few picoseconds less.
+- Detailed route takes 2 h 20 min to 2 h 55 min. Every marker after pass 5 lies in the two high-half compare
+  channels' SRAM write-data bands, crowded by about 1,350 hold buffers that the pattern SRAMs' late clock needs
+  (run record Detailed route, section Slow tail). Neither cure (clocking the pattern SRAMs with their staging
+  flops, or a wider high-half channel) has been tried.
+- The configuration class still leads setup at SS (+74.3 ps): the word select of one lane's pattern store drives
   about 300 multiplexers through three buffers. A registered one-hot word select is the next change.
-- `make check_views_timing` (the block's Liberty model, two instances chained on the ring, against the flat
-  timing of the block) fails on the clean run's final database: 3,001 port checks of
-  the models at SS and FF differ from the flat timing by more than the 8 ps tolerance (trig_valid hold at FF
-  +6.1 ps in the model against +57.4 ps flat, for one). The cause is not found, so the Liberty views are not yet
-  fit for a top level's timing.
+- The timing views differ from flat timing by up to 21.9 ps on 44 port checks, each within a bound listed with its
+  reason in `tests/views_timing/waivers.txt` (ideal clock and data edges in the characterization). No top level
+  has used the views yet.
 - Three mutants survive sign-off's bench because they only change the top byte of a beat counter, which the
   bench never reaches. `make check_beat_count` catches them when they are applied to a copy of the RTL by hand,
   but it takes about a minute and is not part of sign-off's draw. The other two survivors (lane B's header
   `advance` on every valid beat, lane A's `first_pending` loaded at every edge) are proved equivalent by
   k-induction (`make proofs`), while sign-off's own bounded proofs of them stop at 8 frames and still list them.
-- `make handoff_views handoff_check` wrote and read back every hand-off view of the clean run's final database
-  (13 files in the manifest); `make handoff_fault` was not run on it, and no top level has used the views. The
-  integration notes do not yet give the clock latencies per port and corner or the power grid that the chip must
-  connect.
-- The pin map was written from one build; CI compares a fresh build's pins with it.
+- Power, IR drop and every path through a macro rest on the macros' typical-only views and are estimates.
+
+## Releases
+
+| Release | Commit | Sign-off | Record |
+|---|---|---|---|
+| 1.0 | `59abc35` | SIGNOFF PASS on the final database of the clean `make signoff` of `851a0f6`, record check passing | Clean sign-off runs, section Release 1.0 |
 
 ## Tools
 

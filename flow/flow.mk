@@ -218,3 +218,8 @@ correlate:
 	  stage=$(CORRELATE_WORK)/stage.tsv routed=$(CORRELATE_WORK)/routed.tsv signoff=$(CORRELATE_WORK)/signoff.tsv \
 	  > $(CORRELATE_WORK)/correlation.txt
 	cat $(CORRELATE_WORK)/correlation.txt
+
+# Judgment of the global route before a detailed route is spent on it
+.PHONY: route_judgment
+route_judgment: global_route
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/route_judgment.tcl RUN_LOG_NAME_STEM=5_1_grt_judgment

@@ -6,7 +6,8 @@ The architecture plan was reviewed against the requirements before design work, 
 failing case. The plan was then fixed as listed, and no requirement was eased. Rows R1 to R10 are the findings of
 that review. Rows S1 to S3 are cases found in a second reading of the plan. Rows H1 to H5 are faults found in a hand-off
 reading of the repository at 99a699d, by the standard of a chip team accepting the block, and H6 one that the
-timing view check found. Bench runs are named by their
+timing view check found. Rows K1 to K7 are the findings of a review of the changed scan and macro clock structure
+of release 1.1 (the Clocking and Scan sections of the specification), made against the requirements alone. Bench runs are named by their
 ``+test=`` plusarg. The last column gives each case's result: bench runs as run by ``signoff run --only bench`` on
 the RTL and bench of b25d4ad (all twelve runs pass), layout checks on the sign-off run of the clean ``make signoff`` of 94c25a8 (the design of
 e959d7c), whose verdict was FAIL on the transition limit and the record, and whose other checks all passed.
@@ -205,3 +206,62 @@ e959d7c), whose verdict was FAIL on the transition limit and the record, and who
        ``make handoff_fault``, a model session on a SPEF without the ``trig_valid`` net
      - found by ``check_views_timing`` on the clean run of 94c25a8 (3,001 port checks outside 8 ps); with the fix,
        the same database's models pass it (4,408 port checks, 44 within their listed bounds)
+   * - K1
+     - Moving macro clocks earlier has no skew bound.
+     - Macro pins count in core_clk's 80 ps skew limit. With 57.3 ps of spread at SS, a pin moved 40 ps earlier at FF
+       moves about 56 ps at SS and can fall below the latest sink less 80 ps.
+     - serious
+     - A level is taken only if the pin arrives no more than 10 ps before the domain's earliest register at SS and
+       at FF on the placement estimate.
+     - The tree stage's log (FLW-1116, FLW-1112), ``make route_judgment`` and ``make clock_regions`` on the
+       extracted routed design
+     - open: no routed result of the change yet
+   * - K2
+     - Setup into a macro whose clock moves earlier is not checked.
+     - An earlier capture clock costs each macro input about 1.4 times the FF shift at SS, on paths such as the
+       hit encode into the read addresses and the request fields into the far pattern store.
+     - serious
+     - A level is taken only if the macro's inputs keep 40 ps of setup on the estimate.
+     - The tree stage's log and sign-off setup at SS in both modes
+     - open: no routed result of the change yet
+   * - K3
+     - Taps on high clock nets slow the other sinks.
+     - Tapping macros at a lane gate adds long stubs to an ICGx2 whose only load was the lane driver, and every flop
+       of the lane arrives later.
+     - serious
+     - The climb stops below the lane drivers and gates (column nets at most), and the arrival of each level is
+       measured with the stubs in place.
+     - Region latencies in ``make route_judgment`` against release 1.0's
+     - open: no routed result of the change yet
+   * - K4
+     - A restitched chain can end on a synchronizer's first stage, and CI does not see the restitch.
+     - The walk is cut at fixed lengths, so the ring_clk chain's end falls on whatever flop the walk reaches last.
+     - serious
+     - The restitch moves a ``sync_first`` flop off a chain's end, as the first stitch does. CI stops at global
+       placement, before the restitch.
+     - ``make check_scan_chains`` and ``make check_scan_shift`` on the final database, sign-off's crossings check
+     - open: no routed result of the change yet
+   * - K5
+     - The crossing rule between leaves leaves out hold time and uncertainty.
+     - At FF a QN to SI link with 25 ps clock to output, 12 ps hold and 8 ps uncertainty fails at 20 ps of leaf
+       difference.
+     - minor
+     - The flow's constraints leave ``scan_en`` free, so every shift path gets hold repair, and the specification
+       says so.
+     - Sign-off hold at FF in mode shift
+     - open: no routed result of the change yet
+   * - K6
+     - The walk ignores the scan ports' places.
+     - A chain whose ports are on the west edge can start in lane B, about 400 um away.
+     - minor
+     - Left as it is; the first scan net is repaired for length and slew, and the specification says so.
+     - Sign-off slew and capacitance
+     - open
+   * - K7
+     - Hold from the FIFO read data rests on a typical-only view.
+     - A read clock moved earlier by D leaves about 196 - D ps of hold on ``rdata_out`` into the stage-0 register,
+       where 196 ps is the view's 218 ps after the 10% derate.
+     - minor
+     - The climb is limited to the column nets (about 25 ps at FF), and the figure is an estimate.
+     - Sign-off hold at FF
+     - open

@@ -449,8 +449,24 @@ the trunk, without a buffer at the end of each arm. Below a lane gate a driver f
 centre of each column of the lane, and each column driver feeds the branch buffers of its column, one at the
 centre of each row. Each branch drives about ten leaf buffers of up to 30 sinks, and a flop more than 20 um from
 its leaf moves to a nearer leaf of the same gate. In the clean run of 94c25a8 each lane has 5 columns and 15
-branches over 146 leaf buffers. The SRAM and register-file clock pins hang on the same subtrees as the flops, each
-through a buffer of its own fed beside the nearest leaf. The trunk and the two lane driver nets are routed at
+branches over 146 leaf buffers. Each SRAM and register-file clock pin has a
+buffer of its own beside the pin, on the subtree of the gate or tap that clocks it. The macros' timing views ask
+50 ps of hold on every input, and a macro clocked beside its nearest leaf arrives 30 to 50 ps after the flops that
+write it, so every input path needed one to three hold buffers. Once the subtrees are balanced, the flow therefore
+measures, at FF on the placement estimate, the worst hold slack of the inputs that each macro clock pin times
+(every input of a pattern SRAM, the write or the read side of a register file). A pin short of 15 ps has its buffer
+fed from the branch or column net above its leaf instead, or from a tap buffer of its own beside the lane driver
+(a short stub on the driver's net, so that the lane's other sinks see only its input), at the latest level that
+meets the slack, with BUFx2 delay buffers ahead of it where that level is too early. A level is taken only if the
+macro's inputs keep 40 ps of setup, and no core_clk macro pin may come more than 10 ps before the domain's
+earliest register at SS and FF, which keeps the domain's spread within the limit. The climb stops below the lane
+drivers and gates, whose nets feed a whole lane, so that a stub there cannot slow the other sinks. The pattern
+SRAMs of the high halves are written by staging flops among the earliest core_clk registers, so the skew bound
+stops them short. The leaves of those flops are then clocked later by delay buffers ahead of their leaf buffers,
+no later than the domain's latest registers, and only while every flop on the leaf keeps the same setup floor.
+The FIFO register files' write clocks cannot be
+helped this way. Their gate sits at the top of the short rx tree, and its output arrives only 10 to 30 ps ahead
+of the tap registers that write the FIFO, so those inputs keep their hold buffers. The trunk and the two lane driver nets are routed at
 twice the spacing and the normal width. The configuration subtree and the taps of the ungated flops are smaller
 than the lane subtrees and are padded to their delay, and the branches of a lane to each other.
 
@@ -646,6 +662,19 @@ bypassed, which lets each reset pin drive its domain's logic directly. The shift
 at 1, since it stays there for the whole test, and leave ``scan_en`` free with its 5.0 ns budget counted from
 core_clk's mean arrival, so that its arrival at every scan enable and every clock gate's test enable is checked.
 The chain count, ``SCAN_CHAINS``, is fixed by the first scan insertion.
+
+Global placement stitches the chains by location, so that the placer sees the scan nets, and the tree stage
+stitches them again once the clock tree exists, before its hold repair. Each clock domain's scan flops are then
+ordered by a walk of the built tree from the clock port, which takes a node's own flops first and then its child
+buffers and gates, each time the one nearest the last flop taken, and the flops of one leaf in nearest-neighbour
+order. A chain thus leaves a leaf only when its flops are used up, and a branch or gate only when its leaves are.
+The walk is cut into the same number of chains of the same lengths on the same scan ports, so the chain table in
+the integration notes stands, and a chain that would end on a synchronizer's first stage ends on its previous flop
+instead. Consecutive flops on different leaves are mostly on sibling leaves of one balanced branch. The flow's
+constraints leave ``scan_en`` free, so the tree stage's hold repair times every shift path, and the few crossings
+whose leaves differ by more than the scan flop's clock to output allows take hold buffers there instead of a
+lockup latch. Each chain still starts at the clock port's end of its domain's walk, not at its scan port, so the
+first scan net of a chain can run up to the width of the die.
 
 
 Main sizes

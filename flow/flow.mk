@@ -29,7 +29,8 @@ SYNTH_INPUTS = $(FLOW_RTL) $(FLOW_SDC) $(FLOW_ROOT)/constraints/scan_ports.tcl $
 FLOORPLAN_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,scan_replace.tcl macro_roles.tcl macro_place.tcl pdn.tcl layer_rc.tcl)
 GLOBAL_PLACE_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,clock_domains.tcl scan_stitch.tcl pins.tcl supply_connect.tcl check_setup.tcl)
 PLACE_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,place_report.tcl layout_image.tcl)
-CTS_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,clock_trunk.tcl clock_repair.tcl clock_leaves.tcl clock_report.tcl stage_report.tcl)
+CTS_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,clock_trunk.tcl clock_repair.tcl clock_leaves.tcl clock_report.tcl stage_report.tcl \
+  macro_clock.tcl scan_restitch.tcl clock_domains.tcl)
 GLOBAL_ROUTE_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,route_layers.tcl route_report.tcl)
 ROUTE_INPUTS = $(FLOW_ROOT)/flow/route_rules.tcl
 TIMING_ECO_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,timing_eco.tcl timing_eco_apply.tcl route_layers.tcl extract.tcl clock_report.tcl)

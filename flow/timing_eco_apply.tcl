@@ -140,6 +140,51 @@ foreach name $reroute_nets {
   lappend rerouted $name
 }
 
+# Cells that abut a new, resized or moved cell can lose the access point that
+# their pins' old wires end on, and detailed route then stops on such a pin
+# with DRT-1231 (the clean rebuild of a9a7f04: an SE pin in lane A's entry
+# table, beside a hold buffer). Their signal and clock nets are routed again
+# with the changed ones, so that the first attempt does not depend on the retry.
+set eco_names {}
+foreach entry $eco_cells {
+  dict set eco_names [lindex $entry 0] 1
+}
+set site [[lindex [$block getRows] 0] getSite]
+set reach [$site getWidth]
+set rows {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} {
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set neighbours {}
+foreach name [dict keys $eco_names] {
+  set box [[$block findInst $name] getBBox]
+  if {![dict exists $rows [$box yMin]]} {
+    continue
+  }
+  foreach entry [dict get $rows [$box yMin]] {
+    lassign $entry left right inst
+    if {$right >= [$box xMin] - $reach && $left <= [$box xMax] + $reach && ![dict exists $eco_names [$inst getName]]} {
+      dict set neighbours [$inst getName] $inst
+    }
+  }
+}
+set neighbour_nets 0
+foreach inst [dict values $neighbours] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      lappend rerouted [$net getName]
+      incr neighbour_nets
+    }
+  }
+}
+utl::info FLW 987 "[dict size $neighbours] cells abut the ECO's cells; their $neighbour_nets pin nets are routed again."
+
 # The wires of every changed net go; all other nets keep theirs
 set count 0
 foreach name [lsort -unique $rerouted] {

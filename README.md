@@ -74,10 +74,22 @@ Open and known weaknesses:
   transition miss had nothing left under it, with the stale record pending, as expected.
 - Hold at FF is met by 7.0 ps, the ECO's 8 ps margin less the flow-to-sign-off gap. A top level's flat timing may
   read a few picoseconds less.
-- Detailed route takes 2 h 20 min to 2 h 55 min. Every marker after pass 5 lies in the two high-half compare
-  channels' SRAM write-data bands, crowded by about 1,350 hold buffers that the pattern SRAMs' late clock needs
-  (run record Detailed route, section Slow tail). Neither cure (clocking the pattern SRAMs with their staging
-  flops, or a wider high-half channel) has been tried.
+- Release 1.1 is under way on main (run record Release 1.1). The tree stage now stitches the scan chains again by
+  clock leaf, feeds each macro clock buffer from the level of its subtree that meets the macro's own hold checks,
+  and clocks later the leaves of the flops that still write a macro too early. On the global route of the second
+  tree run this took the hold buffers from 5,775 to 3,302 and the high-half compare bands from 54.8% and 58.4% to
+  46.4% and 46.7% cell density. Still open: no routed result of the change (its detailed route was started), the
+  core_clk spread on the estimate grew by 17.6 ps at SS, the FIFO register files' write side keeps about 2,050
+  hold buffers and the tap ports about 1,080, so the target of at most half of 1.0's hold buffers is not met, and
+  no clean `make signoff` of a 1.1 release commit has run. The figures in the table above are release 1.0's, built
+  with the flow of its tag.
+- Release 1.0's detailed route took 2 h 20 min to 2 h 55 min. Every marker after pass 5 lay in the two high-half
+  compare channels' SRAM write-data bands, crowded by the pattern SRAMs' hold buffers (run record Detailed route,
+  section Slow tail), which release 1.1 takes out.
+- The timing ECO's first detailed route stopped once on a clean rebuild of release 1.0 (DRT-1231 on an untouched
+  SE pin beside a hold buffer) and its retry took over, while the release run routed at the first attempt. The ECO
+  now routes the nets of every cell that abuts a new, resized or moved cell again as well. That it routes at the
+  first attempt in every run, and that two ECO runs from one routed database end alike, has not been shown yet.
 - The configuration class still leads setup at SS (+74.3 ps): the word select of one lane's pattern store drives
   about 300 multiplexers through three buffers. A registered one-hot word select is the next change.
 - The timing views differ from flat timing by up to 21.9 ps on 44 port checks, each within a bound listed with its
@@ -95,6 +107,9 @@ Open and known weaknesses:
 | Release | Commit | Sign-off | Record |
 |---|---|---|---|
 | 1.0 | `59abc35` | SIGNOFF PASS on the final database of the clean `make signoff` of `851a0f6`, record check passing | Clean sign-off runs, section Release 1.0 |
+
+Release 1.0 is built again with `git checkout v1.0` in a fresh clone and `make signoff`, with `build/` on an empty
+folder. Its flow differs from main's in the tree stage and the timing ECO.
 
 ## Tools
 
@@ -117,7 +132,7 @@ Python 3.
 | `make pin_map` | writes `constraints/pin_map.csv` again from the globally placed database, only on request, when the frozen outline or a pin is changed on purpose |
 | `make checks` | the project's own checks on the latest database: scan shift through every chain, the chain count that the documents and the RTL state and the integration notes' chain table against the stitched netlist, control outputs known after reset in a four-state simulation, both beat counters past 2^24 beats from an arm in a Verilator run of the RTL, regional gate coverage, SLVT share, clock latency and spread by region at both corners, idle against full-load standard-cell power |
 | `make checks_faults` | each own check on its bad input, which it must reject |
-| `make final` | the flow on from placement: clock trunk and tree (spacing rule on the trunk, column drivers and balanced branches in the lanes), global and detailed routing, fill, the timing ECO on extracted parasitics (sizing and hold buffers), GDS |
+| `make final` | the flow on from placement: clock trunk and tree (spacing rule on the trunk, column drivers and balanced branches in the lanes, macro clocks set by their hold checks, scan chains stitched again by clock leaf), global and detailed routing, fill, the timing ECO on extracted parasitics (sizing and hold buffers), GDS |
 | `make final_base` | the route stage's database finished (fill, final report, GDS, pictures) without the timing ECO, in `build/flow_base` |
 | `make signoff_base` | the whole `signoff run` and every own check on that database |
 | `make views` | the LEF abstract and one Liberty view a corner, each corner in a session of its own |
@@ -125,6 +140,7 @@ Python 3.
 | `make handoff_fault` | the hand-off read-back on bad inputs (a model without `tapa_valid`, an abstract with a pin off its port, the functional model as the shift view, a SPEF without a net, a netlist without a port, a GDS with another top cell), which it must reject |
 | `make clock_regions` | clock latency and skew of every clock region (trunk, each regional gate, the ungated rest, the rx and ring clocks) at SS, TT and FF on extracted parasitics, core_clk judged against 350 ps and 80 ps at each corner; `make clock_regions_fault` delays lane B's gate, which it must reject |
 | `make check_views_timing` | the Liberty models at SS and FF, two instances chained on the register ring, against the flat timing of the block port by port; `make check_views_timing_fault` drops an arc, which it must reject |
+| `make route_judgment` | the global-route database judged before a detailed route is spent on it: hold buffers by class (`scripts/hold_buffers.tcl`), cell density and guide boxes per gcell in the four compare channels' write-data bands, setup and hold at SS and FF on the estimate, the pattern SRAMs' hold and clock arrival, and core_clk latency and spread with the macro clock pins |
 | `make signoff` | the flow to GDS and the views, the whole `signoff run`, every own check and its bad-input case, the timing views against flat timing, and the hand-off with its read-backs and their bad inputs |
 
 A stage of the flow runs again when the content of its inputs changes. `build/` holds every result and is not

@@ -47,6 +47,25 @@ proc macro_clock_arrival {pin} {
   return $arrival
 }
 
+# A BUFx2 delay buffer ahead of a clock buffer's input, and its removal
+proc macro_clock_delay {name inst} {
+  set input [$inst findITerm A]
+  lassign [$inst getLocation] x y
+  add_buffer $name BUFx2_ASAP7_75t_SL [$input getNet] ${name}_net [list $input] \
+    [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
+}
+
+proc macro_clock_undo {name inst} {
+  set delay [[ord::get_db_block] findInst $name]
+  set input [$inst findITerm A]
+  set upstream [[$delay findITerm A] getNet]
+  set output [[$delay findITerm Y] getNet]
+  $input disconnect
+  odb::dbInst_destroy $delay
+  odb::dbNet_destroy $output
+  $input connect $upstream
+}
+
 # Nets up the tree from a clock net. The climb stops below a lane's column
 # drivers and below a gate or tap, whose nets feed a whole lane or region: a
 # long stub there would slow every sink below it.
@@ -273,11 +292,8 @@ proc macro_clocks {target skew_bound setup_floor} {
       if {$wanted - $arrival < 4.0 && !$early} {
         continue
       }
-      set input [$buffer findITerm A]
       set name [format "clock_macro_delay_%d" [incr ::clock_macro_delays]]
-      lassign [$buffer getLocation] x y
-      add_buffer $name BUFx2_ASAP7_75t_SL [$input getNet] ${name}_net [list $input] \
-        [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
+      macro_clock_delay $name $buffer
       lappend added [list $entry $name]
     }
     if {[llength $added] == 0} {
@@ -291,14 +307,7 @@ proc macro_clocks {target skew_bound setup_floor} {
       if {[macro_clock_arrival $clock_pin] > $wanted + 2.0 && !([lindex $entry 10]
           && [sink_latency $clock_pin slow min] < [dict get $earliest slow])} {
         # One too many: the last buffer goes again
-        set delay [$block findInst $name]
-        set input [$buffer findITerm A]
-        set upstream [[$delay findITerm A] getNet]
-        set output [[$delay findITerm Y] getNet]
-        $input disconnect
-        odb::dbInst_destroy $delay
-        odb::dbNet_destroy $output
-        $input connect $upstream
+        macro_clock_undo $name $buffer
       } else {
         dict incr counts [get_full_name $clock_pin]
         lappend open $entry
@@ -411,16 +420,11 @@ proc launch_leaf_delays {target setup_floor} {
   # Rounds of one delay buffer a leaf, each measured
   set open [dict keys $needs]
   set counts {}
-  set start_slack {}
   for {set round 1} {$round <= 6 && [llength $open] > 0} {incr round} {
     set added {}
     foreach leaf $open {
-      set inst [$block findInst $leaf]
-      set input [$inst findITerm A]
       set name [format "clock_launch_delay_%d" [incr ::clock_launch_delays]]
-      lassign [$inst getLocation] x y
-      add_buffer $name BUFx2_ASAP7_75t_SL [$input getNet] ${name}_net [list $input] \
-        [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
+      macro_clock_delay $name [$block findInst $leaf]
       lappend added [list $leaf $name]
     }
     estimate_parasitics -placement
@@ -451,14 +455,7 @@ proc launch_leaf_delays {target setup_floor} {
       }
       if {!$ok} {
         # One too many: the last buffer goes again
-        set delay [$block findInst $name]
-        set input [[$block findInst $leaf] findITerm A]
-        set upstream [[$delay findITerm A] getNet]
-        set output [[$delay findITerm Y] getNet]
-        $input disconnect
-        odb::dbInst_destroy $delay
-        odb::dbNet_destroy $output
-        $input connect $upstream
+        macro_clock_undo $name [$block findInst $leaf]
         continue
       }
       dict incr counts $leaf

@@ -29,22 +29,28 @@ proc restitch_distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
+# Index of the item {key {x y}} nearest to a point
+proc restitch_nearest {items cursor} {
+  set best 0
+  set best_distance -1
+  set index 0
+  foreach item $items {
+    set distance [restitch_distance $cursor [lindex $item 1]]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  return $best
+}
+
 # Nearest-neighbour order of items {key {x y}} from a start point; returns {keys end_point}
 proc restitch_tour {items start} {
   set order {}
   set cursor $start
   while {[llength $items] > 0} {
-    set best 0
-    set best_distance -1
-    set index 0
-    foreach item $items {
-      set distance [restitch_distance $cursor [lindex $item 1]]
-      if {$best_distance < 0 || $distance < $best_distance} {
-        set best $index
-        set best_distance $distance
-      }
-      incr index
-    }
+    set best [restitch_nearest $items $cursor]
     set item [lindex $items $best]
     set items [lreplace $items $best $best]
     lappend order [lindex $item 0]
@@ -108,17 +114,7 @@ proc restitch_walk {node cursor} {
       lappend items [list $child [restitch_centre $child]]
     }
     while {[llength $items] > 0} {
-      set best 0
-      set best_distance -1
-      set index 0
-      foreach item $items {
-        set distance [restitch_distance $cursor [lindex $item 1]]
-        if {$best_distance < 0 || $distance < $best_distance} {
-          set best $index
-          set best_distance $distance
-        }
-        incr index
-      }
+      set best [restitch_nearest $items $cursor]
       set child [lindex [lindex $items $best] 0]
       set items [lreplace $items $best $best]
       set cursor [restitch_walk $child $cursor]

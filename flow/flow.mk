@@ -224,3 +224,42 @@ correlate:
 .PHONY: route_judgment
 route_judgment: global_route
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/route_judgment.tcl RUN_LOG_NAME_STEM=5_1_grt_judgment
+
+# Repeatability of the timing ECO: the stage runs again from the same routed
+# database in a copy of the build (build/flow_eco_repeat), and
+# scripts/eco_compare.sh compares its edits and the DEF of its result with the
+# build's own, and says whether the detailed-route retry acted in either run.
+# About an hour and 28 GB on 8 threads: run it alone.
+ECO_REPEAT_WORK = $(FLOW_ROOT)/build/flow_eco_repeat
+ECO_REPEAT_RESULTS = $(ECO_REPEAT_WORK)/results/asap7/blanding_atr/base
+FLOW_LOGS = $(FLOW_WORK)/logs/asap7/blanding_atr/base
+
+.PHONY: eco_repeat eco_repeat_fault
+eco_repeat: timing_eco
+	rm -rf $(ECO_REPEAT_WORK)
+	mkdir -p $(ECO_REPEAT_RESULTS) $(ECO_REPEAT_WORK)/logs/asap7/blanding_atr/base
+	cp -r $(FLOW_WORK)/stamps $(FLOW_WORK)/reports $(ECO_REPEAT_WORK)/
+	rm -f $(ECO_REPEAT_WORK)/stamps/timing_eco.hash $(ECO_REPEAT_WORK)/stamps/final.hash $(ECO_REPEAT_WORK)/stamps/views.hash
+	cd $(FLOW_RESULTS) && cp 1_synth.odb 2_floorplan.odb 3_3_place_gp.odb 3_place.odb 4_cts.odb 5_1_grt.odb \
+	  5_4_route_base.odb 5_route.sdc $(ECO_REPEAT_RESULTS)/
+	cp $(ECO_REPEAT_RESULTS)/5_4_route_base.odb $(ECO_REPEAT_RESULTS)/5_route.odb
+	$(MAKE) --no-print-directory -C $(FLOW_ROOT) timing_eco FLOW_WORK=$(ECO_REPEAT_WORK)
+	sh $(FLOW_ROOT)/scripts/eco_compare.sh $(FLOW_RESULTS) $(FLOW_LOGS) \
+	  $(ECO_REPEAT_RESULTS) $(ECO_REPEAT_WORK)/logs/asap7/blanding_atr/base $(FLOW_WORK)/reports/asap7/blanding_atr/base/5_7_eco_repeat.txt
+
+# The comparison must reject an ECO result that differs: the build's own result
+# against a copy whose edits move one new cell by one site
+ECO_FAULT_WORK = $(FLOW_WORK)/faults/eco_moved_cell
+.PHONY: eco_repeat_fault
+eco_repeat_fault: timing_eco
+	rm -rf $(ECO_FAULT_WORK)
+	mkdir -p $(ECO_FAULT_WORK)/results $(ECO_FAULT_WORK)/logs
+	cp $(FLOW_LOGS)/5_7_2_timing_eco_apply.log $(ECO_FAULT_WORK)/logs/
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/tests/faults/eco_moved_cell.tcl RUN_LOG_NAME_STEM=5_7_9_eco_fault \
+	  FAULT_ODB=$(ECO_FAULT_WORK)/results/5_7_timing_eco.odb FAULT_EDITS=$(ECO_FAULT_WORK)/results/5_7_eco_edits.tcl
+	@if sh $(FLOW_ROOT)/scripts/eco_compare.sh $(FLOW_RESULTS) $(FLOW_LOGS) $(ECO_FAULT_WORK)/results \
+	  $(ECO_FAULT_WORK)/logs $(ECO_FAULT_WORK)/compare.txt; then \
+	  echo "eco_compare accepted an ECO result with a moved cell."; exit 1; fi
+	@grep -q "FAIL: edits differ" $(ECO_FAULT_WORK)/compare.txt && grep -q "FAIL: DEF differs" $(ECO_FAULT_WORK)/compare.txt || \
+	  { echo "eco_compare failed for another reason."; exit 1; }
+	@echo "eco_compare rejects the ECO result with a moved cell, as it must."

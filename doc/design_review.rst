@@ -7,7 +7,8 @@ failing case. The plan was then fixed as listed, and no requirement was eased. R
 that review. Rows S1 to S3 are cases found in a second reading of the plan. Rows H1 to H5 are faults found in a hand-off
 reading of the repository at 99a699d, by the standard of a chip team accepting the block, and H6 one that the
 timing view check found. Rows K1 to K7 are the findings of a review of the changed scan and macro clock structure
-of release 1.1 (the Clocking and Scan sections of the specification), made against the requirements alone. Bench runs are named by their
+of release 1.1 (the Clocking and Scan sections of the specification), made against the requirements alone, and K8
+to K11 those of a review of the same kind of the FIFO write gate's move (section Clocking). Bench runs are named by their
 ``+test=`` plusarg. The last column gives each case's result: bench runs as run by ``signoff run --only bench`` on
 the RTL and bench of b25d4ad (all twelve runs pass), layout checks on the sign-off run of the clean ``make signoff`` of 94c25a8 (the design of
 e959d7c), whose verdict was FAIL on the transition limit and the record, and whose other checks all passed.
@@ -265,3 +266,38 @@ e959d7c), whose verdict was FAIL on the transition limit and the record, and who
      - The climb is limited to the column nets (about 25 ps at FF), and the figure is an estimate.
      - Sign-off hold at FF
      - open
+   * - K8
+     - The rule that keeps the FIFO write gate's move compares worst slacks, not repair work.
+     - Lane B's write inputs gain 46.6 ps of worst hold and its write-side registers lose 27.0 ps, but the counts
+       differ (284 write inputs with a hold check per lane, about 160 registers), so a worst-slack rule can keep
+       a move that adds repair or refuse one that saves it.
+     - minor
+     - The move is kept only where the delay that hold repair would add at FF, summed over the write inputs and
+       the registers' inputs, falls (FLW-1130 gives both sums).
+     - The tree stage's log (FLW-1130, RSZ-0032) and ``make route_judgment``
+     - open: no routed result of the change yet
+   * - K9
+     - The move is judged on a database that already has hold buffers.
+     - Applied after hold repair, the write inputs would keep 21 to 25 ps of buffers that no longer serve.
+     - minor
+     - The move runs before the tree stage's hold repair, on the bare tree, and the specification gives the order
+       of the tree stage's steps.
+     - The tree stage's log (FLW-1130 before RSZ-0046)
+     - open: no routed result of the change yet
+   * - K10
+     - The plan still said that the rx branches are balanced.
+     - After the move the write-side registers come 16 to 27 ps later than the balance put them.
+     - minor
+     - The specification says that the balance comes first and that the move then leaves the write-side registers
+       later, and the tap registers where they were.
+     - ``make route_judgment`` (rx regions)
+     - closed: text changed
+   * - K11
+     - The lanes are not mirrored on the rx side, and the gate's site is left to the legalizer.
+     - The two lanes' write-side registers lose 16.1 and 27.0 ps; a placement change could flip the decision of one
+       lane. The centre of the four clock buffers can lie on macro area.
+     - minor
+     - Both lanes' decisions and sums are logged in every run (FLW-1130), and the stage's detailed placement
+       legalizes the gate; the clock buffers stand in a row above the register files, so their centre does too.
+     - The tree stage's log and ``check_placement``
+     - open: no routed result of the change yet

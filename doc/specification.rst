@@ -464,9 +464,21 @@ drivers and gates, whose nets feed a whole lane, so that a stub there cannot slo
 SRAMs of the high halves are written by staging flops among the earliest core_clk registers, so the skew bound
 stops them short. The leaves of those flops are then clocked later by delay buffers ahead of their leaf buffers,
 no later than the domain's latest registers, and only while every flop on the leaf keeps the same setup floor.
-The FIFO register files' write clocks cannot be
-helped this way. Their gate sits at the top of the short rx tree, and its output arrives only 10 to 30 ps ahead
-of the tap registers that write the FIFO, so those inputs keep their hold buffers. The trunk and the two lane driver nets are routed at
+The FIFO register files' write clocks are set
+otherwise, in the step before. In each rx domain one gate clocks the register files' write ports and the FIFO's
+write-side registers, and the placer puts it at the centre of all its sinks. Left there, the register files' clock
+buffers hung at the far end of the gate's first net and arrived about 20 ps after the tap registers that write
+them, so each of the 284 write inputs of a lane that have a hold check (data, address and enable; the write masks
+are tied) took one to three hold buffers. The register files' clock buffers are therefore fed from the gate's
+output itself, and the gate moves to their centre, beside the rx clock port and the register files' clock pins,
+where the stage's detailed placement legalizes it. The gate's first buffer keeps the write-side registers over a
+longer wire, so they come later than the balance left them. The flow keeps the move only where the delay that hold
+repair would have to add at FF, summed over the write inputs and the write-side registers' inputs, falls. The
+rx domains have no skew limit of their own, and the tap registers, which capture the tap ports, are not below
+this gate and keep their place in the port-skew band. A second gate with the same enable for the register files
+alone would avoid slowing the write-side registers, but would add a cell that the RTL does not have. The
+tree stage's steps run in this order: the balance of the subtrees, the write clocks, the macro clocks, the leaf
+delays, the scan restitch, and the hold repair. The trunk and the two lane driver nets are routed at
 twice the spacing and the normal width. The configuration subtree and the taps of the ungated flops are smaller
 than the lane subtrees and are padded to their delay, and the branches of a lane to each other.
 
@@ -541,7 +553,9 @@ and configuration gates had +260.3, +311.3 and +387.3 ps of setup slack at SS.
 dword valids, start, end) sit behind a gate enabled by the tap's valid port or a reset of that domain, and the
 FIFO write port (register-file write clock and sideband flops) sits behind a gate enabled by the captured valid or
 a reset. The captured-valid flop and the write-pointer logic are ungated. Because each tap register is on a port
-path and must lie within the port-skew band, the gated and free branches of each rx tree are balanced. All gates
+path and must lie within the port-skew band, the gated and free branches of each rx tree are balanced. The FIFO
+write gate then moves to its register files' clock buffers (see above), which leaves the write-side registers later
+than the balance put them, and the tap registers where it put them. All gates
 take ``scan_en`` as their test enable.
 
 Closure margins

@@ -309,12 +309,14 @@ dict for {clock members} $by_clock {
 utl::info FLW 944 "$::clock_delays delay buffers balance the subtrees."
 global_connect
 
-# Macros clocked so that their own hold checks meet 15 ps at FF without hold
+# The rx domains' register-file write clocks fed from their gate's output,
+# then macros clocked so that their own hold checks meet 15 ps at FF without hold
 # buffers (the stage's 10 ps margin and 5 ps for the estimate), as long as no
 # core_clk macro pin comes more than 10 ps before the domain's earliest
 # register (release 1.0's spread of 57.3 ps at SS leaves 22.7 ps to the limit)
 # and the macro's inputs keep 40 ps of setup (the stage's 30 and 10 for the estimate)
 source [file join [file dirname [info script]] macro_clock.tcl]
+write_gate_clocks 15.0
 macro_clocks 15.0 10.0 40.0
 
 # Flops that still write those macros too early are clocked later instead,

@@ -97,6 +97,194 @@ proc macro_clock_candidates {net} {
   return $nets
 }
 
+# Register-file write clocks of the rx domains fed straight from their gate
+#
+# In each rx domain a gate clocks the FIFO register files' write ports and the
+# FIFO's write-side registers. The placer puts the gate at the centre of all
+# its sinks, and the tree builder hangs the register files' clock buffers at
+# the far end of the gate's first net, so on the global route of the second
+# tree run of release 1.1 the write clocks arrived about 20 ps after the tap
+# registers that write them (108 ps against 88 ps at FF), and the 50 ps hold
+# requirement of the register files' views took about 2,050 hold buffers on
+# the write inputs. Here the clock buffers of the register files are fed from
+# the gate's output, and the gate moves to their centre, which lies beside the
+# rx clock port and the register files' clock pins; the gate's first buffer
+# keeps the other registers, over a longer wire, and those registers come
+# later. Kept only where the delay that hold repair would add at FF, summed
+# over the write inputs and the other registers' inputs, falls. Runs after
+# the balance and before the tree stage's hold repair.
+proc write_gate_subtree {net} {
+  set buffers {}
+  set registers {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      } elseif {[string match clock_macro_* [$inst getName]]} {
+        lappend buffers $inst
+      } elseif {[string match BUF* $master] || [string match INV* $master]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend queue $output
+        }
+      } else {
+        lappend registers [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+  }
+  return [list $buffers $registers]
+}
+
+# Hold slack at FF of the registers' data inputs and of the inputs that the
+# buffers' macro clock pins time
+proc write_gate_register_inputs {registers} {
+  set pins {}
+  foreach pin $registers {
+    foreach data [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction==input"] {
+      if {![get_property $data is_clock]} {
+        lappend pins $data
+      }
+    }
+  }
+  return $pins
+}
+
+proc write_gate_macro_inputs {buffers} {
+  set pins {}
+  foreach buffer $buffers {
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+      if {![$iterm isInputSignal] || ![[[$iterm getInst] getMaster] isBlock]} {
+        continue
+      }
+      set clock_name [[$iterm getMTerm] getName]
+      foreach pin [get_pins -of_objects [get_cells [[$iterm getInst] getName]] -filter "direction==input"] {
+        set name [get_property $pin lib_pin_name]
+        if {![get_property $pin is_clock] && (($clock_name eq "wclk" && [string match w* $name])
+            || ($clock_name eq "rclk" && [string match r* $name]) || $clock_name eq "clk")} {
+          lappend pins $pin
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+# Worst slack, inputs short of the target, and the delay that hold repair
+# would have to add to reach it, summed over the inputs
+proc write_gate_deficit {pins target} {
+  set worst ""
+  set short 0
+  set sum 0.0
+  foreach pin $pins {
+    set slack [get_property $pin slack_min]
+    if {$slack eq "" || $slack eq "INF" || abs($slack) > 1e6} {
+      continue
+    }
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+    if {$slack < $target} {
+      incr short
+      set sum [expr {$sum + $target - $slack}]
+    }
+  }
+  return [list $worst $short $sum]
+}
+
+proc write_gate_format {slack} {
+  return [expr {$slack eq "" ? "none" : [format %.1f $slack]}]
+}
+
+proc write_gate_clocks {target} {
+  set block [ord::get_db_block]
+  set_propagated_clock [all_clocks]
+  set kept 0
+  set tried 0
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]] || [clock_port_of [$gate findITerm CLK]] eq "core_clk"} {
+      continue
+    }
+    set gclk [[$gate findITerm GCLK] getNet]
+    lassign [write_gate_subtree $gclk] buffers registers
+    if {[llength $buffers] == 0} {
+      continue
+    }
+    incr tried
+    set macro_pins [write_gate_macro_inputs $buffers]
+    set register_pins [write_gate_register_inputs $registers]
+    if {[llength $macro_pins] == 0} {
+      utl::error FLW 1131 "The register-file clock buffers below [$gate getName] time no input."
+    }
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set macro_before [write_gate_deficit $macro_pins $target]
+    set register_before [write_gate_deficit $register_pins $target]
+    lassign [$gate getLocation] gate_x gate_y
+    set olds {}
+    set sum_x 0
+    set sum_y 0
+    foreach buffer $buffers {
+      set input [$buffer findITerm A]
+      lappend olds [$input getNet]
+      $input disconnect
+      $input connect $gclk
+      lassign [$buffer getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count [llength $buffers]
+    $gate setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set macro_after [write_gate_deficit $macro_pins $target]
+    set register_after [write_gate_deficit $register_pins $target]
+    set before [expr {[lindex $macro_before 2] + [lindex $register_before 2]}]
+    set after [expr {[lindex $macro_after 2] + [lindex $register_after 2]}]
+    if {$after < $before} {
+      incr kept
+      set verdict kept
+    } else {
+      foreach buffer $buffers old $olds {
+        set input [$buffer findITerm A]
+        $input disconnect
+        $input connect $old
+      }
+      $gate setLocation $gate_x $gate_y
+      set verdict "put back"
+    }
+    # A clock buffer left without loads goes, with any above it
+    foreach old $olds {
+      set net $old
+      while {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+          break
+        }
+        set inst [$driver getInst]
+        set above [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set net $above
+      }
+    }
+    utl::info FLW 1130 [format "%s: %d register-file clock buffers on its output, %s. %d write inputs: worst hold %s to %s ps at FF, %d to %d short of %.0f ps by %.0f to %.0f ps in all; %d inputs of its other registers: worst %s to %s ps, %d to %d short by %.0f to %.0f ps." \
+      [$gate getName] $count $verdict [llength $macro_pins] \
+      [write_gate_format [lindex $macro_before 0]] [write_gate_format [lindex $macro_after 0]] \
+      [lindex $macro_before 1] [lindex $macro_after 1] $target [lindex $macro_before 2] [lindex $macro_after 2] \
+      [llength $register_pins] [write_gate_format [lindex $register_before 0]] [write_gate_format [lindex $register_after 0]] \
+      [lindex $register_before 1] [lindex $register_after 1] [lindex $register_before 2] [lindex $register_after 2]]
+  }
+  utl::info FLW 1132 "$kept of $tried gates with register-file clocks feed them from their output."
+}
+
 # All macro clock pins are judged on one estimate, moved together, and then
 # given delay buffers in rounds, one estimate a round
 proc macro_clocks {target skew_bound setup_floor} {

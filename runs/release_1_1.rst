@@ -229,4 +229,100 @@ The FIFO write side keeps its buffers. The gate of each FIFO's write port sits a
 and its output arrives only 10 to 30 ps ahead of the tap registers that write the FIFO, so no level of that
 subtree can be early enough (the tree stage wanted 36 to 43 ps at FF and the gate's first net gave 87 to 91 ps).
 The tap registers themselves are port registers, so clocking them later moves the miss onto the tap ports'
-own hold. Both are open.
+own hold.
+
+
+FIFO write gates
+================
+
+Reading the global route of the second run path by path showed where the FIFO write side loses its time. At FF,
+on the global-route estimate, a tap register clocks at 88 ps and its data reaches the register file's write input
+at 181 ps through three hold buffers, while the register file's ``wclk`` arrives at 108 ps. The write gate
+itself is fast (41 ps at its output), but the placer had put it at the centre of its 160 sinks, and its first
+buffer drives a 68 fF net on which the register files' clock buffers sit at the far end: 21.6 ps for that buffer,
+then 41.6 ps for the wire and the register-file clock buffer. The register files' clock pins and their buffers
+lie beside the rx clock port at the die's north edge.
+
+The tree stage therefore gained a step ahead of the macro clocks (``write_gate_clocks`` in
+``flow/macro_clock.tcl``): the register files' clock buffers are fed from the gate's output, and the gate moves to
+their centre; the stage's detailed placement legalizes it. The write-side registers stay on the gate's first
+buffer, over a longer wire, and come later. The move is kept where the delay that hold repair would have to add
+at FF, summed over the write inputs and the write-side registers' inputs, falls. A scratch session on the
+second run's global route first measured it with the hold buffers still in (write inputs 263 short of 15 ps by
+4,110 ps in all, then none). The review of the change (design review rows K8 to K11) asked for the decision on
+the bare tree and on the summed deficit instead of the worst slack, which the step now does. The third tree run,
+from the same placement, read::
+
+   [INFO FLW-1130] u_gate_fifo_a_write/u_cell: 4 register-file clock buffers on its output, kept. 540 write inputs: worst hold -39.0 to -21.4 ps at FF, 263 to 255 short of 15 ps by 11672 to 6827 ps in all; 482 inputs of its other registers: worst 10.6 to -34.5 ps, 20 to 27 short by 46 to 581 ps.
+   [INFO FLW-1130] u_gate_fifo_b_write/u_cell: 4 register-file clock buffers on its output, kept. 540 write inputs: worst hold -35.1 to -20.0 ps at FF, 260 to 256 short of 15 ps by 11527 to 6693 ps in all; 481 inputs of its other registers: worst 10.1 to -30.5 ps, 25 to 34 short by 51 to 483 ps.
+   [INFO RSZ-0046] Found 1071 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 1828 hold buffers.
+
+The register files' write clocks moved from 87 to 91 ps to 72 to 75 ps at FF on the placement estimate, and the
+tree stage's hold buffers fell from 3,156 (the same stage without the step, in the stopped clean run of f87257c)
+to 1,828. Its global-route judgment:
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - Second tree run
+     - Third tree run
+   * - Hold buffers: scan shift
+     - 30
+     - 33
+   * - Pattern SRAM inputs
+     - 19
+     - 6
+   * - Match-state register file inputs
+     - 0
+     - 0
+   * - FIFO register file inputs
+     - 2,047
+     - 1,161
+   * - Tap ports
+     - 1,078
+     - 714
+   * - Other
+     - 128
+     - 122
+   * - Total
+     - 3,302 (240.7 um2)
+     - 2,036 (148.4 um2)
+   * - Standard cells
+     - 61,269 (8,688.6 um2)
+     - 59,968 (8,589.9 um2)
+   * - High-half bands, cell density (lane A, lane B)
+     - 46.4%, 46.7%
+     - 46.2%, 46.2%
+   * - High-half bands, guide boxes per gcell
+     - 16.3, 14.7
+     - 16.2, 14.6
+   * - Setup at SS, hold at FF (estimate)
+     - +32.5, +7.9 ps
+     - +37.2, +8.2 ps
+   * - core_clk latency at SS (estimate)
+     - 214.7 to 326.2 ps
+     - 215.3 to 325.1 ps
+   * - core_clk latency at FF (estimate)
+     - 146.0 to 240.1 ps
+     - 146.4 to 239.1 ps
+   * - Write-side registers at FF (lane A, lane B)
+     - 76.0 to 95.8, 78.3 to 97.3 ps
+     - 98.8 to 119.7, 101.3 to 121.8 ps
+
+The tap ports gained too (1,078 to 714). With the write gate beside the port, the rx clock's root net is shorter,
+and the tap gate's registers come 2 ps earlier at FF on the global-route estimate (6 ps at SS); we have not traced
+how that shift saved a third of their buffers. The write-side registers come about 23 ps later, as the
+step expects, and their inputs took some of the hold repair. core_clk is unchanged. The run passed the judgment,
+and the release run was started from a fresh clone of the commit that holds the step (6c781e9) in place of the
+clean run of f87257c, which was stopped at global route.
+
+In that stopped run the tree stage differed from the second tree run in two figures although its scripts differ
+only by a refactoring of two procedures: the restitch removed 3 buffers of the old scan connections instead of 28,
+and the repair after it inserted 170 buffers in 40 nets instead of 125 in 23, with 3,156 hold buffers instead of
+3,152. The crossing counts were the same. We have not found the cause. The walk takes the first of equally near
+items, so the order of the database's instances can decide ties, and that order changes with any cell created or
+destroyed earlier in the stage; the third run, whose step comes before the restitch, read 28 again. The figures
+of the second run therefore belong to its commit only, and the refactoring's commit message, which claimed no
+change in result from a test on the release 1.0 tree, holds only for that test.

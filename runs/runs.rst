@@ -158,3 +158,53 @@ functional mode, in ps. Hold, overflow and DRC stay empty until a run reaches th
      - 0 router markers
      - 63,671 (placed)
      - 8,860.1 (final)
+   * - Release 1.0 rebuilt from the tag v1.0 (59abc35), through global route
+     - Release 1.1, section Baseline
+     - global route
+     - +33.9 (estimate)
+     -
+     - +9.7 (FF, estimate)
+     - 0
+     -
+     - 63,618
+     - 8,855.5
+   * - First tree run of release 1.1 (scan restitch, macro clocks), from the baseline's placement
+     - Release 1.1, section Changes in the tree stage
+     - global route; judgment failed (bands 55.0%, 57.8%)
+     - +47.4 (estimate)
+     -
+     - +10.0 (FF, estimate)
+     -
+     -
+     - 62,787
+     -
+   * - Second tree run of release 1.1 (macro clock taps, leaf delays), from the baseline's placement
+     - Release 1.1, section Global-route judgment
+     - global route, judgment passed; detailed route stopped in pass 1 by the session's end
+     - +32.5 (estimate)
+     -
+     - +7.9 (FF, estimate)
+     - 0
+     - 32,167 markers after pass 0
+     - 61,269
+     - 8,688.6
+   * - Clean make signoff of f87257c, one command from a fresh clone
+     - Release 1.1, section FIFO write gates
+     - stopped in global route, in favour of the third tree run's commit
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - Third tree run of release 1.1 (FIFO write gates), from the baseline's placement
+     - Release 1.1, section FIFO write gates
+     - global route, judgment passed
+     - +37.2 (estimate)
+     -
+     - +8.2 (FF, estimate)
+     - 0
+     -
+     - 59,968
+     - 8,589.9

@@ -76,20 +76,22 @@ Open and known weaknesses:
   read a few picoseconds less.
 - Release 1.1 is under way on main (run record Release 1.1). The tree stage now stitches the scan chains again by
   clock leaf, feeds each macro clock buffer from the level of its subtree that meets the macro's own hold checks,
-  and clocks later the leaves of the flops that still write a macro too early. On the global route of the second
-  tree run this took the hold buffers from 5,775 to 3,302 and the high-half compare bands from 54.8% and 58.4% to
-  46.4% and 46.7% cell density. Still open: no routed result of the change (its detailed route was started), the
-  core_clk spread on the estimate grew by 17.6 ps at SS, the FIFO register files' write side keeps about 2,050
-  hold buffers and the tap ports about 1,080, so the target of at most half of 1.0's hold buffers is not met, and
-  no clean `make signoff` of a 1.1 release commit has run. The figures in the table above are release 1.0's, built
-  with the flow of its tag.
+  clocks later the leaves of the flops that still write a macro too early, and feeds each rx domain's FIFO
+  register-file write clocks from their gate's output with the gate moved beside them. On the global route of the
+  third tree run this took the hold buffers from 5,775 to 2,036, the cells from 63,618 to 59,968, and the high-half
+  compare bands from 54.8% and 58.4% to 46.2% cell density. Still open: no routed result of the change (the clean
+  `make signoff` of 6c781e9 was started as the release run), the core_clk spread on the estimate grew by 15.9 ps
+  at SS, and the FIFO write side and the tap ports still hold about 1,160 and 710 hold buffers. The figures in
+  the table above are release 1.0's, built with the flow of its tag.
 - Release 1.0's detailed route took 2 h 20 min to 2 h 55 min. Every marker after pass 5 lay in the two high-half
   compare channels' SRAM write-data bands, crowded by the pattern SRAMs' hold buffers (run record Detailed route,
   section Slow tail), which release 1.1 takes out.
 - The timing ECO's first detailed route stopped once on a clean rebuild of release 1.0 (DRT-1231 on an untouched
   SE pin beside a hold buffer) and its retry took over, while the release run routed at the first attempt. The ECO
   now routes the nets of every cell that abuts a new, resized or moved cell again as well. That it routes at the
-  first attempt in every run, and that two ECO runs from one routed database end alike, has not been shown yet.
+  first attempt in every run, and that two ECO runs from one routed database end alike, has not been shown yet:
+  `make eco_repeat` runs the ECO stage a second time from the same routed database and compares the edits and the
+  DEF of both results, but it has not run on a routed build.
 - The configuration class still leads setup at SS (+74.3 ps): the word select of one lane's pattern store drives
   about 300 multiplexers through three buffers. A registered one-hot word select is the next change.
 - The timing views differ from flat timing by up to 21.9 ps on 44 port checks, each within a bound listed with its
@@ -141,6 +143,8 @@ Python 3.
 | `make clock_regions` | clock latency and skew of every clock region (trunk, each regional gate, the ungated rest, the rx and ring clocks) at SS, TT and FF on extracted parasitics, core_clk judged against 350 ps and 80 ps at each corner; `make clock_regions_fault` delays lane B's gate, which it must reject |
 | `make check_views_timing` | the Liberty models at SS and FF, two instances chained on the register ring, against the flat timing of the block port by port; `make check_views_timing_fault` drops an arc, which it must reject |
 | `make route_judgment` | the global-route database judged before a detailed route is spent on it: hold buffers by class (`scripts/hold_buffers.tcl`), cell density and guide boxes per gcell in the four compare channels' write-data bands, setup and hold at SS and FF on the estimate, the pattern SRAMs' hold and clock arrival, and core_clk latency and spread with the macro clock pins |
+| `make eco_repeat` | the timing ECO run a second time from the same routed database in a copy of the build (`build/flow_eco_repeat`), its edits and the DEF of both results compared by `scripts/eco_compare.sh`, and whether the detailed-route retry acted in either run; about an hour and 28 GB on 8 threads |
+| `make eco_repeat_fault` | the comparison given the build's ECO result with one new cell moved a site, which it must reject |
 | `make signoff` | the flow to GDS and the views, the whole `signoff run`, every own check and its bad-input case, the timing views against flat timing, and the hand-off with its read-backs and their bad inputs |
 
 A stage of the flow runs again when the content of its inputs changes. `build/` holds every result and is not

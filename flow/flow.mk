@@ -260,6 +260,6 @@ eco_repeat_fault: timing_eco
 	@if sh $(FLOW_ROOT)/scripts/eco_compare.sh $(FLOW_RESULTS) $(FLOW_LOGS) $(ECO_FAULT_WORK)/results \
 	  $(ECO_FAULT_WORK)/logs $(ECO_FAULT_WORK)/compare.txt; then \
 	  echo "eco_compare accepted an ECO result with a moved cell."; exit 1; fi
-	@grep -q "FAIL: edits differ" $(ECO_FAULT_WORK)/compare.txt && grep -q "FAIL: DEF differs" $(ECO_FAULT_WORK)/compare.txt || \
+	@grep -q "FAIL: edits file differs" $(ECO_FAULT_WORK)/compare.txt && grep -q "FAIL: DEF differs" $(ECO_FAULT_WORK)/compare.txt || \
 	  { echo "eco_compare failed for another reason."; exit 1; }
 	@echo "eco_compare rejects the ECO result with a moved cell, as it must."

@@ -11,6 +11,19 @@ work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 status=0
 
+# Two files alike, by their sums; the first differences shown otherwise
+same() {
+  sum_a=$(sha256sum <"$2" | cut -c1-16)
+  sum_b=$(sha256sum <"$3" | cut -c1-16)
+  if [ "$sum_a" = "$sum_b" ]; then
+    echo "$1: identical ($sum_a, $(wc -l <"$2") lines)"
+    return 0
+  fi
+  echo "FAIL: $1 differs ($sum_a against $sum_b)"
+  diff "$2" "$3" | head -10
+  return 1
+}
+
 # Inputs
 for file in "$results_a/5_7_eco_edits.tcl" "$results_b/5_7_eco_edits.tcl" \
   "$results_a/5_7_timing_eco.odb" "$results_b/5_7_timing_eco.odb" \
@@ -28,13 +41,7 @@ done
   echo "B: $results_b"
 
   # Edits
-  if cmp -s "$results_a/5_7_eco_edits.tcl" "$results_b/5_7_eco_edits.tcl"; then
-    echo "edits: identical ($(sha256sum <"$results_a/5_7_eco_edits.tcl" | cut -c1-16))"
-  else
-    echo "FAIL: edits differ"
-    diff "$results_a/5_7_eco_edits.tcl" "$results_b/5_7_eco_edits.tcl" | head -20
-    status=1
-  fi
+  same "edits file" "$results_a/5_7_eco_edits.tcl" "$results_b/5_7_eco_edits.tcl" || status=1
 
   # Databases as DEF
   for side in a b; do
@@ -48,15 +55,7 @@ done
     fi
   done
   if [ -s "$work/a.def" ] && [ -s "$work/b.def" ]; then
-    sum_a=$(sha256sum <"$work/a.def" | cut -c1-16)
-    sum_b=$(sha256sum <"$work/b.def" | cut -c1-16)
-    if [ "$sum_a" = "$sum_b" ]; then
-      echo "DEF: identical ($sum_a, $(wc -l <"$work/a.def") lines)"
-    else
-      echo "FAIL: DEF differs ($sum_a against $sum_b)"
-      diff "$work/a.def" "$work/b.def" | head -10
-      status=1
-    fi
+    same DEF "$work/a.def" "$work/b.def" || status=1
   fi
 
   # The ECO's own lines and the retry

@@ -21,9 +21,8 @@ file mkdir [file dirname $::env(FAULT_ODB)]
 write_db $::env(FAULT_ODB)
 set edits [open $::env(FAULT_EDITS) w]
 puts $edits "# Fault case of make eco_repeat_fault: the first cell one site east"
-puts $edits [list set eco_removed $eco_removed]
-puts $edits [list set eco_cells $eco_cells]
-puts $edits [list set eco_nets $eco_nets]
-puts $edits [list set eco_deleted_nets $eco_deleted_nets]
+foreach name {eco_removed eco_cells eco_nets eco_deleted_nets} {
+  puts $edits [list set $name [set $name]]
+}
 close $edits
 puts "Moved $name one site east in $::env(FAULT_ODB)."

@@ -61,7 +61,11 @@ $(eval $(call flow_stage,synth,,$(SYNTH_INPUTS),$(FLOW_RESULTS)/1_synth.odb,\
 $(eval $(call flow_stage,floorplan,synth,$(FLOORPLAN_INPUTS),$(FLOW_RESULTS)/2_floorplan.odb,\
 	$(ORFS) do-floorplan))
 
+# The tree stage stitches the chains again and rewrites scan_chains.txt, keeping
+# global placement's list as scan_chains_placed.txt, which it reads on a rerun
+FLOW_CHAINS = $(FLOW_WORK)/reports/asap7/blanding_atr/base/scan_chains
 $(eval $(call flow_stage,global_place,floorplan,$(GLOBAL_PLACE_INPUTS),$(FLOW_RESULTS)/3_3_place_gp.odb,\
+	rm -f $(FLOW_CHAINS)_placed.txt && \
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp && \
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/check_setup.tcl RUN_LOG_NAME_STEM=3_3_check_setup))
 
@@ -72,6 +76,7 @@ $(eval $(call flow_stage,place,global_place,$(PLACE_INPUTS),$(FLOW_RESULTS)/3_pl
 	cp $(FLOW_WORK)/reports/asap7/blanding_atr/base/3_place_cells.png $(FLOW_WORK)/blanding_atr_placed.png))
 
 $(eval $(call flow_stage,cts,place,$(CTS_INPUTS),$(FLOW_RESULTS)/4_cts.odb,\
+	{ [ ! -f $(FLOW_CHAINS)_placed.txt ] || cp $(FLOW_CHAINS)_placed.txt $(FLOW_CHAINS).txt; } && \
 	$(ORFS) do-cts))
 
 $(eval $(call flow_stage,global_route,cts,$(GLOBAL_ROUTE_INPUTS),$(FLOW_RESULTS)/5_1_grt.odb,\

@@ -321,8 +321,13 @@ clean run of f87257c, which was stopped at global route.
 In that stopped run the tree stage differed from the second tree run in two figures although its scripts differ
 only by a refactoring of two procedures: the restitch removed 3 buffers of the old scan connections instead of 28,
 and the repair after it inserted 170 buffers in 40 nets instead of 125 in 23, with 3,156 hold buffers instead of
-3,152. The crossing counts were the same. We have not found the cause. The walk takes the first of equally near
-items, so the order of the database's instances can decide ties, and that order changes with any cell created or
-destroyed earlier in the stage; the third run, whose step comes before the restitch, read 28 again. The figures
-of the second run therefore belong to its commit only, and the refactoring's commit message, which claimed no
-change in result from a test on the release 1.0 tree, holds only for that test.
+3,152. The release run of 6c781e9 then read 3 again where the third tree run, with the same scripts and the same
+placement, had read 28, so the difference lay in the builds, not the scripts. The restitch reads each chain's first
+flop from ``scan_chains.txt`` and rewrites that file with the new chains. The tree runs started from a copy of
+the baseline's build, whose list an earlier tree stage had already rewritten, so their restitch took a flop in
+the middle of a placed chain for its first flop and fed each chain from that flop's scan input net. The 25 extra
+buffers it removed were the input buffers of the ``scan_in`` ports, which were left without loads (read on the
+third run's global-route database: no ``scan_in`` port drives a cell, while in the release run's tree each drives
+its input buffer). The tree runs' scan and hold-buffer figures therefore rest on broken chains, and the tree stage now
+restores global placement's list before it runs (``flow/flow.mk``). The release run is a clean build and was not
+affected; its tree stage read 1,835 hold buffers where the third tree run read 1,828.

@@ -331,3 +331,55 @@ third run's global-route database: no ``scan_in`` port drives a cell, while in t
 its input buffer). The tree runs' scan and hold-buffer figures therefore rest on broken chains, and the tree stage now
 restores global placement's list before it runs (``flow/flow.mk``). The release run is a clean build and was not
 affected; its tree stage read 1,835 hold buffers where the third tree run read 1,828.
+
+
+Release run
+===========
+
+The release run was started as ``make signoff`` from a fresh clone of 6c781e9, with ``build/`` on an empty folder
+and 8 threads. Synthesis through the tree stage repeated the third tree run's placement exactly (the same sums of
+``3_place.odb``), and the tree stage read 1,835 hold buffers with correct chains. Run again in the third tree
+run's build after the chain list fix, the tree stage wrote a ``4_cts.odb`` with the same sum as the release
+run's (4fe68ae2...), so the stage now repeats from a rerun as from a clean build.
+
+Global route then stopped::
+
+   [INFO RSZ-0038] Inserted 516 buffers in 310 nets.
+   [WARNING GRT-0704] Try reduce the layer adjustment from 10% to 4%
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+The first route had no overflow. The route after the stage's design repair left 8 gcells one horizontal track over
+capacity, in lane A at x 59.9, 112.9 and 125.4 um and in lane B at x 284.4, 285.0 and 320.3 um, at y 31.4 to 53.6
+um, on the pattern stores' read and compare nets above the write-data bands, while M4 to M7 used 32%, 15%, 24%
+and 7% of their tracks. The trial runs had passed the same step with broken chains, so the design sits at the edge
+of the router's capacity there. M4 to M7 now give up 5% of their tracks instead of 10% (``flow/route_layers.tcl``,
+3cdd7f2). The clone was brought to 3cdd7f2 and ``make signoff`` continued in the same build: its stamps matched up
+to the tree stage, whose inputs 3cdd7f2 does not change, and global route ran again. It read no overflow, and its
+judgment (``make route_judgment``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - Third tree run
+     - Release run
+   * - Hold buffers: scan shift, pattern SRAM, match-state, FIFO, tap ports, other
+     - 33, 6, 0, 1,161, 714, 122
+     - 37, 0, 0, 1,169, 710, 117
+   * - Total
+     - 2,036
+     - 2,033 (148.2 um2)
+   * - Standard cells
+     - 59,968
+     - 60,032 (8,598.4 um2)
+   * - High-half bands, cell density (lane A, lane B)
+     - 46.2%, 46.2%
+     - 46.0%, 46.7%
+   * - Setup at SS, hold at FF (estimate)
+     - +37.2, +8.2 ps
+     - +45.0, +8.2 ps
+   * - core_clk latency at SS, FF (estimate)
+     - 215.3 to 325.1, 146.4 to 239.1 ps
+     - 216.1 to 324.4, 146.8 to 238.6 ps
+
+Detailed route started on that judgment.

@@ -208,3 +208,13 @@ functional mode, in ps. Hold, overflow and DRC stay empty until a run reaches th
      -
      - 59,968
      - 8,589.9
+   * - Release run: make signoff from a fresh clone of 6c781e9, continued at 3cdd7f2 in the same build
+     - Release 1.1, section Release run
+     - global route stopped (GRT-0116) at 6c781e9; at 3cdd7f2 global route, judgment passed, detailed route
+     - +45.0 (estimate)
+     -
+     - +8.2 (FF, estimate)
+     - 0
+     - 33,489 markers after pass 0
+     - 60,032
+     - 8,598.4

@@ -78,11 +78,13 @@ Open and known weaknesses:
   clock leaf, feeds each macro clock buffer from the level of its subtree that meets the macro's own hold checks,
   clocks later the leaves of the flops that still write a macro too early, and feeds each rx domain's FIFO
   register-file write clocks from their gate's output with the gate moved beside them. On the global route of the
-  third tree run this took the hold buffers from 5,775 to 2,036, the cells from 63,618 to 59,968, and the high-half
-  compare bands from 54.8% and 58.4% to 46.2% cell density. Still open: no routed result of the change (the clean
-  `make signoff` of 6c781e9 was started as the release run), the core_clk spread on the estimate grew by 15.9 ps
-  at SS, and the FIFO write side and the tap ports still hold about 1,160 and 710 hold buffers. The figures in
-  the table above are release 1.0's, built with the flow of its tag.
+  release run (`make signoff` from a fresh clone of 6c781e9, continued at 3cdd7f2 in the same build after global
+  route stopped on congestion) this took the hold buffers from 5,775 to 2,033, the cells from 63,618 to 60,032,
+  and the high-half compare bands from 54.8% and 58.4% to 46.0% and 46.7% cell density, with +45.0 ps of setup at
+  SS and +8.2 ps of hold at FF on the estimate. Still open: the release run's detailed route, ECO and sign-off
+  have not finished, so no 1.1 target is measured on a final database; the core_clk spread on the estimate grew
+  by 14.3 ps at SS; the FIFO write side and the tap ports still hold about 1,170 and 710 hold buffers. The
+  figures in the table above are release 1.0's, built with the flow of its tag.
 - Release 1.0's detailed route took 2 h 20 min to 2 h 55 min. Every marker after pass 5 lay in the two high-half
   compare channels' SRAM write-data bands, crowded by the pattern SRAMs' hold buffers (run record Detailed route,
   section Slow tail), which release 1.1 takes out.

@@ -383,3 +383,38 @@ judgment (``make route_judgment``):
      - 216.1 to 324.4, 146.8 to 238.6 ps
 
 Detailed route started on that judgment.
+
+Its detailed route (8 threads, started at 01:08 with nothing else running on the machine but the judgment's
+first minutes) read, from the router's log and its marker reports after passes 5, 10 and 20:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Passes
+     - Markers at the end, release 1.0
+     - Wall time, release 1.0
+     - Markers at the end, release run
+     - Wall time, release run
+   * - 0 to 3
+     - 1,749
+     - 57 min
+     - 268
+     - 104 min
+   * - 4 to 9
+     - 374
+     - 17 min
+     - 3 (after pass 10)
+     - 6 min
+   * - 10 to 20
+     - 12
+     - 40 min
+     - 1
+     - 5 min
+
+The markers fell far faster than in release 1.0, and the slow tail of the high-half bands is gone, but the first
+passes took longer (passes 0 to 3: 26.7, 39.8, 23.5 and 14.4 min). After pass 10 three markers were left (two
+end-of-line keep-outs on M4 in lane B's high half and one M2 spacing), so the target of no marker after pass 10
+is missed. From pass 13 on one marker stayed: a Metal Spacing on M2 between ``u_lane_a/u_pattern_store/net9494``
+and the pin edge of lane A's high-half pattern SRAM 1, at (126.81, 34.20) um, at the top of the write-data band.
+It was still there after pass 33. The timing ECO routes again every net named in the route stage's last marker
+report (FLW-0986), so that net is routed again there.

@@ -385,7 +385,8 @@ judgment (``make route_judgment``):
 Detailed route started on that judgment.
 
 Its detailed route (8 threads, started at 01:08 with nothing else running on the machine but the judgment's
-first minutes) read, from the router's log and its marker reports after passes 5, 10 and 20:
+first minutes) read, from the router's log and its marker reports after passes 5, 10 and 20 (whose file times give the later
+bands' wall times):
 
 .. list-table::
    :header-rows: 1
@@ -409,7 +410,7 @@ first minutes) read, from the router's log and its marker reports after passes 5
      - 12
      - 40 min
      - 1
-     - 5 min
+     - 3 min
 
 The markers fell far faster than in release 1.0, and the slow tail of the high-half bands is gone, but the first
 passes took longer (passes 0 to 3: 26.7, 39.8, 23.5 and 14.4 min). After pass 10 three markers were left (two

@@ -411,11 +411,17 @@ bands' wall times):
      - 40 min
      - 1
      - 3 min
+   * - 21 to the end
+     - 0 after pass 35
+     - 24 min
+     - 0 after pass 53
+     - 9 min
 
 The markers fell far faster than in release 1.0, and the slow tail of the high-half bands is gone, but the first
 passes took longer (passes 0 to 3: 26.7, 39.8, 23.5 and 14.4 min). After pass 10 three markers were left (two
 end-of-line keep-outs on M4 in lane B's high half and one M2 spacing), so the target of no marker after pass 10
 is missed. From pass 13 on one marker stayed: a Metal Spacing on M2 between ``u_lane_a/u_pattern_store/net9494``
 and the pin edge of lane A's high-half pattern SRAM 1, at (126.81, 34.20) um, at the top of the write-data band.
-It was still there after pass 33. The timing ECO routes again every net named in the route stage's last marker
-report (FLW-0986), so that net is routed again there.
+It stayed through pass 52 and went in pass 53, one of the router's stubborn-tile passes, so the route stage ended
+with no marker after 2 h 08 min (``Elapsed time: 2:08:09``, peak memory 30.2 GB), against 2 h 20 min to 2 h 55 min
+for release 1.0.

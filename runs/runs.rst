@@ -210,11 +210,11 @@ functional mode, in ps. Hold, overflow and DRC stay empty until a run reaches th
      - 8,589.9
    * - Release run: make signoff from a fresh clone of 6c781e9, continued at 3cdd7f2 in the same build
      - Release 1.1, section Release run
-     - global route stopped (GRT-0116) at 6c781e9; at 3cdd7f2 global route, judgment passed, detailed route
+     - global route stopped (GRT-0116) at 6c781e9; at 3cdd7f2 global route, judgment passed, detailed route (2 h 08 min), timing ECO running
      - +45.0 (estimate)
      -
      - +8.2 (FF, estimate)
      - 0
-     - 33,489 markers after pass 0
+     - 3 markers after pass 10, 0 after pass 53
      - 60,032
      - 8,598.4

@@ -83,7 +83,8 @@ Open and known weaknesses:
   and the high-half compare bands from 54.8% and 58.4% to 46.0% and 46.7% cell density, with +45.0 ps of setup at
   SS and +8.2 ps of hold at FF on the estimate. Its detailed route left 268 markers after pass 3 (1.0: 1,749)
   and 3 after pass 10, so the target of none after pass 10 is missed; one M2 spacing at a pattern SRAM's pin edge
-  stayed from pass 13 on, which the timing ECO routes again. Still open: the release run's detailed route, ECO
+  stayed from pass 13 to pass 52, and the route ended with no marker after 2 h 08 min (1.0: 2 h 20 min to
+  2 h 55 min). Still open: the release run's detailed route, ECO
   and sign-off had not finished at this commit, so no 1.1 target is measured on a final database; the core_clk spread on the estimate grew
   by 14.3 ps at SS; the FIFO write side and the tap ports still hold about 1,170 and 710 hold buffers. The
   figures in the table above are release 1.0's, built with the flow of its tag.

@@ -425,3 +425,19 @@ and the pin edge of lane A's high-half pattern SRAM 1, at (126.81, 34.20) um, at
 It stayed through pass 52 and went in pass 53, one of the router's stubborn-tile passes, so the route stage ended
 with no marker after 2 h 08 min (``Elapsed time: 2:08:09``, peak memory 30.2 GB), against 2 h 20 min to 2 h 55 min
 for release 1.0.
+
+Timing ECO of the release run
+-----------------------------
+
+The flow's extraction of the routed design read +49.5 ps of setup at SS and +3.1 ps of hold at FF before the ECO
+(release 1.0: +39.3 and -5.3 ps). The ECO's repair session (03:24 to 03:35) chose 24 new cells and 20 resized or
+moved ones and estimated +8.1 ps of hold at FF; its apply session added the 90 nets of the 28 cells that abut them
+(FLW-0987) to the 169 nets routed again, and its detailed route ended with no marker at the first attempt
+(03:35 to 04:27): no DRT-1231, no FLW-0980 or FLW-0979, and no reroute list written. Extracted again::
+
+   [INFO FLW-0978] 5_7_timing_eco.odb, slow: setup WNS 49.2 ps, TNS 0.0 ps, hold WNS 21.2 ps.
+   [INFO FLW-0978] 5_7_timing_eco.odb, fast: setup WNS 285.2 ps, TNS 0.0 ps, hold WNS 3.5 ps.
+
+Hold at FF came out 4.6 ps below the ECO's estimate (release 1.0: 1.0 ps below), so the target of +7.0 ps at FF is
+not met on the flow's extraction; sign-off's own figure had not been read when this was written. Whether a second
+ECO run from the same routed database ends alike (``make eco_repeat``) has not been run.

@@ -76,17 +76,18 @@ Open and known weaknesses:
   read a few picoseconds less.
 - Release 1.1 is under way on main (run record Release 1.1). The tree stage now stitches the scan chains again by
   clock leaf, feeds each macro clock buffer from the level of its subtree that meets the macro's own hold checks,
-  clocks later the leaves of the flops that still write a macro too early, and feeds each rx domain's FIFO
-  register-file write clocks from their gate's output with the gate moved beside them. On the global route of the
-  release run (`make signoff` from a fresh clone of 6c781e9, continued at 3cdd7f2 in the same build after global
-  route stopped on congestion) this took the hold buffers from 5,775 to 2,033, the cells from 63,618 to 60,032,
-  and the high-half compare bands from 54.8% and 58.4% to 46.0% and 46.7% cell density, with +45.0 ps of setup at
-  SS and +8.2 ps of hold at FF on the estimate. Its detailed route left 268 markers after pass 3 (1.0: 1,749)
-  and 3 after pass 10, so the target of none after pass 10 is missed; one M2 spacing at a pattern SRAM's pin edge
-  stayed from pass 13 to pass 52, and the route ended with no marker after 2 h 08 min (1.0: 2 h 20 min to
-  2 h 55 min). Still open: the release run's detailed route, ECO
-  and sign-off had not finished at this commit, so no 1.1 target is measured on a final database; the core_clk spread on the estimate grew
-  by 14.3 ps at SS; the FIFO write side and the tap ports still hold about 1,170 and 710 hold buffers. The
+  clocks later the leaves of the flops that still write a macro too early, and feeds each rx domain's FIFO register-
+  file write clocks from their gate's output with the gate moved beside them. On the global route of the release run
+  (`make signoff` from a fresh clone of 6c781e9, continued at 3cdd7f2 in the same build after global route stopped
+  on congestion) this took the hold buffers from 5,775 to 2,033, the cells from 63,618 to 60,032, and the high-half
+  compare bands from 54.8% and 58.4% to 46.0% and 46.7% cell density, with +45.0 ps of setup at SS and +8.2 ps of
+  hold at FF on the estimate. Its detailed route left 268 markers after pass 3 (1.0: 1,749) and 3 after pass 10, so
+  the target of none after pass 10 is missed; one M2 spacing at a pattern SRAM's pin edge stayed from pass 13 to
+  pass 52, and the route ended with no marker after 2 h 08 min (1.0: 2 h 20 min to 2 h 55 min). The timing ECO
+  routed at its first attempt (no DRT-1231, the retry did not act) and left +49.2 ps of setup at SS and +3.5 ps of
+  hold at FF on the flow's extraction, short of the +7.0 ps target. Still open: the release run's sign-off had not
+  finished at this commit, so no 1.1 target is measured on a final database; the core_clk spread on the estimate
+  grew by 14.3 ps at SS; the FIFO write side and the tap ports still hold about 1,170 and 710 hold buffers. The
   figures in the table above are release 1.0's, built with the flow of its tag.
 - Release 1.0's detailed route took 2 h 20 min to 2 h 55 min. Every marker after pass 5 lay in the two high-half
   compare channels' SRAM write-data bands, crowded by the pattern SRAMs' hold buffers (run record Detailed route,

@@ -441,3 +441,35 @@ moved ones and estimated +8.1 ps of hold at FF; its apply session added the 90 n
 Hold at FF came out 4.6 ps below the ECO's estimate (release 1.0: 1.0 ps below), so the target of +7.0 ps at FF is
 not met on the flow's extraction; sign-off's own figure had not been read when this was written. Whether a second
 ECO run from the same routed database ends alike (``make eco_repeat``) has not been run.
+
+Sign-off of the release run (partial)
+-------------------------------------
+
+``make signoff`` then wrote the final database, GDS and views and started ``signoff run``. When this was written its
+timing, electrical, crossings, equivalence, LVS, power and gate-level groups had passed and the rest was still
+running; its verdict is not recorded here. From its timing reports (``timing/<mode>/<corner>/sta.tsv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - Release 1.0
+     - Release run of 1.1
+   * - Setup, func, SS / TT / FF
+     - +74.3 / +299.4 / +378.1 ps
+     - +88.7 / +323.0 / +381.9 ps
+   * - Setup, shift, SS
+     - +713.4 ps
+     - +711.4 ps
+   * - Hold, func, SS / TT / FF
+     - +18.9 / +15.7 / +7.0 ps
+     - +26.0 / +10.6 / +0.7 ps
+   * - Hold, shift, FF
+     - +7.0 ps
+     - +0.7 ps
+
+Setup at SS meets the target of +50 ps. Hold at FF does not meet +7.0 ps: its worst endpoint is a tap port path,
+``tapb_end`` into ``u_tap_b/captured_end`` (+0.7 ps), whose input delay sits at the tap registers' mean clock
+arrival (87.5 ps) while that register clocks at 100.8 ps; the worst register-to-register path reads +8.1 ps.
+The flow's ECO had estimated +8.1 ps at FF, so sign-off's port budget and the flow's differ at the ports by
+about 7 ps; the ECO's hold margin does not cover it.

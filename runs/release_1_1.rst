@@ -442,12 +442,15 @@ Hold at FF came out 4.6 ps below the ECO's estimate (release 1.0: 1.0 ps below),
 not met on the flow's extraction; sign-off's own figure had not been read when this was written. Whether a second
 ECO run from the same routed database ends alike (``make eco_repeat``) has not been run.
 
-Sign-off of the release run (partial)
--------------------------------------
+Sign-off of the release run
+---------------------------
 
 ``make signoff`` then wrote the final database, GDS and views and started ``signoff run``. When this was written its
 timing, electrical, crossings, equivalence, LVS, power and gate-level groups had passed and the rest was still
-running; its verdict is not recorded here. From its timing reports (``timing/<mode>/<corner>/sta.tsv``):
+running. It ended with ``SIGNOFF FAIL blanding_atr (not signed off): 28 passed; failed: record``: the only
+failing item was the record's cell area, 8,600.5 um2 against release 1.0's recorded 8,860.1 um2, outside the 2%
+band, since the record has not been renewed for 1.1. The own checks that ``make signoff`` runs after it had not
+finished at the stop. From its timing reports (``timing/<mode>/<corner>/sta.tsv``):
 
 .. list-table::
    :header-rows: 1

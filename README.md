@@ -87,10 +87,12 @@ Open and known weaknesses:
   routed at its first attempt (no DRT-1231, the retry did not act) and left +49.2 ps of setup at SS and +3.5 ps of
   hold at FF on the flow's extraction. Sign-off of the final database read +88.7 ps of setup at SS (target +50 met)
   and +0.7 ps of hold at FF, at a tap port whose budget sits at the tap registers' mean clock arrival (worst
-  register path +8.1 ps), so the +7.0 ps hold target is missed. Still open: the release run's sign-off verdict,
-  cells, power and hold-buffer count on the final database are not recorded, and 1.1 is not released; the core_clk
-  spread on the estimate grew by 14.3 ps at SS; the FIFO write side and the tap ports still hold about 1,170 and 710
-  hold buffers. The figures in the table above are release 1.0's, built with the flow of its tag.
+  register path +8.1 ps), so the +7.0 ps hold target is missed. Still open: the release run's signoff run read
+  SIGNOFF FAIL on the record alone (cell area 8,600.5 um2 against 1.0's recorded 8,860.1), its own checks, power and
+  hold-buffer count on the final database are not recorded, the run was not one clean make signoff of a single
+  commit, and 1.1 is not released; the core_clk spread on the estimate grew by 14.3 ps at SS; the FIFO write side
+  and the tap ports still hold about 1,170 and 710 hold buffers. The figures in the table above are release 1.0's,
+  built with the flow of its tag.
 - Release 1.0's detailed route took 2 h 20 min to 2 h 55 min. Every marker after pass 5 lay in the two high-half
   compare channels' SRAM write-data bands, crowded by the pattern SRAMs' hold buffers (run record Detailed route,
   section Slow tail), which release 1.1 takes out.

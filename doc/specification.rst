@@ -615,6 +615,13 @@ list. In the clean run of 851a0f6 (release 1.0) it took 52 BUFx2 in their place,
 The ECO repairs transitions by sizing. A long net whose driver is already the strongest of its family gets one
 buffer halfway along.
 
+The tap inputs get a tighter hold budget in the ECO. With both corners loaded, the flow's constraints take the
+register nearest the mean arrival at the worse of the two corners as the ports' reference, while sign-off loads FF
+alone. In the release run of 3cdd7f2 the flow's tap B reference rose 2.8 ps later at FF than sign-off's, and the
+ECO's detailed route rerouted the port net of ``tapb_end`` past a new hold buffer, which took 6.6 ps of hold from
+that input. Sign-off then read +0.7 ps there. The ECO therefore moves each tap's min input delay by the difference
+between its reference and the register that sign-off would choose at FF, and by 4 ps more for rerouted port nets.
+
 
 Power
 =====

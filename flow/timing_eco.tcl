@@ -40,6 +40,41 @@ foreach corner $::env(CORNERS) {
 set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC_FILE)
 
+# Tap ports' hold budgets as sign-off reads them at FF, less a margin
+# With both corners loaded, at_mean_arrival picks the register nearest the mean
+# at the worse of the two corners, while sign-off loads FF alone and picks the
+# one nearest the FF mean. On the release run of 3cdd7f2 the flow's tap B
+# register rose 2.8 ps later at FF than sign-off's, so every tap B input read
+# 2.8 ps more hold here. The min input delay is moved by that difference. The
+# extra 4 ps stand for port nets that the ECO's detailed route routes again: in
+# that run tapb_end's net was rerouted past a new hold buffer, fell from 11.2 to
+# 7.5 fF and took 6.6 ps of hold from its input, which the ECO had left at
+# +10.1 ps.
+set port_hold_margin 4.0
+source [file join [file dirname [info script]] clock_report.tcl]
+foreach {clock ports} {rxa_clk tapa_* rxb_clk tapb_*} {
+  set chosen [array names ::clock_arrival::chosen "$clock,*"]
+  if {[llength $chosen] != 1} {
+    utl::error FLW 1140 "No single reference register for $clock in the constraints ([llength $chosen] found)."
+  }
+  set flow_pin $::clock_arrival::chosen([lindex $chosen 0])
+  # Sign-off's choice at FF: nearest the FF mean of the registers' midway arrivals
+  lassign [::clock_arrival::measure $clock] name pins means
+  set fast_mean [dict get $means fast]
+  set ranked {}
+  dict for {pin corners} $pins {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $clock fast]} continue
+    lappend ranked [list [expr {abs([dict get $rising $clock fast] - $fast_mean)}] [sta::get_full_name $pin] $pin]
+  }
+  set signoff_pin [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
+  set shift [expr {[sink_latency $flow_pin fast min] - [sink_latency $signoff_pin fast min]}]
+  set budget [expr {-max($shift, 0.0) - $port_hold_margin}]
+  set_input_delay -clock $clock -reference_pin $flow_pin -min $budget [get_ports $ports]
+  utl::info FLW 1141 [format "%s: reference %s, sign-off's at FF %s, %.1f ps later; min input delay %.1f ps." \
+    $clock [sta::get_full_name $flow_pin] [sta::get_full_name $signoff_pin] $shift $budget]
+}
+
 proc report_slack {label} {
   foreach corner $::env(CORNERS) {
     set scene [sta::find_scene $corner]

@@ -476,3 +476,33 @@ Setup at SS meets the target of +50 ps. Hold at FF does not meet +7.0 ps: its wo
 arrival (87.5 ps) while that register clocks at 100.8 ps; the worst register-to-register path reads +8.1 ps.
 The flow's ECO had estimated +8.1 ps at FF, so sign-off's port budget and the flow's differ at the ports by
 about 7 ps; the ECO's hold margin does not cover it.
+
+Tap inputs' hold at the ECO
+---------------------------
+
+``make correlate`` on the release run's final database (``correlation_3cdd7f2.txt``) compared the flow's timing with
+sign-off's endpoint by endpoint. At FF the register paths agree to 0.0 ps, but every tap B input reads 2.8 ps more
+hold in the flow than at sign-off, and every tap A input 1.2 ps more. The inputs count from the register nearest
+the mean clock arrival (``at_mean_arrival``). With both corners loaded, the flow picks the register nearest the mean
+at the worse of the two corners. Sign-off loads FF alone and picks the one nearest the FF mean
+(``u_tap_b/captured_data[14]``), whose early arrival is 2.8 ps sooner.
+
+That explains only part of the miss. The same correlation run on the database before the ECO, with the ECO's own
+parasitics, read ``u_tap_b/captured_end`` at +10.1 ps in the flow, above the ECO's 8 ps margin, so the ECO left it
+alone. After the ECO it read +3.5 ps. Its path is the port net, the input buffer ``input1418`` and the register,
+and the port net's capacitance fell from 11.2 to 7.5 fF: the ECO's detailed route had routed ``tapb_end`` again past
+the new hold buffers on its row (``hold13621`` and ``hold13637``, about 23 um from the input buffer). Of the
+endpoints under 40 ps before the ECO, this was the only one that lost more than 5.1 ps.
+
+The ECO session now moves each tap's min input delay by the difference between the flow's reference register and
+the one that sign-off would pick at FF (FLW-1141), and by 4 ps more for port nets that its route may change
+(specification, section Closure margins). On the release run's routed database this read::
+
+   [INFO FLW-1141] rxa_clk: reference u_reset_rxa_from_core/async_first$_DFF_PN0_/CLK, sign-off's at FF u_tap_a/captured_data[137]$_DFF_P_/CLK, 1.0 ps later; min input delay -5.0 ps.
+   [INFO FLW-1141] rxb_clk: reference u_fifo_b/write_gray[1]$_SDFFE_PN0P_/CLK, sign-off's at FF u_tap_b/captured_data[105]$_DFF_P_/CLK, 2.7 ps later; min input delay -6.7 ps.
+   [INFO FLW-0975] Before the ECO, fast: setup WNS 285.2 ps, hold WNS -3.1 ps.
+   [INFO RSZ-0046] Found 115 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 116 hold buffers.
+   [INFO FLW-0975] After the repairs, changed nets estimated from global routes, fast: setup WNS 285.2 ps, hold WNS 8.0 ps.
+
+The ECO now takes 116 hold buffers where it took 23.

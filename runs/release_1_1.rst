@@ -506,3 +506,57 @@ the one that sign-off would pick at FF (FLW-1141), and by 4 ps more for port net
    [INFO FLW-0975] After the repairs, changed nets estimated from global routes, fast: setup WNS 285.2 ps, hold WNS 8.0 ps.
 
 The ECO now takes 116 hold buffers where it took 23.
+
+ECO trial on the release run's routed database
+----------------------------------------------
+
+Since synthesis through detailed route repeat exactly at 8 threads, we ran the changed ECO stage on the release
+run's routed database first, in a trial build (``make timing_eco`` at the stage inputs of a85b2b8, from a copy of
+the release run's stages up to the route, whose stamps matched), then ``make final views`` and ``signoff run -j 4``.
+The ECO added 116 hold buffers and one repeater and resized or moved 20 cells. Its apply session routed the 142 pin
+nets of 54 abutting cells again as well (402 nets in all), and its detailed route ended with no marker at the
+first attempt: no DRT-1231, no FLW-0980 or FLW-0979, and no reroute list. The repair session took 18 min, the
+apply session 45 min and the extraction 9 min. Extracted again::
+
+   [INFO FLW-0978] 5_7_timing_eco.odb, slow: setup WNS 49.3 ps, TNS 0.0 ps, hold WNS 20.8 ps.
+   [INFO FLW-0978] 5_7_timing_eco.odb, fast: setup WNS 285.8 ps, TNS 0.0 ps, hold WNS 8.1 ps.
+
+Sign-off of that final database read ``SIGNOFF FAIL blanding_atr (not signed off): 28 passed; failed: record``.
+The only failing item was again the record's cell area (8,607.2 um2 against 8,860.1 recorded). From its
+``report.json``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - Release 1.0
+     - Release run (ECO before the change)
+     - ECO trial
+   * - Setup, func, SS / TT / FF
+     - +74.3 / +299.4 / +378.1 ps
+     - +88.7 / +323.0 / +381.9 ps
+     - +88.7 / +324.1 / +382.4 ps
+   * - Setup, shift, SS
+     - +713.4 ps
+     - +711.4 ps
+     - +711.4 ps
+   * - Hold, func, SS / TT / FF
+     - +18.9 / +15.7 / +7.0 ps
+     - +26.0 / +10.6 / +0.7 ps
+     - +32.7 / +16.9 / +8.1 ps
+   * - Hold, shift, FF
+     - +7.0 ps
+     - +0.7 ps
+     - +8.1 ps
+   * - Worst tap input, hold at FF
+     - 
+     - +0.7 ps (``tapb_end``)
+     - +8.5 ps (``tapb_start``)
+
+The worst hold at FF is now a register path (``u_lane_a/u_dword_rotator/stage3_data[197]``, scan input). On the
+same database ``scripts/hold_buffers.tcl`` counted 2,149 hold buffers (scan shift 44, pattern SRAM 6, state 0,
+FIFO 1,169, tap ports 811, other 119) among 60,149 standard cells, and ``make check_idle_power`` read 37.118 mW of
+standard-cell power at full load and 2.097 mW idle (5.6%), estimates on the macros' typical-only views.
+
+``make eco_repeat_fault`` in the trial build moved one new cell of the trial's ECO result by one site, and
+``scripts/eco_compare.sh`` rejected it, naming the edit and the DEF line that differ.

@@ -77,22 +77,21 @@ Open and known weaknesses:
 - Release 1.1 is under way on main (run record Release 1.1). The tree stage now stitches the scan chains again by
   clock leaf, feeds each macro clock buffer from the level of its subtree that meets the macro's own hold checks,
   clocks later the leaves of the flops that still write a macro too early, and feeds each rx domain's FIFO register-
-  file write clocks from their gate's output with the gate moved beside them. On the global route of the release run
-  (`make signoff` from a fresh clone of 6c781e9, continued at 3cdd7f2 in the same build after global route stopped
-  on congestion) this took the hold buffers from 5,775 to 2,033, the cells from 63,618 to 60,032, and the high-half
-  compare bands from 54.8% and 58.4% to 46.0% and 46.7% cell density, with +45.0 ps of setup at SS and +8.2 ps of
-  hold at FF on the estimate. Its detailed route left 268 markers after pass 3 (1.0: 1,749) and 3 after pass 10, so
-  the target of none after pass 10 is missed; one M2 spacing at a pattern SRAM's pin edge stayed from pass 13 to
-  pass 52, and the route ended with no marker after 2 h 08 min (1.0: 2 h 20 min to 2 h 55 min). The timing ECO
-  routed at its first attempt (no DRT-1231, the retry did not act) and left +49.2 ps of setup at SS and +3.5 ps of
-  hold at FF on the flow's extraction. Sign-off of the final database read +88.7 ps of setup at SS (target +50 met)
-  and +0.7 ps of hold at FF, at a tap port whose budget sits at the tap registers' mean clock arrival (worst
-  register path +8.1 ps), so the +7.0 ps hold target is missed. Still open: the release run's signoff run read
-  SIGNOFF FAIL on the record alone (cell area 8,600.5 um2 against 1.0's recorded 8,860.1), its own checks, power and
-  hold-buffer count on the final database are not recorded, the run was not one clean make signoff of a single
-  commit, and 1.1 is not released; the core_clk spread on the estimate grew by 14.3 ps at SS; the FIFO write side
-  and the tap ports still hold about 1,170 and 710 hold buffers. The figures in the table above are release 1.0's,
-  built with the flow of its tag.
+  file write clocks from their gate's output with the gate moved beside them. On the global route this took the
+  hold buffers from 5,775 to 2,033, the cells from 63,618 to 60,032, and the high-half compare bands from 54.8% and
+  58.4% to 46.0% and 46.7% cell density. Detailed route left 3 markers after pass 10, so the target of none after
+  pass 10 is missed (one M2 spacing at a pattern SRAM's pin edge stayed to pass 52), and ended with none after
+  2 h 08 min (1.0: 2 h 20 min to 2 h 55 min). The first release run's sign-off read +0.7 ps of hold at FF at the
+  tap input `tapb_end`: the flow's two-corner port reference sat 2.8 ps later than sign-off's, and the ECO's route
+  had rerouted that port net. The ECO now moves the tap inputs' hold budgets to sign-off's reference, less 4 ps
+  (a85b2b8). Run on the same routed database in a trial build, the changed ECO routed at its first attempt and
+  sign-off read hold +8.1 ps at FF in both modes and setup +88.7 ps at SS, with 2,149 hold buffers, 60,149 cells and
+  37.118 mW of standard-cell power at full load (1.0: 37.543 mW), and failed only on the record's cell area
+  (8,607.2 um2 against 1.0's recorded 8,860.1). Still open: the clean `make signoff` of a85b2b8 from a fresh clone
+  (running; its stages through detailed route have written the same databases as the first release run), the
+  record renewal, `signoff run --release`, and the release itself. The core_clk skew at SS is 78.7 ps in the trial,
+  1.3 ps inside the 80 ps limit (1.0: 57.3 ps). The figures in the table above are release 1.0's, built with the
+  flow of its tag.
 - Release 1.0's detailed route took 2 h 20 min to 2 h 55 min. Every marker after pass 5 lay in the two high-half
   compare channels' SRAM write-data bands, crowded by the pattern SRAMs' hold buffers (run record Detailed route,
   section Slow tail), which release 1.1 takes out.

@@ -560,3 +560,18 @@ standard-cell power at full load and 2.097 mW idle (5.6%), estimates on the macr
 
 ``make eco_repeat_fault`` in the trial build moved one new cell of the trial's ECO result by one site, and
 ``scripts/eco_compare.sh`` rejected it, naming the edit and the DEF line that differ.
+
+Clean release run of a85b2b8
+----------------------------
+
+``make signoff`` from a fresh clone of a85b2b8, with ``build/`` on an empty folder and 8 threads, started at
+06:41. Its databases through the route stage have the same SHA-256 sums as the first release run's
+(``3_place.odb``, ``4_cts.odb``, ``5_1_grt.odb``, ``5_4_route_base.odb``), and its detailed route repeated the
+marker counts pass for pass (33,489, 7,295, 5,727 and 268 after passes 0 to 3, 3 after pass 10, none at the end).
+Global route ended at 07:45 and the route stage at 10:04 (2 h 19 min with the trial's sign-off and checks running
+beside it on 4 cores). The timing ECO ran from 10:04 to 11:43.
+
+Its ECO and the trial's, two runs of the same ECO stage from the same routed database, ended alike
+(``eco_repeat_a85b2b8.txt``, from ``scripts/eco_compare.sh``): the same edits file, the same DEF of the result
+(1,946,194 lines, one sum), and the same SHA-256 sum of ``5_7_timing_eco.odb``. Both routed at the first
+attempt: no DRT-1231, no FLW-0980 or FLW-0979, no reroute list.

@@ -216,7 +216,7 @@ e959d7c), whose verdict was FAIL on the transition limit and the record, and who
        at FF on the placement estimate.
      - The tree stage's log (FLW-1116, FLW-1112), ``make route_judgment`` and ``make clock_regions`` on the
        extracted routed design
-     - open: no routed result of the change yet
+     - met on the release run of a85b2b8: core_clk skew 78.7, 72.7 and 71.1 ps at SS, TT and FF with the macro pins (``make clock_regions``), within 80 ps by 1.3 ps at SS
    * - K2
      - Setup into a macro whose clock moves earlier is not checked.
      - An earlier capture clock costs each macro input about 1.4 times the FF shift at SS, on paths such as the
@@ -224,7 +224,7 @@ e959d7c), whose verdict was FAIL on the transition limit and the record, and who
      - serious
      - A level is taken only if the macro's inputs keep 40 ps of setup on the estimate.
      - The tree stage's log and sign-off setup at SS in both modes
-     - open: no routed result of the change yet
+     - met on the release run of a85b2b8: setup +88.7 ps at SS in mode func and +711.4 ps in mode shift at sign-off
    * - K3
      - Taps on high clock nets slow the other sinks.
      - Tapping macros at a lane gate adds long stubs to an ICGx2 whose only load was the lane driver, and every flop
@@ -233,7 +233,7 @@ e959d7c), whose verdict was FAIL on the transition limit and the record, and who
      - The climb stops below the lane drivers and gates (column nets at most), and the arrival of each level is
        measured with the stubs in place.
      - Region latencies in ``make route_judgment`` against release 1.0's
-     - open: no routed result of the change yet
+     - met on the release run of a85b2b8: latest core_clk sink 293.4 ps at SS (limit 350 ps; 1.0: 291.9 ps), lane B's spread 78.7 ps against lane A's 59.6 ps
    * - K4
      - A restitched chain can end on a synchronizer's first stage, and CI does not see the restitch.
      - The walk is cut at fixed lengths, so the ring_clk chain's end falls on whatever flop the walk reaches last.
@@ -241,7 +241,7 @@ e959d7c), whose verdict was FAIL on the transition limit and the record, and who
      - The restitch moves a ``sync_first`` flop off a chain's end, as the first stitch does. CI stops at global
        placement, before the restitch.
      - ``make check_scan_chains`` and ``make check_scan_shift`` on the final database, sign-off's crossings check
-     - open: no routed result of the change yet
+     - met on the release run of a85b2b8: ``make check_scan_chains`` and ``make check_scan_shift`` pass on the final database (25 chains, longest 439), sign-off's crossings check passes
    * - K5
      - The crossing rule between leaves leaves out hold time and uncertainty.
      - At FF a QN to SI link with 25 ps clock to output, 12 ps hold and 8 ps uncertainty fails at 20 ps of leaf
@@ -250,14 +250,14 @@ e959d7c), whose verdict was FAIL on the transition limit and the record, and who
      - The flow's constraints leave ``scan_en`` free, so every shift path gets hold repair, and the specification
        says so.
      - Sign-off hold at FF in mode shift
-     - open: no routed result of the change yet
+     - met on the release run of a85b2b8: hold +8.1 ps at FF in mode shift at sign-off
    * - K6
      - The walk ignores the scan ports' places.
      - A chain whose ports are on the west edge can start in lane B, about 400 um away.
      - minor
      - Left as it is; the first scan net is repaired for length and slew, and the specification says so.
      - Sign-off slew and capacitance
-     - open
+     - open; sign-off's slew and capacitance checks pass on the release run of a85b2b8
    * - K7
      - Hold from the FIFO read data rests on a typical-only view.
      - A read clock moved earlier by D leaves about 196 - D ps of hold on ``rdata_out`` into the stage-0 register,
@@ -265,7 +265,7 @@ e959d7c), whose verdict was FAIL on the transition limit and the record, and who
      - minor
      - The climb is limited to the column nets (about 25 ps at FF), and the figure is an estimate.
      - Sign-off hold at FF
-     - open
+     - open; sign-off hold at FF +8.1 ps on the release run of a85b2b8, an estimate on the typical-only view
    * - K8
      - The rule that keeps the FIFO write gate's move compares worst slacks, not repair work.
      - Lane B's write inputs gain 46.6 ps of worst hold and its write-side registers lose 27.0 ps, but the counts
@@ -275,7 +275,7 @@ e959d7c), whose verdict was FAIL on the transition limit and the record, and who
      - The move is kept only where the delay that hold repair would add at FF, summed over the write inputs and
        the registers' inputs, falls (FLW-1130 gives both sums).
      - The tree stage's log (FLW-1130, RSZ-0032) and ``make route_judgment``
-     - open: no routed result of the change yet
+     - met on the release run of a85b2b8: both moves kept (FLW-1130), 1,169 FIFO hold buffers in the final database against 2,004 in 1.0
    * - K9
      - The move is judged on a database that already has hold buffers.
      - Applied after hold repair, the write inputs would keep 21 to 25 ps of buffers that no longer serve.
@@ -283,7 +283,7 @@ e959d7c), whose verdict was FAIL on the transition limit and the record, and who
      - The move runs before the tree stage's hold repair, on the bare tree, and the specification gives the order
        of the tree stage's steps.
      - The tree stage's log (FLW-1130 before RSZ-0046)
-     - open: no routed result of the change yet
+     - met on the release run of a85b2b8: FLW-1130 comes before RSZ-0046 in the tree stage's log
    * - K10
      - The plan still said that the rx branches are balanced.
      - After the move the write-side registers come 16 to 27 ps later than the balance put them.
@@ -300,4 +300,4 @@ e959d7c), whose verdict was FAIL on the transition limit and the record, and who
      - Both lanes' decisions and sums are logged in every run (FLW-1130), and the stage's detailed placement
        legalizes the gate; the clock buffers stand in a row above the register files, so their centre does too.
      - The tree stage's log and ``check_placement``
-     - open: no routed result of the change yet
+     - met on the release run of a85b2b8: both lanes' decisions logged (FLW-1130) and ``check_placement`` clean in the tree stage

@@ -575,3 +575,51 @@ Its ECO and the trial's, two runs of the same ECO stage from the same routed dat
 (``eco_repeat_a85b2b8.txt``, from ``scripts/eco_compare.sh``): the same edits file, the same DEF of the result
 (1,946,194 lines, one sum), and the same SHA-256 sum of ``5_7_timing_eco.odb``. Both routed at the first
 attempt: no DRT-1231, no FLW-0980 or FLW-0979, no reroute list.
+
+Its final database, GDS and views were written from 11:43 on. ``6_final.odb``, ``6_final.def`` and ``6_final.v``
+have the same SHA-256 sums as the trial build's, ``6_final.spef`` differs in its date line only, and
+``6_final.gds`` in its date records only (the same sum over every other record). The run's own ``signoff run``
+(at a85b2b8, before the record was renewed) read ``SIGNOFF FAIL blanding_atr (not signed off): 28 passed; failed:
+record``, on the cell area alone (8,607.2 um2 against 8,860.1 recorded), with setup +88.68 ps and hold +8.05 ps as
+its worst figures, the trial's. Its own checks were still running when this was written.
+
+Release 1.1
+-----------
+
+The record was renewed from the same database (``signoff run --only placement --record``, cell area 8,607.2 um2,
+d2db2e3), and ``signoff run --release -j 4`` at d2db2e3 on the trial build's final database read
+``SIGNOFF PASS blanding_atr: 29 passed`` with the record check passing (``release_signoff_d2db2e3_excerpts.txt``).
+The own checks, their bad inputs, the timing views against flat timing, the hand-off with its read-backs and their
+bad inputs, and the clock regions at SS, TT and FF ran on that database in the trial build and all passed
+(``release_checks_a85b2b8_excerpts.txt``, ``clock_regions_a85b2b8.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target of 1.1
+     - Release 1.0
+     - Release 1.1
+   * - Hold buffers in the final database, at most half of 1.0's
+     - 5,827
+     - 2,149 (met)
+   * - Cells in the final database, at most 61,000
+     - 63,671
+     - 60,149 (met)
+   * - Standard-cell power at full load, below 1.0's
+     - 37.543 mW
+     - 37.118 mW (met, estimate)
+   * - Idle power, at most 18% of full load
+     - 5.8%
+     - 5.6% (met, estimate)
+   * - No detailed-route marker after pass 10
+     - 12 after pass 20
+     - 3 after pass 10 (missed)
+   * - Detailed-route wall time, 8 threads
+     - 2 h 20 min to 2 h 55 min
+     - 2 h 08 min and 2 h 19 min
+   * - Hold at FF, both modes, at least +7.0 ps
+     - +7.0 ps
+     - +8.1 ps (met)
+   * - Setup at SS, at least +50 ps
+     - +74.3 ps
+     - +88.7 ps (met)

@@ -218,3 +218,23 @@ functional mode, in ps. Hold, overflow and DRC stay empty until a run reaches th
      - 3 markers after pass 10, 0 after pass 53
      - 60,032
      - 8,598.4
+   * - Trial build: the changed ECO (tap inputs' hold budgets, a85b2b8) on the release run's routed database; sign-off, release
+     - Release 1.1, sections ECO trial and Release 1.1
+     - timing ECO, final report and GDS, views; sign-off; own checks, hand-off, clock regions; signoff run --release at d2db2e3
+     - +88.7 (sign-off)
+     - 0
+     - +8.1 (FF, sign-off)
+     - 0
+     - 0 router markers
+     - 60,149
+     - 8,607.2
+   * - Clean release run: make signoff from a fresh clone of a85b2b8
+     - Release 1.1, section Clean release run of a85b2b8
+     - through sign-off (same databases as the first release run through the route stage and as the trial from the ECO on); own checks running
+     - +88.7 (sign-off)
+     - 0
+     - +8.1 (FF, sign-off)
+     - 0
+     - 3 markers after pass 10, 0 after pass 53
+     - 60,149
+     - 8,607.2

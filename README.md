@@ -15,95 +15,101 @@ lane's north corner, and lane B mirroring lane A. The colours give the placement
 
 ## Targets and results
 
-Release 1.0 (`59abc35`) is signed off. Its design was built by one `make signoff` from a fresh clone of `851a0f6`,
-with `build/` on an empty folder, and no flow stage input has changed since. On that final database `signoff run`
-at `59abc35`, with the record renewed from the same database, read SIGNOFF PASS with the record check passing.
-Every own check passed and rejected its bad input, the timing views matched the flat timing within their bounds,
-and the hand-off views were written and read back. The run record is the section Release 1.0 of Clean sign-off runs, and
-the figures below come from its committed excerpts (`runs/release_signoff_59abc35_excerpts.txt`,
-`runs/release_checks_851a0f6_excerpts.txt`, `runs/clock_regions_851a0f6.txt`). Every figure on a path through a
-macro rests on the macros' typical-only timing view and is an estimate, and so are power and IR drop.
+Release 1.1 (`d2db2e3`) is signed off. Its design was built by one `make signoff` from a fresh clone of `a85b2b8`,
+with `build/` on an empty folder and 8 threads, and no flow stage input has changed since. That run's own
+`signoff run` failed only on the record's cell area, which had not been renewed since 1.0. Its final database has
+the same SHA-256 sum as that of a trial build that ran the same ECO stage on the same routed database (the GDS
+differs only in its date records), and on that database the record was renewed (`signoff run --only placement
+--record`) and `signoff run --release` read SIGNOFF PASS. Every own check passed and rejected its bad input, the
+timing views matched the flat timing within their bounds, and the hand-off views were written and read back, on the
+same database. The run record is Release 1.1, and the figures below come from its committed excerpts
+(`runs/release_signoff_d2db2e3_excerpts.txt`, `runs/release_checks_a85b2b8_excerpts.txt`,
+`runs/clock_regions_a85b2b8.txt`). Every figure on a path through a macro rests on the macros' typical-only timing
+view and is an estimate, and so are power and IR drop.
 
 | Target | Limit | Measured | Corners, run |
 |---|---|---|---|
 | Throughput | at least 32.0 GB/s | 32.0 GB/s | bench `workload` in sign-off |
 | Trigger latency after the FIFO | at most 12 core cycles | 8 | bench, all runs, in sign-off |
-| Cells | about 50,000 | 56,373 after synthesis, 63,671 placed in the final database | sign-off |
+| Cells | about 50,000 | 56,373 after synthesis, 60,149 placed in the final database | sign-off |
 | Die | fixed at RTL freeze, at most 43,600 um2 | 411.572 x 105.893 um, 43,583 um2 | sign-off |
-| Utilization | 53% at the floorplan | 57.4% in the final database | sign-off |
-| Setup, 1.0 GHz | slack at least 0 | +74.3 ps at SS, +299.4 ps at TT, +378.1 ps at FF (func); shift +713.4 ps at SS | sign-off, each corner and mode |
-| Hold | slack at least 0 | +7.0 ps at FF, +15.7 ps at TT, +18.9 ps at SS (func); shift +7.0, +13.3, +17.3 ps | sign-off, each corner and mode |
-| Max transition | 0.32 ns | 0.288 ns at SS, 0.262 ns at TT, 0.275 ns at FF | sign-off, each corner |
-| Clock-pin transition | 60 ps | 49.4 ps | sign-off, at TT only |
-| Clock skew | | 50.2 ps | sign-off |
-| Static IR drop | at most 3% per rail | 2.4% (estimate) | sign-off |
+| Utilization | 53% at the floorplan | 56.8% in the final database | sign-off |
+| Setup, 1.0 GHz | slack at least 0 | +88.7 ps at SS, +324.1 ps at TT, +382.4 ps at FF (func); shift +711.4 ps at SS | sign-off, each corner and mode |
+| Hold | slack at least 0 | +8.1 ps at FF, +16.9 ps at TT, +32.7 ps at SS (func); shift +8.1, +16.9, +20.8 ps | sign-off, each corner and mode |
+| Max transition | 0.32 ns | 0.285 ns at SS, 0.264 ns at TT, 0.268 ns at FF | sign-off, each corner |
+| Clock-pin transition | 60 ps | 39.9 ps | sign-off, at TT only |
+| Clock skew | | 61.2 ps | sign-off |
+| Static IR drop | at most 3% per rail | 2.5% (estimate) | sign-off |
 | Final netlist against the RTL | every register and output matches | met | sign-off |
 | Detailed route | no marker | 0 markers after the route stage and after the ECO | sign-off |
-| core_clk latency at every corner | at most 350 ps to every sink | latest sink 291.9, 234.1, 207.1 ps at SS, TT, FF | `make clock_regions`, extracted per corner |
-| core_clk skew at every corner | at most 80 ps | 57.3, 50.4, 55.8 ps at SS, TT, FF | `make clock_regions`, extracted per corner |
-| SLVT share | at most 35% | 23.9% of 63,671 cells | `make check_vt_share` |
+| core_clk latency at every corner | at most 350 ps to every sink | latest sink 293.4, 243.3, 218.7 ps at SS, TT, FF | `make clock_regions`, extracted per corner |
+| core_clk skew at every corner | at most 80 ps | 78.7, 72.7, 71.1 ps at SS, TT, FF | `make clock_regions`, extracted per corner |
+| SLVT share | at most 35% | 25.4% of 60,149 cells | `make check_vt_share` |
 | Scan chains | at most 500 flops each | 25 chains, longest 439, each shifts a pattern through the final netlist | `make check_scan_shift`, `make check_scan_chains` |
 | Regional gate coverage of core_clk flops | at least 85% | 98.7% (8,655 of 8,771) | `make check_gate_coverage` |
-| Idle standard-cell power | at most 18% of full load | 5.8% (2.180 of 37.543 mW), estimate | `make check_idle_power` |
-| Timing views against flat timing | within 8 ps, or a listed bound with its reason | 4,408 port checks at SS and FF: 4,364 within 8 ps, 44 within their bounds (largest 21.9 ps) | `make check_views_timing` |
+| Idle standard-cell power | at most 18% of full load | 5.6% (2.097 of 37.118 mW), estimate | `make check_idle_power` |
+| Timing views against flat timing | within 8 ps, or a listed bound with its reason | 4,408 port checks at SS and FF: 4,367 within 8 ps, 41 within their bounds (largest 20.9 ps) | `make check_views_timing` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | sign-off |
 | RTL coverage | 90% of lines and branches | 98.8% lines, 98.1% branches | sign-off |
 
+### Release 1.1 against 1.0
+
+Each figure is from the clean release run of its release (1.0: `make signoff` of `851a0f6`; 1.1: of `a85b2b8`),
+except where the run record gives another source.
+
+| Figure | 1.1 target | 1.0 | 1.1 |
+|---|---|---|---|
+| Hold buffers in the final database | at most half of 1.0's | 5,827 (5,775 at global route, 52 from the ECO) | 2,149 (2,033 at global route, 116 from the ECO) |
+| Cells in the final database | at most 61,000 | 63,671 | 60,149 |
+| Standard-cell power at full load | below 1.0's | 37.543 mW | 37.118 mW |
+| Idle standard-cell power | at most 18% of full load | 5.8% | 5.6% |
+| Detailed-route markers after pass 10 | none | 12 after pass 20, none after pass 35 | 3 after pass 10, 1 from pass 13 to 52, none after pass 53 (missed) |
+| Detailed-route wall time, 8 threads | given | 2 h 20 min to 2 h 55 min | 2 h 08 min and 2 h 19 min in the two release runs |
+| Hold at FF, func and shift | at least +7.0 ps | +7.0 ps, +7.0 ps | +8.1 ps, +8.1 ps |
+| Setup at SS | at least +50 ps | +74.3 ps | +88.7 ps |
+| core_clk skew at SS | at most 80 ps | 57.3 ps | 78.7 ps |
+| ECO's first detailed route | routes at the first attempt | retry acted in one rebuild (DRT-1231) | first attempt in both runs, identical results |
+
 ![Routed design: signal and clock wiring](runs/routed.png)
 
-The final database of release 1.0, supplies hidden; `runs/routed_clock.png` shows the clock nets alone.
+The final database of release 1.1, supplies hidden; `runs/routed_clock.png` shows the clock nets alone.
 
 ## Status
 
 Closed: the specification and interface description, the reference model, the RTL at full size (ENTRIES = 12),
 the testbench with its twelve runs, mutants and coverage (checked in CI), the constraints for both modes, the
 flow from synthesis through scan, the planned clock trunk and tree, global and detailed routing, the timing ECO,
-fill and GDS, sign-off of the release (SIGNOFF PASS with the record check), and the hand-off: GDS, LEF, Liberty
+fill and GDS, sign-off of release 1.1 (`signoff run --release`, record renewed), and the hand-off: GDS, LEF, Liberty
 models of mode func at SS, TT and FF and of mode shift at SS, netlists, SPEF, SDC of each mode and the clock
 report, each read back by an installed tool, with the integration notes' pin, clock and power tables generated
 from the release run. The outline and every pin are fixed at RTL freeze and checked in CI against the pin map.
 RTL freeze is declared (see the specification's RTL freeze section), with two changes since, recorded there with
-their reasons.
+their reasons. Release 1.1 took out the hold buffers at their causes: the tree stage stitches the scan chains again
+by clock leaf, feeds each macro clock buffer from the level of its subtree that meets the macro's own hold checks,
+clocks later the leaves of the flops that still write a macro too early, and feeds each rx domain's FIFO register-
+file write clocks from their gate's output with the gate moved beside them; the timing ECO gives the tap inputs
+sign-off's port reference less 4 ps. The table above gives its figures against 1.0's. The ECO's routed result
+repeats: the clean release run and a trial build ran it from the same routed database and wrote the same database,
+both routing at the first attempt.
 
 Open and known weaknesses:
 
-- The release's `make signoff` was one command from a fresh clone of `851a0f6`, not of the release commit. The
-  commits between change the views session, the hand-off and check targets, documents and the record, and no
-  flow stage input. The views, sign-off and hand-off were run again at the release's scripts on that database.
-  The clean run's own `signoff run` (at `851a0f6`) read SIGNOFF FAIL only because the pending row of the earlier
-  transition miss had nothing left under it, with the stale record pending, as expected.
-- Hold at FF is met by 7.0 ps, the ECO's 8 ps margin less the flow-to-sign-off gap. A top level's flat timing may
-  read a few picoseconds less.
-- Release 1.1 is under way on main (run record Release 1.1). The tree stage now stitches the scan chains again by
-  clock leaf, feeds each macro clock buffer from the level of its subtree that meets the macro's own hold checks,
-  clocks later the leaves of the flops that still write a macro too early, and feeds each rx domain's FIFO register-
-  file write clocks from their gate's output with the gate moved beside them. On the global route this took the
-  hold buffers from 5,775 to 2,033, the cells from 63,618 to 60,032, and the high-half compare bands from 54.8% and
-  58.4% to 46.0% and 46.7% cell density. Detailed route left 3 markers after pass 10, so the target of none after
-  pass 10 is missed (one M2 spacing at a pattern SRAM's pin edge stayed to pass 52), and ended with none after
-  2 h 08 min (1.0: 2 h 20 min to 2 h 55 min). The first release run's sign-off read +0.7 ps of hold at FF at the
-  tap input `tapb_end`: the flow's two-corner port reference sat 2.8 ps later than sign-off's, and the ECO's route
-  had rerouted that port net. The ECO now moves the tap inputs' hold budgets to sign-off's reference, less 4 ps
-  (a85b2b8). Run on the same routed database in a trial build, the changed ECO routed at its first attempt and
-  sign-off read hold +8.1 ps at FF in both modes and setup +88.7 ps at SS, with 2,149 hold buffers, 60,149 cells and
-  37.118 mW of standard-cell power at full load (1.0: 37.543 mW), and failed only on the record's cell area
-  (8,607.2 um2 against 1.0's recorded 8,860.1). Still open: the clean `make signoff` of a85b2b8 from a fresh clone
-  (running; its stages through detailed route have written the same databases as the first release run), the
-  record renewal, `signoff run --release`, and the release itself. The core_clk skew at SS is 78.7 ps in the trial,
-  1.3 ps inside the 80 ps limit (1.0: 57.3 ps). The figures in the table above are release 1.0's, built with the
-  flow of its tag.
-- Release 1.0's detailed route took 2 h 20 min to 2 h 55 min. Every marker after pass 5 lay in the two high-half
-  compare channels' SRAM write-data bands, crowded by the pattern SRAMs' hold buffers (run record Detailed route,
-  section Slow tail), which release 1.1 takes out.
-- The timing ECO's first detailed route stopped once on a clean rebuild of release 1.0 (DRT-1231 on an untouched
-  SE pin beside a hold buffer) and its retry took over, while the release run routed at the first attempt. The ECO
-  now routes the nets of every cell that abuts a new, resized or moved cell again as well. That it routes at the
-  first attempt in every run, and that two ECO runs from one routed database end alike, has not been shown yet:
-  `make eco_repeat` runs the ECO stage a second time from the same routed database and compares the edits and the
-  DEF of both results, but it has not run on a routed build.
-- The configuration class still leads setup at SS (+74.3 ps): the word select of one lane's pattern store drives
-  about 300 multiplexers through three buffers. A registered one-hot word select is the next change.
-- The timing views differ from flat timing by up to 21.9 ps on 44 port checks, each within a bound listed with its
+- Detailed route leaves 3 markers after pass 10, against release 1.1's target of none (two end-of-line keep-outs on
+  M4, one M2 spacing at a pattern SRAM's pin edge that stays to pass 52); the route still ends with none, after
+  2 h 08 min to 2 h 19 min (1.0: 2 h 20 min to 2 h 55 min). Listed in `signoff/pending`.
+- `signoff run --release` and the record renewal ran on the trial build's final database, whose `6_final.odb`,
+  DEF, netlist and SPEF content equal the clean release run's (the GDS differs in its date records only). The own
+  checks, clock regions and hand-off likewise ran on that database. The clean run's own `signoff run` (at
+  `a85b2b8`, before the record was renewed) read SIGNOFF FAIL on the record's cell area alone.
+- core_clk skew at SS is 78.7 ps, 1.3 ps inside the 80 ps limit (1.0: 57.3 ps): the macro clocks and the later
+  leaves of release 1.1 widen lane B's spread. Hold at FF is met by 8.1 ps; a top level's flat timing may read a
+  few picoseconds less.
+- The FIFO write side and the tap ports still hold 1,169 and 811 hold buffers: the tap registers clock 80 to 110 ps
+  after the rx port at FF while the tap inputs' hold budget is 0 at their mean arrival.
+- Setup at SS is led by the pattern stores' staging and read-data registers (+88.7 ps at
+  `u_lane_b/u_pattern_store/staging[110]`); in 1.0 the word select of one lane's pattern store, which drives about
+  300 multiplexers through three buffers, led at +74.3 ps. A registered one-hot word select is still the next change.
+- The timing views differ from flat timing by up to 20.9 ps on 41 port checks, each within a bound listed with its
   reason in `tests/views_timing/waivers.txt` (ideal clock and data edges in the characterization). No top level
   has used the views yet.
 - Three mutants survive sign-off's bench because they only change the top byte of a beat counter, which the
@@ -118,9 +124,11 @@ Open and known weaknesses:
 | Release | Commit | Sign-off | Record |
 |---|---|---|---|
 | 1.0 | `59abc35` | SIGNOFF PASS on the final database of the clean `make signoff` of `851a0f6`, record check passing | Clean sign-off runs, section Release 1.0 |
+| 1.1 | `d2db2e3` | SIGNOFF PASS on the final database of the clean `make signoff` of `a85b2b8` (same database sums as the trial build's, on which it ran), record renewed | Release 1.1 |
 
 Release 1.0 is built again with `git checkout v1.0` in a fresh clone and `make signoff`, with `build/` on an empty
-folder. Its flow differs from main's in the tree stage and the timing ECO.
+folder. Its flow differs from 1.1's in the tree stage and the timing ECO. Release 1.1 is built the same way from
+`v1.1`.
 
 ## Tools
 

@@ -2,6 +2,12 @@
 // captured beat in four register files and in sideband flops and advances a Gray write pointer, which reaches the
 // core through a two-flop synchronizer. The read side reads one slot per core cycle while the FIFO is not empty,
 // and the stage-0 register captures the read data and the slot's sideband on the next lane clock edge.
+//
+// Each side is reset by its own synchronized copy of the same reset pins, so after a reset either side can run again
+// while its synchronizer still holds the other side's pointer from before the reset. Each side therefore waits after
+// its reset until the synchronized pointer of the other side reads 0: until then the read side sees the FIFO empty
+// and the write side sees it not full. The other side's pointer is 0 for at least two cycles of its clock around
+// its own reset, and no rx clock is faster than core_clk, so the wait ends (specification, section Resets).
 module beat_fifo (
   input  logic         write_clk,
   input  logic         write_gated_clk,
@@ -30,6 +36,7 @@ module beat_fifo (
   logic [4:0]             write_gray;
   logic [4:0]             write_gray_synced;
   logic                   discarding;
+  logic                   write_waiting;
   logic                   full;
   logic                   write_beat;
   logic [DEPTH-1:0][9:0]  sideband;
@@ -37,6 +44,7 @@ module beat_fifo (
   logic [4:0]             read_pointer_next;
   logic [4:0]             read_gray;
   logic [4:0]             read_gray_synced;
+  logic                   read_waiting;
   logic [3:0]             read_slot;
   logic [255:0]           read_data;
 
@@ -47,7 +55,7 @@ module beat_fifo (
     .data_out (read_gray_synced)
   );
 
-  assign full = write_gray == {~read_gray_synced[4:3], read_gray_synced[2:0]};
+  assign full = !write_waiting & (write_gray == {~read_gray_synced[4:3], read_gray_synced[2:0]});
   assign write_beat = write_reset_n & captured_valid & !full & (captured_start | !discarding);
   assign write_pointer_next = write_pointer + 5'd1;
 
@@ -57,7 +65,11 @@ module beat_fifo (
       write_pointer <= '0;
       write_gray <= '0;
       discarding <= 1'b1;
+      write_waiting <= 1'b1;
     end else begin
+      if (read_gray_synced == '0) begin
+        write_waiting <= 1'b0;
+      end
       if (write_beat) begin
         write_pointer <= write_pointer_next;
         write_gray <= write_pointer_next ^ (write_pointer_next >> 1);
@@ -98,7 +110,7 @@ module beat_fifo (
     .data_out (write_gray_synced)
   );
 
-  assign not_empty = write_gray_synced != read_gray;
+  assign not_empty = !read_waiting & (write_gray_synced != read_gray);
   assign read_pointer_next = read_pointer + 5'd1;
 
   always_ff @(posedge read_clk) begin
@@ -106,7 +118,11 @@ module beat_fifo (
       read_pointer <= '0;
       read_gray <= '0;
       read_in_flight <= 1'b0;
+      read_waiting <= 1'b1;
     end else begin
+      if (write_gray_synced == '0) begin
+        read_waiting <= 1'b0;
+      end
       read_in_flight <= not_empty;
       if (not_empty) begin
         read_pointer <= read_pointer_next;

@@ -1,7 +1,7 @@
 # Blanding-ATR: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 100000
+cells = 50000
 
 [limits]
 ir_drop_pct = 3.0

@@ -829,6 +829,56 @@ package atr_bench_pkg;
       read_expect(REG_LANE_ARM, 32'h3);
     endtask
 
+    // A reset pulse shorter than a clock cycle on idle taps, after writes that fire have left both FIFOs. The pulse
+    // falls clear of every edge and ends before the next edge of any clock, so each domain sees two reset edges.
+    // Nothing was sent since, so no beat may leave a FIFO again and no trigger may follow.
+    task short_pulse_case(int pin, bit [63:0] probe_block[2]);
+      bit [31:0] beats_before[2];
+      int mark;
+      wait_quiet(10);
+      for (int i = 0; i < 20; i++) begin
+        send(0, single_write(0, probe_block[0], 1, 100));
+        send(1, single_write(1, probe_block[1], 1, 100));
+      end
+      wait_quiet(20);
+      read_register(REG_BEATS_A, beats_before[0]);
+      read_register(REG_BEATS_B, beats_before[1]);
+      run_sequencer(3);
+      wait_ring_free();
+      mark = trigger_mark();
+      wait_pin_time();
+      set_pin(pin, 1'b0);
+      #(0.2 * period_ns);
+      set_pin(pin, 1'b1);
+      wait_cycles(10);
+      if (pin == PIN_CORE) model.core_reset(cycle);
+      wait_cycles(60);
+      wait_ring_cycles(8);
+      expect_triggers(mark, 0, "short reset pulse on idle taps");
+      if (pin == PIN_CORE) begin
+        read_expect(REG_LANE_ARM, 32'h0);
+        read_expect(REG_BEATS_A, 32'h0);
+        read_expect(REG_BEATS_B, 32'h0);
+        write_ok(entry_register(0, 0, FIELD_ENABLE), 32'h1);
+        write_ok(entry_register(1, 0, FIELD_ENABLE), 32'h1);
+        write_ok(entry_register(0, 1, FIELD_ENABLE), 32'h1);
+        for (int step = 0; step < 4; step++) set_step(step, 32'h1, 32'h1);
+        arm(2'b11);
+      end
+      else begin
+        read_expect(REG_LANE_ARM, 32'h3);
+        read_expect(REG_BEATS_A, beats_before[0]);
+        read_expect(REG_BEATS_B, beats_before[1]);
+      end
+      run_sequencer(3);
+      mark = trigger_mark();
+      send(0, single_write(0, probe_block[0], 1, 100));
+      wait_quiet(10);
+      send(1, single_write(1, probe_block[1], 1, 100));
+      wait_quiet(10);
+      expect_triggers(mark, 2, "probes after a short reset pulse");
+    endtask
+
     task test_resets();
       bit [63:0] probe_block[2];
       bit [31:0] probe_value[2];
@@ -936,6 +986,11 @@ package atr_bench_pkg;
       expect_triggers(mark, 2, "ring reset");
       filler_on[0] = 0;
       filler_on[1] = 0;
+
+      // Pulses shorter than a clock cycle on each reset pin
+      short_pulse_case(PIN_RXA, probe_block);
+      short_pulse_case(PIN_RXB, probe_block);
+      short_pulse_case(PIN_CORE, probe_block);
     endtask
 
     // Collisions, same-cycle fires and refusals

@@ -286,6 +286,34 @@ Resets.
      - The ring node, with any partial packet and any response it was sending.
      - An access in flight in the core, which completes. Its response is dropped.
 
+The two sides of a FIFO are reset by different copies of the same pins: the write side by the rx domain's copies
+and the read side by the core's. Each copy takes effect at its own domain's edges, so after a short pulse one side
+can run again while its pointer synchronizer still holds the other side's pointer from before the reset. A read
+side that compares a stale write pointer of 20 with its own pointer of 0 reads on until its 5-bit pointer wraps,
+which replays 32 old slots, and a write side that compares its pointer of 0 with a stale read pointer of 16 sees
+the FIFO full and drops the first start beat with its TLP. Each side therefore waits after its reset until the
+synchronized pointer of the other side reads 0 (``read_waiting``, ``write_waiting`` in ``beat_fifo``). While the
+read side waits, the FIFO reads as empty, which also holds the register-file read enable and the lane gate's FIFO
+term at 0; while the write side waits, the FIFO reads as not full.
+
+The wait ends, and it delays no beat. The write pointer is 0 from the write side's first reset edge until the
+first beat written after release, which is no earlier than the sixth rx edge after the pin rises (capture at the
+fifth, write at the sixth): at least two rx cycles, ending more than five rx cycles after the rise. No rx clock is
+faster than ``core_clk``, so the last core edge in that interval is the fifth core edge after the rise or later.
+The synchronizer's second flop passes that sample to the read side two edges later, at the seventh edge or later,
+when the read side runs again (from the fifth edge, in silicon the sixth), and the wait ends there at the latest.
+The pointer of
+the first new beat is sampled after that edge, so the beat leaves the FIFO at the edges given in section Pipeline
+and latency. The read pointer is 0 from the read side's first reset edge and stays 0 while the read side waits and
+until the first new beat is read, well after the seventh core edge after the rise, which covers the rx edges at
+which the write side samples it after its own release. Neither flag is set in a running FIFO.
+
+What the wait does not cover: if the write pointer stood at 0 (a multiple of 32 beats) when the pin fell, the tap
+sent a beat in the rx cycle before the write side's copy took effect, and that copy came an edge late while the
+read side's did not, the read side could take the stale 0 for the new one, then read that beat and, after the write
+side's reset, the 31 slots behind it. This needs all three at once. It was found by reasoning on the RTL and no test
+covers it.
+
 
 Memories
 ========
@@ -797,3 +825,10 @@ Changes after the freeze:
   A lane uses its fields only while its own access runs, so the behaviour at the ports is unchanged. The copy
   adds 45 flops, and the floorplan now sets the frozen outline directly instead of deriving it from the
   utilization, so the die stays 411.572 by 105.893 um.
+- FIFO reset wait (``read_waiting`` and ``write_waiting`` in ``beat_fifo``, see section Resets). Reason: the
+  testbench's ``resets`` run, whose last cases pulse ``rxa_rst_n``, ``rxb_rst_n`` and ``core_rst_n`` low for 0.2 ns
+  after 20 firing writes per lane have left both FIFOs, failed on the frozen RTL: about 10 core cycles after each
+  rx pulse ``trig_valid`` rose on four consecutive cycles with no beat sent (the read side had taken the write
+  pointer from before the reset as new and read 32 old slots), and after the core pulse BEATS_A and BEATS_B read
+  0x20 instead of 0. With the wait the run passes, and the other eleven runs still pass. The change adds two flops
+  and two gates per FIFO; the behaviour of a running FIFO and the crossing's edge count are unchanged.

@@ -15,7 +15,9 @@ lane's north corner, and lane B mirroring lane A. The colours give the placement
 
 ## Targets and results
 
-Release 1.1 (`d2db2e3`) is signed off. Its design was built by one `make signoff` from a fresh clone of `a85b2b8`,
+Release 1.1 (`d2db2e3`) is signed off. The RTL has changed since (`acfb0a2`: each FIFO side waits after a reset
+for the other side's pointer to read 0, see Status), and no layout of the changed RTL is signed off yet, so the
+figures below are release 1.1's and not those of the RTL on this branch. Release 1.1's design was built by one `make signoff` from a fresh clone of `a85b2b8`,
 with `build/` on an empty folder and 8 threads, and no flow stage input has changed since. That run's own
 `signoff run` failed only on the record's cell area, which had not been renewed since 1.0. Its final database has
 the same SHA-256 sum as that of a trial build that ran the same ECO stage on the same routed database (the GDS
@@ -93,6 +95,18 @@ repeats: the clean release run and a trial build ran it from the same routed dat
 both routing at the first attempt.
 
 Open and known weaknesses:
+
+- The RTL on this branch is not the signed-off design. The testbench's `resets` run, whose last cases pulse each
+  reset pin low for 0.2 ns after 20 firing writes per lane have left both FIFOs, failed on release 1.1's RTL: the
+  FIFO read side took the write pointer from before the reset, still in its synchronizer, for new beats and
+  replayed 32 old slots (four triggers after each rx pulse, both beat counters at 0x20 after the core pulse).
+  `acfb0a2` makes each FIFO side wait after its reset until the other side's synchronized pointer reads 0; the run
+  now passes with the other eleven, and the specification's Resets and RTL freeze sections give the change, its
+  reason, why the wait ends and the one case it does not cover (a stale pointer that is itself 0, with a beat at
+  the tap just before the write side's copy acts and that copy an edge late). A clean `make signoff` of
+  `acfb0a2` is the layout of the change; until it passes, `signoff/pending` lists it.
+- The specification's planned cell count is 50,000 (it read 100,000 before), so sign-off's size check allows at
+  most 75,000 synthesised cells; the synthesis of `acfb0a2` has 56,448.
 
 - Detailed route leaves 3 markers after pass 10, against release 1.1's target of none (two end-of-line keep-outs on
   M4, one M2 spacing at a pattern SRAM's pin edge that stays to pass 52); the route still ends with none, after

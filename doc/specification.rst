@@ -807,7 +807,9 @@ describes. With it the outline is fixed: the die was 411.73 by 105.93 um (43,615
 starting utilization gives with it: the die is now 411.572 by 105.893 um (43,583 um²) and the core 407.484 by
 101.52 um. The die, the core and every pin's edge, layer and box, as the clean build of commit 94c25a8 placed
 them, are kept in a pin map, and the floorplan check fails a build whose outline or pins differ from it by one
-database unit. A later change to the RTL needs a reason from a report, a review finding or a failing test, and is recorded with
+database unit. Global placement places every signal pin at its box in the pin map and holds it there, so that the
+I/O placer places none: placed by their region alone, the test ports on the south edge follow the cells that they
+reach, and the netlist of the FIFO reset wait (below) moved 52 of them by up to 17 um. A later change to the RTL needs a reason from a report, a review finding or a failing test, and is recorded with
 that reason.
 
 Changes after the freeze:

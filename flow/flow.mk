@@ -7,6 +7,9 @@ FLOW_RESULTS = $(FLOW_WORK)/results/asap7/blanding_atr/base
 FLOW_STAMPS = $(FLOW_WORK)/stamps
 FLOW_CORES = 8
 
+# Frozen pin map, from which global placement places every signal pin (flow/pins.tcl); empty places them by regions
+FLOW_PIN_MAP = $(FLOW_ROOT)/constraints/pin_map.csv
+
 # The platform sets DONT_USE_CELLS itself, so only make's command line can extend it.
 # DFFHQx4 has no scan twin.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -22,12 +25,14 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(FLOW_CORES) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)' \
 	VERILOG_FILES='$(FLOW_RTL)' \
-	SDC_FILE=$(FLOW_SDC)
+	SDC_FILE=$(FLOW_SDC) \
+	PIN_MAP_FILE='$(FLOW_PIN_MAP)'
 
 # Stage inputs
 SYNTH_INPUTS = $(FLOW_RTL) $(FLOW_SDC) $(FLOW_ROOT)/constraints/scan_ports.tcl $(FLOW_ROOT)/design.json $(FLOW_ROOT)/flow/config.mk
 FLOORPLAN_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,scan_replace.tcl macro_roles.tcl macro_place.tcl pdn.tcl layer_rc.tcl)
-GLOBAL_PLACE_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,clock_domains.tcl scan_stitch.tcl pins.tcl supply_connect.tcl check_setup.tcl)
+GLOBAL_PLACE_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,clock_domains.tcl scan_stitch.tcl pins.tcl supply_connect.tcl check_setup.tcl) \
+  $(FLOW_PIN_MAP)
 PLACE_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,place_report.tcl layout_image.tcl)
 CTS_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,clock_trunk.tcl clock_repair.tcl clock_leaves.tcl clock_report.tcl stage_report.tcl \
   macro_clock.tcl scan_restitch.tcl clock_domains.tcl)
@@ -172,7 +177,8 @@ check_floorplan_outline_fault: global_place
 	  { echo "check_floorplan failed for another reason than the die and core_clk"; exit 1; }
 	@echo "check_floorplan rejects the wider die and the moved core_clk, as it must."
 
-# Frozen outline and pin map from the globally placed database, written only on request
+# Frozen outline and pin map from the globally placed database, written only on request. To move a pin on
+# purpose, run it as make pin_map FLOW_PIN_MAP= so that global placement places the pins by regions.
 PIN_MAP_BUILD ?= the build of commit $(shell git -C $(FLOW_ROOT) describe --always --dirty)
 
 .PHONY: pin_map

@@ -1,3 +1,53 @@
+# Frozen pins. Every signal pin is placed at its box in the pin map (PIN_MAP_FILE, constraints/pin_map.csv), held
+# FIRM so that the I/O placer places none, because the I/O placer alone puts the test ports on the south edge next
+# to the cells that they reach, and a changed netlist moved 52 of them by up to 17 um. With PIN_MAP_FILE empty the
+# regions below place the pins instead, as they did for the pin map at RTL freeze (make pin_map FLOW_PIN_MAP=).
+
+proc place_pins_from_map {file} {
+  set block [ord::get_db_block]
+  set input [open $file]
+  set placed 0
+  while {[gets $input line] >= 0} {
+    if {[string match "#*" $line] || [string match "kind,*" $line]} {
+      continue
+    }
+    set fields [split $line ,]
+    if {[llength $fields] != 9} {
+      utl::error FLW 1150 "Pin map line not understood: $line"
+    }
+    lassign $fields kind name direction edge layer left bottom right top
+    if {$kind ne "signal"} {
+      continue
+    }
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      utl::error FLW 1151 "Pin $name of the pin map is no port of [$block getName]."
+    }
+    if {[llength [$bterm getBPins]] != 0} {
+      utl::error FLW 1152 "Pin $name has more than one box in the pin map, or was placed before."
+    }
+    place_pin -pin_name $name -layer $layer \
+      -location [list [expr {($left + $right) / 2.0}] [expr {($bottom + $top) / 2.0}]] \
+      -pin_size [list [expr {$right - $left}] [expr {$top - $bottom}]] -placed_status
+    foreach bpin [$bterm getBPins] {
+      $bpin setPlacementStatus FIRM
+    }
+    incr placed
+  }
+  close $input
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] eq "SIGNAL" && [llength [$bterm getBPins]] == 0} {
+      utl::error FLW 1153 "Signal pin [$bterm getName] is not in the pin map $file."
+    }
+  }
+  utl::info FLW 1154 "$placed signal pins placed from the pin map [file tail $file] and held."
+}
+
+if {[info exists ::env(PIN_MAP_FILE)] && $::env(PIN_MAP_FILE) ne ""} {
+  place_pins_from_map $::env(PIN_MAP_FILE)
+  return
+}
+
 # Pin regions by interface and edge
 
 set block [ord::get_db_block]

@@ -162,7 +162,7 @@ Python 3.
 | `make place` | synthesis, floorplan, power grid, scan insertion and placement, a database after each stage under `build/flow` |
 | `make early` | constraints and taps on the globally placed database |
 | `make check_floorplan` | the floorplan and scan rules on the placed database, and its die, core and every pin box against `constraints/pin_map.csv` to the database unit |
-| `make pin_map` | writes `constraints/pin_map.csv` again from the globally placed database, only on request, when the frozen outline or a pin is changed on purpose |
+| `make pin_map FLOW_PIN_MAP=` | writes `constraints/pin_map.csv` again from the globally placed database, with the pins placed by their regions instead of from the map, only on request, when the frozen outline or a pin is changed on purpose; otherwise global placement places every signal pin from the map and holds it |
 | `make checks` | the project's own checks on the latest database: scan shift through every chain, the chain count that the documents and the RTL state and the integration notes' chain table against the stitched netlist, control outputs known after reset in a four-state simulation, both beat counters past 2^24 beats from an arm in a Verilator run of the RTL, regional gate coverage, SLVT share, clock latency and spread by region at both corners, idle against full-load standard-cell power |
 | `make checks_faults` | each own check on its bad input, which it must reject |
 | `make final` | the flow on from placement: clock trunk and tree (spacing rule on the trunk, column drivers and balanced branches in the lanes, macro clocks set by their hold checks, scan chains stitched again by clock leaf), global and detailed routing, fill, the timing ECO on extracted parasitics (sizing and hold buffers), GDS |

@@ -14,7 +14,7 @@ include scripts/integration.mk
 all: place
 
 # Continuous integration
-test: bench check_reset_x check_reset_x_fault global_place early check_floorplan check_floorplan_fault \
+test: bench check_reset_x check_reset_x_fault check_fifo_reset check_fifo_reset_fault global_place early check_floorplan check_floorplan_fault \
   check_floorplan_outline_fault
 
 # Function: lock, design description, bench, coverage and mutants on the RTL

@@ -308,6 +308,13 @@ and latency. The read pointer is 0 from the read side's first reset edge and sta
 until the first new beat is read, well after the seventh core edge after the rise, which covers the rx edges at
 which the write side samples it after its own release. Neither flag is set in a running FIFO.
 
+The testbench's ``resets`` run reaches the read side's wait: it ends with 0.2 ns pulses on each reset pin after
+writes that fired, and fails without the wait. It does not reach the write side's, because at the documented
+edges the read side's reset has cleared the write side's synchronizer before the first new beat is written.
+``make check_fifo_reset`` simulates ``beat_fifo`` alone with the read side's copy an edge late at both points, as
+silicon allows, so that the write side runs again while its synchronizer still shows a read pointer of 16; the
+start beat sent at the first possible edge must leave the FIFO, and without the write side's wait it is dropped.
+
 What the wait does not cover: if the write pointer stood at 0 (a multiple of 32 beats) when the pin fell, the tap
 sent a beat in the rx cycle before the write side's copy took effect, and that copy came an edge late while the
 read side's did not, the read side could take the stale 0 for the new one, then read that beat and, after the write

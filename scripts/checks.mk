@@ -15,16 +15,16 @@ CHECKS_RTL = $(shell python3 -c 'import json; print(*json.load(open("$(CHECKS_RO
 
 .PHONY: checks checks_faults
 .PHONY: check_scan_shift check_scan_shift_fault check_scan_chains check_scan_chains_fault
-.PHONY: check_reset_x check_reset_x_fault
+.PHONY: check_reset_x check_reset_x_fault check_fifo_reset check_fifo_reset_fault
 .PHONY: check_beat_count check_beat_count_fault
 .PHONY: check_gate_coverage check_gate_coverage_fault check_vt_share check_vt_share_fault
 .PHONY: check_idle_power check_idle_power_fault check_idle_power_fault_lanes
 .PHONY: check_clock_targets check_clock_targets_fault
 
-checks: check_scan_shift check_scan_chains check_reset_x check_beat_count check_gate_coverage check_vt_share \
+checks: check_scan_shift check_scan_chains check_reset_x check_fifo_reset check_beat_count check_gate_coverage check_vt_share \
   check_clock_targets check_idle_power
 
-checks_faults: check_scan_shift_fault check_scan_chains_fault check_reset_x_fault check_beat_count_fault \
+checks_faults: check_scan_shift_fault check_scan_chains_fault check_reset_x_fault check_fifo_reset_fault check_beat_count_fault \
   check_gate_coverage_fault check_vt_share_fault check_clock_targets_fault check_idle_power_fault check_idle_power_fault_lanes
 
 # Scan shift in the netlist of a database
@@ -90,6 +90,32 @@ check_reset_x_fault:
 	@grep -q "trig_valid x" $(CHECKS_WORK)/reset_x_fault/simulation.log || \
 	  { echo "check_reset_x failed for another reason than trig_valid."; exit 1; }
 	@echo "check_reset_x rejects the unreset trig_valid, as it must."
+
+# FIFO reset wait of beat_fifo on its own (Icarus): a short pulse with the read side's copy an edge late, after
+# which the first start beat must still pass the write side. $(1) work folder, $(2) root of the RTL
+define fifo_reset_simulation
+	@mkdir -p $(1)
+	iverilog -g2012 -s fifo_reset_tb -o $(1)/simulation.vvp $(CHECKS_ROOT)/tests/fifo_reset_tb.sv \
+	  $(2)/rtl/memories/*.sv $(2)/rtl/sync_cell.sv $(2)/rtl/regfile_64x64_2c.sv $(2)/rtl/beat_fifo.sv \
+	  > $(1)/compile.log 2>&1 || { cat $(1)/compile.log; exit 1; }
+	@timeout 120 vvp -n $(1)/simulation.vvp > $(1)/simulation.log 2>&1; echo $$? > $(1)/status; cat $(1)/simulation.log
+endef
+
+check_fifo_reset:
+	$(call fifo_reset_simulation,$(CHECKS_WORK)/fifo_reset,$(CHECKS_ROOT))
+	@[ "$$(cat $(CHECKS_WORK)/fifo_reset/status)" = 0 ] && grep -q "^PASS:" $(CHECKS_WORK)/fifo_reset/simulation.log
+
+check_fifo_reset_fault:
+	@rm -rf $(CHECKS_WORK)/fifo_reset_fault
+	@mkdir -p $(CHECKS_WORK)/fifo_reset_fault
+	cp -r $(CHECKS_ROOT)/rtl $(CHECKS_WORK)/fifo_reset_fault/
+	patch -p1 -s -d $(CHECKS_WORK)/fifo_reset_fault < $(CHECKS_ROOT)/tests/faults/fifo_write_wait.patch
+	$(call fifo_reset_simulation,$(CHECKS_WORK)/fifo_reset_fault,$(CHECKS_WORK)/fifo_reset_fault)
+	@if [ "$$(cat $(CHECKS_WORK)/fifo_reset_fault/status)" = 0 ]; then \
+	  echo "check_fifo_reset accepted the write side without its wait."; exit 1; fi
+	@grep -q "0 beats left the FIFO after the pulse" $(CHECKS_WORK)/fifo_reset_fault/simulation.log || \
+	  { echo "check_fifo_reset failed for another reason than the dropped start beat."; exit 1; }
+	@echo "check_fifo_reset rejects the write side without its wait, as it must."
 
 # Beat counters of both lanes past 2^24 beats from an arm, in a Verilator run of the RTL.
 # $(1) work folder, $(2) root of the RTL

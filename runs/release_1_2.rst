@@ -27,8 +27,14 @@ why the wait ends and delays no beat, and the one case it leaves (a stale pointe
 at the tap just before the write side's copy acts and that copy an edge late), which no test covers.
 
 With the change, ``signoff run --only lock,design,bench -j 12`` read 18 of 18 bench items passed, the ``resets``
-run included, with the same figures as before (throughput 32.0 GB/s, trigger latency at most 8 cycles). CI on
-acfb0a2's successor (the bench, coverage and mutants among its steps) passed the function steps.
+run included, with the same figures as before (throughput 32.0 GB/s, trigger latency at most 8 cycles). In CI on
+586a4a5 (the change and its documents) the bench, coverage (98.8% of lines, 98.1% of branches) and mutants (29
+of 30, 16 of 20 in control logic, the same survivors as in 1.1) passed.
+
+The bench does not reach the write side's wait: with the term removed from ``full`` it still passed all 18
+items. ``make check_fifo_reset`` (b6de3c0) simulates ``beat_fifo`` alone with the read side's copy an edge late
+at both points, as the interface allows in silicon; the first start beat after the pulse must leave the FIFO.
+It passes on the RTL and fails on the same removal (``0 beats left the FIFO after the pulse, 1 expected``).
 
 
 Frozen pins
@@ -52,7 +58,7 @@ Release run
 ===========
 
 ``make signoff`` from a fresh clone of 6f4f3da (build r15), ``build/`` on an empty folder, 8 threads, started at
-20:41. Global route ended at 21:27.
+20:41. Global route ended at 21:22.
 
 The synthesised netlist has 56,448 cells (1.1: 56,373), under sign-off's size bound of 75,000 (1.5 times the
 specification's 50,000 planned cells).
@@ -102,10 +108,68 @@ and worse again with the register files fed from the gate's output, and put both
    [INFO FLW-1132] 0 of 2 gates with register-file clocks feed them from their output.
 
 The register files' write clocks then came at 101 to 105 ps at FF instead of 73 to 75 ps, and hold repair took
-3,751 buffers in the tree stage (1.1: 1,828). In the stopped r14, whose placement differed only by the test
-ports, lane A's gate stayed unbuffered and its move was kept, while lane B's was buffered and put back. The
-balancing adds a buffer whenever a subtree is short of the target, although here the buffer overshoots by as much
-(12.2 ps) as the subtree was short (12.1 ps); the write-gate step's gain thus rests on a threshold that the
-placement decides. The flow was not changed for it in this round, because every change goes through this one
-layout and a new run from the tree stage would not have ended in this session; the run went on to detailed
-route on the judgment (no overflow, setup and hold met on the estimate, band densities as in 1.1).
+3,751 buffers in the tree stage (1.1: 1,828). The balancing (``balance`` in ``flow/clock_repair.tcl``) delays a
+gate whose subtree's mean latency at SS is at least 12 ps short of its clock's slowest subtree. Here the gaps were
+12.1 and 12.7 ps, just over that tolerance, and one buffer took each gate 12.2 and 12.3 ps past the target. In the
+stopped r14, whose placement differed only by the test ports, lane A's gap was under 12 ps, its gate stayed
+unbuffered and its move was kept, while lane B's gap (12.4 ps) took a buffer and its move was put back. The
+write-gate step's gain thus rests on a threshold that the placement decides, and the balancing, which runs first,
+does not know that the register files behind the gate want their clock early. The flow was not changed for it in
+this round, because every change goes through this one layout and a new run from the tree stage would not have
+ended in this session; the run went on to detailed route on the judgment (no overflow, setup and hold met on the
+estimate, band densities as in 1.1).
+
+Detailed route
+==============
+
+Detailed route ran from 21:22 to 22:33 (``Elapsed time: 1:11:02``, peak memory 29.4 GB, 8 threads, with CI and
+a scratch session beside it for part of the time; 1.1's release runs took 2 h 08 min and 2 h 19 min). Markers
+after each pass, from the router's log::
+
+   passes 0 to 4:   33,154  6,717  6,011  291  38
+   passes 5 to 10:  21  21  3  3  3  2
+   passes 11 to 16: 2  2  (13 and 14 print no count)  2  0
+
+Two markers were left after pass 10, against the target of none (1.1: 3), both end-of-line keep-outs on M4 in
+lane A's high-half compare channel, where the state register file's read data meets a pattern-store staging
+net (``5_route_drc.rpt-10.rpt``)::
+
+   violation type: Lef58EolKeepOut
+   	srcs: net:u_lane_a/u_match_state/gen_half\[1\].read_data\[36\] net:u_lane_a/u_pattern_store/staging\[255\]
+   	bbox = (136.2750, 35.6880) - (136.2750, 35.7120) on Layer M4
+
+They stayed to pass 15 and were gone after pass 16, where the route ended with none.
+
+
+Timing ECO
+==========
+
+The route stage's database read setup +69.5 ps at SS and hold -7.8 ps at FF on the flow's extraction. The ECO
+session's tap-input references (FLW-1141) moved the min input delays to -4.0 ps (rxa_clk, sign-off's register
+0.8 ps earlier than the flow's) and -4.6 ps (rxb_clk, 0.6 ps later). It inserted 24 hold buffers, upsized 19
+drivers for slew, and changed 55 cells and 112 nets in all; the 19 cells that abut the new ones had their 41 pin
+nets routed again (FLW-0987). The apply session (22:43 to 23:17) routed 153 nets at the first attempt: no
+DRT-1231, no FLW-0980 or FLW-0979, no marker at the end. Extracted again::
+
+   [INFO FLW-0978] 5_7_timing_eco.odb, slow: setup WNS 69.8 ps, TNS 0.0 ps, hold WNS 13.5 ps.
+   [INFO FLW-0978] 5_7_timing_eco.odb, fast: setup WNS 314.6 ps, TNS 0.0 ps, hold WNS 3.1 ps.
+
+The repair session's estimate after its edits read hold +8.0 ps at FF; the routed result lost about 5 ps of it.
+
+
+Sign-off of the release run
+===========================
+
+The run's own ``signoff run`` (at 6f4f3da, 23:33 to 23:49) read ``SIGNOFF FAIL blanding_atr (not signed off): 28
+passed; failed: record``: the cell area (8,783.8 um2 against 8,607.2 recorded, 2.05% over) and the excepted
+endpoints (1,834 against 1,818) had moved with the hold buffers and the new flops. Every other check passed, with
+setup +69.8 ps at SS (``u_bridge/lane_cfg_address[16]`` to lane B's pattern store ``access_read_data[14]``), hold
++8.0 ps at FF in mode func (``u_bridge/lane_cfg_write_data[30]`` to lane A's ``staging[222]``) and +3.3 ps at FF
+in mode shift (``scan_in[10]`` to lane B's ``u_entry_table/tag[479]`` scan input), 62,216 placed cells, power 231.0
+mW (estimate), IR drop 2.44% (estimate), clock skew 57.7 ps and clock-pin slew 44.3 ps.
+
+Its own checks then ran. All passed and rejected their bad inputs but one: the scan chain count check
+(``check_scan_chains``) found ten chains whose lengths in the integration notes' chain table differ by one flop
+from the netlist's. That table is generated from a release run's reports (``make integration_figures``), and it
+still held release 1.1's chains; the new flops of the FIFO reset wait (two per FIFO) and the restitch by clock
+leaf moved one flop between neighbouring chains. The check did what it is for.

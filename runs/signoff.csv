@@ -5,10 +5,10 @@ blanding_atr,bench_throughput_gbyte_s,32
 blanding_atr,bench_traffic_end_ns,20434.5
 blanding_atr,bench_traffic_start_ns,8386.5
 blanding_atr,bench_trigger_latency_max,8
-blanding_atr,cell_area_um2,8607.24
+blanding_atr,cell_area_um2,8783.82
 blanding_atr,core_area_um2,41367.8
 blanding_atr,die_area_um2,43582.6
-blanding_atr,excepted_endpoints,1818
+blanding_atr,excepted_endpoints,1834
 blanding_atr,exceptions,60
 blanding_atr,hold_slack_ns,0.007028
 blanding_atr,max_delays_ns,11

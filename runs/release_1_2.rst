@@ -148,8 +148,17 @@ The route stage's database read setup +69.5 ps at SS and hold -7.8 ps at FF on t
 session's tap-input references (FLW-1141) moved the min input delays to -4.0 ps (rxa_clk, sign-off's register
 0.8 ps earlier than the flow's) and -4.6 ps (rxb_clk, 0.6 ps later). It inserted 24 hold buffers, upsized 19
 drivers for slew, and changed 55 cells and 112 nets in all; the 19 cells that abut the new ones had their 41 pin
-nets routed again (FLW-0987). The apply session (22:43 to 23:17) routed 153 nets at the first attempt: no
-DRT-1231, no FLW-0980 or FLW-0979, no marker at the end. Extracted again::
+nets routed again (FLW-0987). The first apply session routed 151 nets and stopped on two scan-enable pins
+without an access point, from the make log::
+
+   [ERROR DRT-1231] Pin u_lane_a/stage4_data\[56\]$_DFF_P_/SE does not have access point
+   [ERROR DRT-1231] Pin u_lane_b/u_dword_rotator/stage3_data\[201\]$_DFF_P_/SE does not have access point
+   [ERROR FLW-0979] Detailed route of the timing ECO failed (DRT-1231); 2 nets added to .../5_7_reroute_nets.txt.
+
+The retry in ``flow/flow.mk`` acted, as it had once in release 1.0's rebuild: the second session, with the two
+nets on the reroute list, routed 153 nets and ended with no marker (the apply sessions ran from 22:43 to 23:17).
+The abutting-cell reroute of release 1.1 thus does not keep DRT-1231 away in every placement, and the retry
+stays needed. Its second log replaced the first in the build; the make log keeps both. Extracted again::
 
    [INFO FLW-0978] 5_7_timing_eco.odb, slow: setup WNS 69.8 ps, TNS 0.0 ps, hold WNS 13.5 ps.
    [INFO FLW-0978] 5_7_timing_eco.odb, fast: setup WNS 314.6 ps, TNS 0.0 ps, hold WNS 3.1 ps.
@@ -173,3 +182,57 @@ Its own checks then ran. All passed and rejected their bad inputs but one: the s
 from the netlist's. That table is generated from a release run's reports (``make integration_figures``), and it
 still held release 1.1's chains; the new flops of the FIFO reset wait (two per FIFO) and the restitch by clock
 leaf moved one flop between neighbouring chains. The check did what it is for.
+
+The integration notes' chain table was written again from this build (``scripts/scan_chains.py --table`` on its
+``scan_chains.txt``), and ``scripts/scan_chains.py`` on the same ``6_final.odb`` then read ``PASS: the documents,
+the RTL and the netlist agree on 25 scan chains``. The pin, clock and power tables of the integration notes were
+written again from this build too (``scripts/integration_figures.py``). Every other own check passed: scan shift
+through all 25 chains, control outputs known after reset, both beat counters past 2^24, gate coverage 98.7%, SLVT
+25.8%, clock targets, idle power 6.0% of full load (2.273 of 38.032 mW, estimate), the timing views against flat
+timing (4,408 port checks, 4,366 within 8 ps and 42 within their listed bounds, largest 25.0 ps), the hand-off
+with its read-backs, and the clock regions at SS, TT and FF (core_clk latest sink 291.5, 240.1, 215.6 ps; skew
+74.8, 68.1, 66.6 ps). Each bad-input case was rejected (``release_checks_6f4f3da_excerpts.txt``,
+``clock_regions_6f4f3da.txt``). ``make check_fifo_reset``, added after this run's commit, is an RTL simulation and
+passed in CI on b6de3c0.
+
+``scripts/hold_buffers.tcl`` on the final database counted 4,043 hold buffers (scan shift 39, pattern SRAM 0,
+state 0, FIFO 2,931, tap ports 940, other 133) among 62,216 standard cells.
+
+
+Release 1.2
+===========
+
+The record was renewed from the same database (``signoff run --only placement,exceptions --record``, e50ff1a),
+and ``signoff run --release -j 4`` at e50ff1a on it read ``SIGNOFF PASS blanding_atr: 29 passed`` with the record
+check passing (``release_signoff_e50ff1a_excerpts.txt``). Release 1.1's targets, read again on this release:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target of 1.1
+     - Release 1.1
+     - Release 1.2
+   * - Hold buffers in the final database, at most half of 1.0's (2,913)
+     - 2,149
+     - 4,043 (missed)
+   * - Cells in the final database, at most 61,000
+     - 60,149
+     - 62,216 (missed)
+   * - Standard-cell power at full load, below 1.0's (37.543 mW)
+     - 37.118 mW
+     - 38.032 mW (missed, estimate)
+   * - Idle power, at most 18% of full load
+     - 5.6%
+     - 6.0% (met, estimate)
+   * - No detailed-route marker after pass 10
+     - 3 after pass 10
+     - 2 after pass 10 (missed)
+   * - Hold at FF, both modes, at least +7.0 ps
+     - +8.1 ps
+     - +8.0 ps func, +3.3 ps shift (missed in shift)
+   * - Setup at SS, at least +50 ps
+     - +88.7 ps
+     - +69.8 ps (met)
+
+The misses on hold buffers, cells and power come from the FIFO write side (section Release run); the shift-mode
+hold is on a scan input port path. Sign-off's own limits and the requirements' targets are all met.

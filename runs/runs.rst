@@ -238,3 +238,23 @@ functional mode, in ps. Hold, overflow and DRC stay empty until a run reaches th
      - 3 markers after pass 10, 0 after pass 53
      - 60,149
      - 8,607.2
+   * - Layout of the FIFO reset wait: make signoff from a fresh clone of acfb0a2 (r14)
+     - Release 1.2, section Frozen pins
+     - stopped in global route: CI on the same RTL found 52 test ports off the pin map
+     -
+     -
+     -
+     -
+     -
+     - 59,425 (tree stage)
+     - 8,512.4
+   * - Release run: make signoff from a fresh clone of 6f4f3da (r15); signoff run --release at e50ff1a
+     - Release 1.2
+     - through sign-off, own checks and hand-off; record renewed; release sign-off passed
+     - +69.8 (sign-off)
+     - 0
+     - +3.3 (FF, shift; func +8.0, sign-off)
+     - 0
+     - 2 markers after pass 10, 0 after pass 16
+     - 62,216
+     - 8,783.8

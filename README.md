@@ -15,44 +15,63 @@ lane's north corner, and lane B mirroring lane A. The colours give the placement
 
 ## Targets and results
 
-Release 1.1 (`d2db2e3`) is signed off. The RTL has changed since (`acfb0a2`: each FIFO side waits after a reset
-for the other side's pointer to read 0, see Status), and no layout of the changed RTL is signed off yet, so the
-figures below are release 1.1's and not those of the RTL on this branch. Release 1.1's design was built by one `make signoff` from a fresh clone of `a85b2b8`,
-with `build/` on an empty folder and 8 threads, and no flow stage input has changed since. That run's own
-`signoff run` failed only on the record's cell area, which had not been renewed since 1.0. Its final database has
-the same SHA-256 sum as that of a trial build that ran the same ECO stage on the same routed database (the GDS
-differs only in its date records), and on that database the record was renewed (`signoff run --only placement
---record`) and `signoff run --release` read SIGNOFF PASS. Every own check passed and rejected its bad input, the
-timing views matched the flat timing within their bounds, and the hand-off views were written and read back, on the
-same database. The run record is Release 1.1, and the figures below come from its committed excerpts
-(`runs/release_signoff_d2db2e3_excerpts.txt`, `runs/release_checks_a85b2b8_excerpts.txt`,
-`runs/clock_regions_a85b2b8.txt`). Every figure on a path through a macro rests on the macros' typical-only timing
+Release 1.2 (`e50ff1a`) is signed off. It adds the FIFO reset wait to the RTL (each FIFO side waits after a reset
+until the other side's synchronized pointer reads 0, see Status) and places every signal pin from the frozen pin
+map. Its design was built by one `make signoff` from a fresh clone of `6f4f3da`, with `build/` on an empty folder
+and 8 threads, and no flow stage input has changed since. That run's own `signoff run` failed only on the record
+(cell area and excepted endpoints, which the change moved); the record was renewed on its final database
+(`signoff run --only placement,exceptions --record`, `e50ff1a`), and `signoff run --release` at `e50ff1a` on the
+same database read SIGNOFF PASS, 29 passed. Every own check passed and rejected its bad input, the timing views
+matched the flat timing within their bounds, and the hand-off views were written and read back, in the same run;
+the scan chain count check passed after the integration notes' chain table was written again from this build (it
+still held release 1.1's lengths). The run record is Release 1.2, and the figures below come from its committed
+excerpts (`runs/release_signoff_e50ff1a_excerpts.txt`, `runs/release_checks_6f4f3da_excerpts.txt`,
+`runs/clock_regions_6f4f3da.txt`). Every figure on a path through a macro rests on the macros' typical-only timing
 view and is an estimate, and so are power and IR drop.
 
 | Target | Limit | Measured | Corners, run |
 |---|---|---|---|
 | Throughput | at least 32.0 GB/s | 32.0 GB/s | bench `workload` in sign-off |
 | Trigger latency after the FIFO | at most 12 core cycles | 8 | bench, all runs, in sign-off |
-| Cells | about 50,000 | 56,373 after synthesis, 60,149 placed in the final database | sign-off |
+| Cells | about 50,000 (sign-off: at most 1.5 times, after synthesis) | 56,448 after synthesis, 62,216 placed in the final database | sign-off |
 | Die | fixed at RTL freeze, at most 43,600 um2 | 411.572 x 105.893 um, 43,583 um2 | sign-off |
-| Utilization | 53% at the floorplan | 56.8% in the final database | sign-off |
-| Setup, 1.0 GHz | slack at least 0 | +88.7 ps at SS, +324.1 ps at TT, +382.4 ps at FF (func); shift +711.4 ps at SS | sign-off, each corner and mode |
-| Hold | slack at least 0 | +8.1 ps at FF, +16.9 ps at TT, +32.7 ps at SS (func); shift +8.1, +16.9, +20.8 ps | sign-off, each corner and mode |
-| Max transition | 0.32 ns | 0.285 ns at SS, 0.264 ns at TT, 0.268 ns at FF | sign-off, each corner |
-| Clock-pin transition | 60 ps | 39.9 ps | sign-off, at TT only |
-| Clock skew | | 61.2 ps | sign-off |
-| Static IR drop | at most 3% per rail | 2.5% (estimate) | sign-off |
+| Utilization | 53% at the floorplan | 57.2% in the final database | sign-off |
+| Setup, 1.0 GHz | slack at least 0 | +69.8 ps at SS, +287.8 ps at TT, +395.6 ps at FF (func); shift +703.5 ps at SS | sign-off, each corner and mode |
+| Hold | slack at least 0 | +8.0 ps at FF, +17.2 ps at TT, +32.4 ps at SS (func); shift +3.3, +10.9, +13.5 ps | sign-off, each corner and mode |
+| Max transition | 0.32 ns | 0.288 ns at SS, 0.269 ns at TT, 0.283 ns at FF | sign-off, each corner |
+| Clock-pin transition | 60 ps | 44.3 ps | sign-off, at TT only |
+| Clock skew | | 57.7 ps | sign-off |
+| Static IR drop | at most 3% per rail | 2.44% (estimate) | sign-off |
 | Final netlist against the RTL | every register and output matches | met | sign-off |
 | Detailed route | no marker | 0 markers after the route stage and after the ECO | sign-off |
-| core_clk latency at every corner | at most 350 ps to every sink | latest sink 293.4, 243.3, 218.7 ps at SS, TT, FF | `make clock_regions`, extracted per corner |
-| core_clk skew at every corner | at most 80 ps | 78.7, 72.7, 71.1 ps at SS, TT, FF | `make clock_regions`, extracted per corner |
-| SLVT share | at most 35% | 25.4% of 60,149 cells | `make check_vt_share` |
+| core_clk latency at every corner | at most 350 ps to every sink | latest sink 291.5, 240.1, 215.6 ps at SS, TT, FF | `make clock_regions`, extracted per corner |
+| core_clk skew at every corner | at most 80 ps | 74.8, 68.1, 66.6 ps at SS, TT, FF | `make clock_regions`, extracted per corner |
+| SLVT share | at most 35% | 25.8% of 62,216 cells | `make check_vt_share` |
 | Scan chains | at most 500 flops each | 25 chains, longest 439, each shifts a pattern through the final netlist | `make check_scan_shift`, `make check_scan_chains` |
-| Regional gate coverage of core_clk flops | at least 85% | 98.7% (8,655 of 8,771) | `make check_gate_coverage` |
-| Idle standard-cell power | at most 18% of full load | 5.6% (2.097 of 37.118 mW), estimate | `make check_idle_power` |
-| Timing views against flat timing | within 8 ps, or a listed bound with its reason | 4,408 port checks at SS and FF: 4,367 within 8 ps, 41 within their bounds (largest 20.9 ps) | `make check_views_timing` |
+| Regional gate coverage of core_clk flops | at least 85% | 98.7% (8,655 of 8,773) | `make check_gate_coverage` |
+| Idle standard-cell power | at most 18% of full load | 6.0% (2.273 of 38.032 mW), estimate | `make check_idle_power` |
+| Timing views against flat timing | within 8 ps, or a listed bound with its reason | 4,408 port checks at SS and FF: 4,366 within 8 ps, 42 within their bounds (largest 25.0 ps) | `make check_views_timing` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | sign-off |
 | RTL coverage | 90% of lines and branches | 98.8% lines, 98.1% branches | sign-off |
+
+### Release 1.2 against 1.1
+
+Each figure is from the clean release run of its release (1.1: `make signoff` of `a85b2b8`; 1.2: of `6f4f3da`).
+Release 1.1's own targets are given against 1.2 as a regression check; 1.2 had no targets of its own beyond
+sign-off and the requirements'.
+
+| Figure | 1.1 target | 1.1 | 1.2 |
+|---|---|---|---|
+| Hold buffers in the final database | at most half of 1.0's (2,913) | 2,149 | 4,043 (missed: FIFO write side 2,931, tap ports 940) |
+| Cells in the final database | at most 61,000 | 60,149 | 62,216 (missed) |
+| Standard-cell power at full load | below 1.0's (37.543 mW) | 37.118 mW | 38.032 mW (missed, estimate) |
+| Idle standard-cell power | at most 18% of full load | 5.6% | 6.0% |
+| Detailed-route markers after pass 10 | none | 3 | 2 (missed), none after pass 16 |
+| Detailed-route wall time, 8 threads | given | 2 h 08 min and 2 h 19 min | 1 h 11 min |
+| Hold at FF, func and shift | at least +7.0 ps | +8.1 ps, +8.1 ps | +8.0 ps, +3.3 ps (shift missed) |
+| Setup at SS | at least +50 ps | +88.7 ps | +69.8 ps |
+| core_clk skew at SS | at most 80 ps | 78.7 ps | 74.8 ps |
+| ECO's first detailed route | routes at the first attempt | first attempt in both runs | retry acted once (DRT-1231 on two scan-enable pins) |
 
 ### Release 1.1 against 1.0
 
@@ -74,56 +93,57 @@ except where the run record gives another source.
 
 ![Routed design: signal and clock wiring](runs/routed.png)
 
-The final database of release 1.1, supplies hidden; `runs/routed_clock.png` shows the clock nets alone.
+The final database of release 1.2, supplies hidden; `runs/routed_clock.png` shows the clock nets alone.
 
 ## Status
 
 Closed: the specification and interface description, the reference model, the RTL at full size (ENTRIES = 12),
 the testbench with its twelve runs, mutants and coverage (checked in CI), the constraints for both modes, the
 flow from synthesis through scan, the planned clock trunk and tree, global and detailed routing, the timing ECO,
-fill and GDS, sign-off of release 1.1 (`signoff run --release`, record renewed), and the hand-off: GDS, LEF, Liberty
+fill and GDS, sign-off of release 1.2 (`signoff run --release`, record renewed), and the hand-off: GDS, LEF, Liberty
 models of mode func at SS, TT and FF and of mode shift at SS, netlists, SPEF, SDC of each mode and the clock
 report, each read back by an installed tool, with the integration notes' pin, clock and power tables generated
 from the release run. The outline and every pin are fixed at RTL freeze and checked in CI against the pin map.
-RTL freeze is declared (see the specification's RTL freeze section), with two changes since, recorded there with
-their reasons. Release 1.1 took out the hold buffers at their causes: the tree stage stitches the scan chains again
+RTL freeze is declared (see the specification's RTL freeze section), with three changes since, recorded there with
+their reasons; the third, in release 1.2, is the FIFO reset wait, for the bench's `resets` run, whose 0.2 ns
+pulses on idle taps made the FIFO read side replay 32 old slots on release 1.1's RTL. Since release 1.2 global
+placement places every signal pin from the pin map and holds it, because the I/O placer had moved 52 test ports
+with the changed netlist. Release 1.1 took out the hold buffers at their causes: the tree stage stitches the scan chains again
 by clock leaf, feeds each macro clock buffer from the level of its subtree that meets the macro's own hold checks,
 clocks later the leaves of the flops that still write a macro too early, and feeds each rx domain's FIFO register-
 file write clocks from their gate's output with the gate moved beside them; the timing ECO gives the tap inputs
-sign-off's port reference less 4 ps. The table above gives its figures against 1.0's. The ECO's routed result
-repeats: the clean release run and a trial build ran it from the same routed database and wrote the same database,
-both routing at the first attempt.
+sign-off's port reference less 4 ps. The ECO's routed result repeated in 1.1: the clean release run and a trial
+build ran it from the same routed database and wrote the same database.
 
 Open and known weaknesses:
 
-- The RTL on this branch is not the signed-off design. The testbench's `resets` run, whose last cases pulse each
-  reset pin low for 0.2 ns after 20 firing writes per lane have left both FIFOs, failed on release 1.1's RTL: the
-  FIFO read side took the write pointer from before the reset, still in its synchronizer, for new beats and
-  replayed 32 old slots (four triggers after each rx pulse, both beat counters at 0x20 after the core pulse).
-  `acfb0a2` makes each FIFO side wait after its reset until the other side's synchronized pointer reads 0; the run
-  now passes with the other eleven, and the specification's Resets and RTL freeze sections give the change, its
-  reason, why the wait ends and the one case it does not cover (a stale pointer that is itself 0, with a beat at
-  the tap just before the write side's copy acts and that copy an edge late). A clean `make signoff` of
-  `acfb0a2` is the layout of the change; until it passes, `signoff/pending` lists it.
+- The FIFO write side holds 2,931 hold buffers and the tap ports 940, 4,043 in all (1.1: 2,149), so release 1.1's
+  targets on hold buffers, cells and power are missed again. Cause, from the tree stage's log: the subtree
+  balancing (`balance` in `flow/clock_repair.tcl`) found each FIFO write gate 12.1 and 12.7 ps short of its rx
+  clock's target, just over its 12 ps tolerance, and put a delay buffer ahead of it; that delayed the register
+  files' write clocks by about 30 ps at FF, and the write-gate step, which runs after it, then put both of its
+  moves back (FLW-1130). In 1.1 no delay buffer stood ahead of them (their clock inputs at 24.2 and 29.1 ps at
+  SS, the trunk's earliest). Not changed in this round, since every change
+  went through the one layout; the balancing needs to leave the FIFO write gates to the write-gate step, or to
+  count only their register sinks.
+- Hold in mode shift at FF is +3.3 ps (`scan_in[10]` to a scan input of lane B's entry table), under release 1.1's
+  +7.0 ps target; mode func reads +8.0 ps. A top level's flat timing may read a few picoseconds less.
+- The ECO's detailed route stopped once on DRT-1231 (two scan-enable pins without an access point) and routed at
+  the retry; the abutting-cell reroute of release 1.1 does not prevent it in every placement, so the retry stays.
+- Detailed route leaves 2 markers after pass 10, against release 1.1's target of none (two end-of-line keep-outs
+  on M4 in lane A's high-half compare channel); the route ends with none after pass 16, in 1 h 11 min. Listed in
+  `signoff/pending`.
+- The FIFO reset wait leaves one case, found by reasoning on the RTL and covered by no test: a stale write pointer
+  that is itself 0 (a multiple of 32 beats), with a beat at the tap in the rx cycle before the write side's reset
+  copy acts and that copy an edge late, could be read as new. The bench's `resets` run covers the read side's
+  wait, `make check_fifo_reset` the write side's (specification, section Resets).
 - The specification's planned cell count is 50,000 (it read 100,000 before), so sign-off's size check allows at
-  most 75,000 synthesised cells; the synthesis of `acfb0a2` has 56,448.
-
-- Detailed route leaves 3 markers after pass 10, against release 1.1's target of none (two end-of-line keep-outs on
-  M4, one M2 spacing at a pattern SRAM's pin edge that stays to pass 52); the route still ends with none, after
-  2 h 08 min to 2 h 19 min (1.0: 2 h 20 min to 2 h 55 min). Listed in `signoff/pending`.
-- `signoff run --release` and the record renewal ran on the trial build's final database, whose `6_final.odb`,
-  DEF, netlist and SPEF content equal the clean release run's (the GDS differs in its date records only). The own
-  checks, clock regions and hand-off likewise ran on that database. The clean run's own `signoff run` (at
-  `a85b2b8`, before the record was renewed) read SIGNOFF FAIL on the record's cell area alone.
-- core_clk skew at SS is 78.7 ps, 1.3 ps inside the 80 ps limit (1.0: 57.3 ps): the macro clocks and the later
-  leaves of release 1.1 widen lane B's spread. Hold at FF is met by 8.1 ps; a top level's flat timing may read a
-  few picoseconds less.
-- The FIFO write side and the tap ports still hold 1,169 and 811 hold buffers: the tap registers clock 80 to 110 ps
-  after the rx port at FF while the tap inputs' hold budget is 0 at their mean arrival.
-- Setup at SS is led by the pattern stores' staging and read-data registers (+88.7 ps at
-  `u_lane_b/u_pattern_store/staging[110]`); in 1.0 the word select of one lane's pattern store, which drives about
+  most 75,000 synthesised cells; release 1.2 has 56,448.
+- Setup at SS is led by the pattern stores' read-data registers (+69.8 ps at
+  `u_lane_b/u_pattern_store/access_read_data[14]`, from the bridge's `lane_cfg_address[16]`); in 1.1 the staging
+  registers led at +88.7 ps, and in 1.0 the word select of one lane's pattern store, which drives about
   300 multiplexers through three buffers, led at +74.3 ps. A registered one-hot word select is still the next change.
-- The timing views differ from flat timing by up to 20.9 ps on 41 port checks, each within a bound listed with its
+- The timing views differ from flat timing by up to 25.0 ps on 42 port checks, each within a bound listed with its
   reason in `tests/views_timing/waivers.txt` (ideal clock and data edges in the characterization). No top level
   has used the views yet.
 - Three mutants survive sign-off's bench because they only change the top byte of a beat counter, which the
@@ -139,10 +159,12 @@ Open and known weaknesses:
 |---|---|---|---|
 | 1.0 | `59abc35` | SIGNOFF PASS on the final database of the clean `make signoff` of `851a0f6`, record check passing | Clean sign-off runs, section Release 1.0 |
 | 1.1 | `d2db2e3` | SIGNOFF PASS on the final database of the clean `make signoff` of `a85b2b8` (same database sums as the trial build's, on which it ran), record renewed | Release 1.1 |
+| 1.2 | `e50ff1a` | SIGNOFF PASS on the final database of the clean `make signoff` of `6f4f3da`, record renewed on that database | Release 1.2 |
 
 Release 1.0 is built again with `git checkout v1.0` in a fresh clone and `make signoff`, with `build/` on an empty
-folder. Its flow differs from 1.1's in the tree stage and the timing ECO. Release 1.1 is built the same way from
-`v1.1`.
+folder. Its flow differs from 1.1's in the tree stage and the timing ECO. Releases 1.1 and 1.2 are built the same
+way from `v1.1` and `v1.2`; 1.2 differs from 1.1 in the FIFO RTL and in the pins placed from the pin map. No ECO or
+metal-change script of an earlier release is left that the release 1.2 layout does not use.
 
 ## Tools
 

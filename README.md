@@ -111,7 +111,8 @@ placement places every signal pin from the pin map and holds it, because the I/O
 with the changed netlist. Release 1.1 took out the hold buffers at their causes: the tree stage stitches the scan chains again
 by clock leaf, feeds each macro clock buffer from the level of its subtree that meets the macro's own hold checks,
 clocks later the leaves of the flops that still write a macro too early, and feeds each rx domain's FIFO register-
-file write clocks from their gate's output with the gate moved beside them; the timing ECO gives the tap inputs
+file write clocks from their gate's output with the gate moved beside them (in release 1.2's placement the step
+put both moves back, see below); the timing ECO gives the tap inputs
 sign-off's port reference less 4 ps. The ECO's routed result repeated in 1.1: the clean release run and a trial
 build ran it from the same routed database and wrote the same database.
 

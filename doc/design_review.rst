@@ -70,7 +70,7 @@ e959d7c), whose verdict was FAIL on the transition limit and the record, and who
        enabled and the lane stays armed, and the next ring write to the lane is refused.
      - serious
      - Every gate enable, the tap-valid gates included, is forced on while its domain's synchronized reset is
-       asserted, and each clock runs at least four cycles while its reset pin is low.
+       asserted, and the synchronizer holds that copy asserted for at least two edges, however short the pulse.
      - ``review``, core reset with both lanes armed and idle and lane accesses in the first cycle after
        release, and ``resets``
      - ``review`` and ``resets`` pass

@@ -97,14 +97,14 @@ Resets
 Each reset is active low and may be asserted and released at any time. In each domain it acts on, it passes
 through a reset synchronizer of two flops with asynchronous clear followed by two plain flops, so the chip needs no
 synchronizer of its own for the block. The bound is a maximum delay without a hold check, from the pin to the
-synchronizers in ``func`` and to the reset logic in ``shift``, where the synchronizers are bypassed. Each clock
-must run at least four cycles while its reset pin is low. When a synchronized copy takes effect is given in the
+synchronizers in ``func`` and to the reset logic in ``shift``, where the synchronizers are bypassed. A low pulse
+of any length resets every domain that the pin acts on. When a synchronized copy takes effect is given in the
 interface description, section Clocks and modes, and what each reset clears in the specification, section Resets.
 
 The block needs no order between its resets, but the register ring needs a wait after them. An instance whose
 ``ring_rst_n`` is low forwards nothing, so the second instance cannot be reached while the first one's ring reset
-is asserted. A request that arrives while the ring copy of ``core_rst_n`` is asserted is answered with status 0x02
-and not performed. At power-up the chip therefore does the following:
+is asserted. A request whose last byte arrives while the ring copy of ``core_rst_n`` is asserted is answered with
+status 0x02 and not performed. At power-up the chip therefore does the following:
 
 #. Hold every reset pin of both instances low while each clock runs for at least four of its cycles.
 #. Release the reset pins in any order.

@@ -163,11 +163,11 @@ The four clocks are asynchronous to each other. In mode ``func`` both ``test_mod
 mode ``shift`` both are 1. ``test_mode`` is static for the whole test, while ``scan_en`` switches between shift
 and capture and is timed in mode ``shift``.
 
-A reset pin may fall and rise at any time with respect to any clock, and each clock must run at least four cycles
-while its reset pin is low. Each domain that a reset acts on sees a synchronized copy of it. In simulation that
-copy takes effect at the third edge of the domain's clock after the pin falls, and the domain runs normally again
-from the fifth edge after the pin rises. In silicon either point can come one edge later. A pulse shorter than a
-clock cycle is still caught. In ``test_mode`` the copies follow the pins directly.
+A reset pin may fall and rise at any time with respect to any clock, and a low pulse of any length, also one
+shorter than a clock cycle, resets every domain that the pin acts on. Each domain that a reset acts on sees a
+synchronized copy of it. In simulation that copy takes effect at the third edge of the domain's clock after the pin
+falls, and the domain runs normally again from the fifth edge after the pin rises. In silicon either point can come
+one edge later. In ``test_mode`` the copies follow the pins directly.
 
 
 Tap word
@@ -487,9 +487,10 @@ rises (see Clocks and modes).
    * - ``core_rst_n``
      - Tap beats of both lanes are dropped, and so are beats in every lane stage. A request taken at hop count 0
        is answered at once with status 0x02 and does not reach the core. Forwarding goes on.
-     - A request taken once the ring copy has released is performed, and for example arming a lane that was
-       armed before the reset succeeds, because the reset disarmed it. Each tap is taken again from its first
-       ``start`` beat after its rx copy has released.
+     - A request whose last byte arrives once the ring copy has released is performed, and one whose last byte
+       arrives earlier is answered with 0x02. For example, arming a lane that was armed before the reset
+       succeeds, because the reset disarmed it. Each tap is taken again from its first ``start`` beat after its
+       rx copy has released.
    * - ``ring_rst_n``
      - ``ring_out`` is idle, and ``ring_in`` is ignored with nothing forwarded. A partial packet and a response
        being sent are dropped. An access in flight in the core completes and its response is dropped.
@@ -539,7 +540,7 @@ Where requests meet
        performed.
    * - Arm while beats are in flight
      - Beats that entered stage 1 before the arm carry no armed flag and have no effect. The beat counter is
-       cleared, and a beat leaving the FIFO in the cycle of the arm is not counted.
+       cleared, and the first beat that it counts is the first that carries the armed flag.
    * - Pattern SRAM port, stage-4 read against a configuration access
      - They do not meet. Configuration waits until the lane is disarmed and no armed beat is in stages 1 to 6,
        and only armed beats read the SRAMs.

@@ -259,8 +259,8 @@ asynchronous reset.
      - ``ring_rst_n``, ``core_rst_n``
 
 A synchronous reset needs clock edges. Every clock-gate enable, the tap-valid gates included, is therefore forced
-on while a reset of its domain is asserted, and each clock must run at least four cycles while its reset pin is
-low. The table gives the state that each reset clears and keeps when it is asserted alone. What the ports show
+on while a reset of its domain is asserted, and the synchronizer holds its copy asserted for at least two edges
+after the pin rises, however short the pulse. The table gives the state that each reset clears and keeps when it is asserted alone. What the ports show
 during each reset, and the outcome of the first access after it, are given in the interface description, section
 Resets.
 

@@ -60,8 +60,9 @@ Release run
 ``make signoff`` from a fresh clone of 6f4f3da (build r15), ``build/`` on an empty folder, 8 threads, started at
 20:41. Global route ended at 21:22.
 
-The synthesised netlist has 56,448 cells (1.1: 56,373), under sign-off's size bound of 75,000 (1.5 times the
-specification's 50,000 planned cells).
+The synthesised netlist has 56,448 cells (1.1: 56,373). Sign-off's size check, with the locked limits' 50,000
+planned cells, counts 52,080 of them (buffers and ties aside) against at most 75,000, and passed in the release
+sign-off (``cells 52080 cells (at most 75000), buffers and ties aside; 50000 planned``).
 
 Global-route judgment (``make route_judgment``), against the release run of 1.1 at the same stage:
 

@@ -227,8 +227,8 @@ define idle_power_fault
 	@echo "check_idle_power rejects $(3), as it must."
 endef
 
-# Lane A's gate held open. One open lane stays inside the limit (14.7% on the
-# placed database), so the check passes it: a listed miss of the check
+# Lane A's gate held open: idle power rises above the limit (31.9% of full load on
+# release 1.2's final database), and the check must reject it
 check_idle_power_fault:
 	$(call idle_power_fault,idle_power_lane_a_open,u_gate_lane_a,the open lane A gate)
 

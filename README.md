@@ -33,7 +33,7 @@ view and is an estimate, and so are power and IR drop.
 |---|---|---|---|
 | Throughput | at least 32.0 GB/s | 32.0 GB/s | bench `workload` in sign-off |
 | Trigger latency after the FIFO | at most 12 core cycles | 8 | bench, all runs, in sign-off |
-| Cells | about 50,000 (sign-off: at most 1.5 times, after synthesis) | 56,448 after synthesis, 62,216 placed in the final database | sign-off |
+| Cells | about 50,000; sign-off's size check: at most 75,000 after synthesis (1.5 times 50,000) | 56,448 after synthesis, of which sign-off's size check counts 52,080 (buffers and ties aside; passed), 62,216 placed in the final database | sign-off |
 | Die | fixed at RTL freeze, at most 43,600 um2 | 411.572 x 105.893 um, 43,583 um2 | sign-off |
 | Utilization | 53% at the floorplan | 57.2% in the final database | sign-off |
 | Setup, 1.0 GHz | slack at least 0 | +69.8 ps at SS, +287.8 ps at TT, +395.6 ps at FF (func); shift +703.5 ps at SS | sign-off, each corner and mode |
@@ -138,8 +138,6 @@ Open and known weaknesses:
   that is itself 0 (a multiple of 32 beats), with a beat at the tap in the rx cycle before the write side's reset
   copy acts and that copy an edge late, could be read as new. The bench's `resets` run covers the read side's
   wait, `make check_fifo_reset` the write side's (specification, section Resets).
-- The specification's planned cell count is 50,000 (it read 100,000 before), so sign-off's size check allows at
-  most 75,000 synthesised cells; release 1.2 has 56,448.
 - Setup at SS is led by the pattern stores' read-data registers (+69.8 ps at
   `u_lane_b/u_pattern_store/access_read_data[14]`, from the bridge's `lane_cfg_address[16]`); in 1.1 the staging
   registers led at +88.7 ps, and in 1.0 the word select of one lane's pattern store, which drives about

@@ -293,11 +293,18 @@ foreach lane {clock_lane_a clock_lane_b} {
   balance core_clk $members BUFx2_ASAP7_75t_SL 8.0
 }
 
-# Then the gates and taps of each clock
+# Then the gates and taps of each clock. The FIFO write gates are left to the
+# write-gate step below, which moves their register-file clock buffers to the
+# gate's output: a delay buffer put ahead of the gate here made those write
+# clocks about 30 ps later at FF, and the step then put its move back.
 set by_clock {}
 dict for {region pins} [clock_regions] {
   set inst [$block findInst $region]
   if {$inst eq "NULL"} {
+    continue
+  }
+  if {[string match u_gate_fifo_*_write* $region]} {
+    utl::info FLW 1133 "$region is left to the write-gate step."
     continue
   }
   set input [expr {[string match ICG* [[$inst getMaster] getName]] ? [$inst findITerm CLK] : [$inst findITerm A]}]

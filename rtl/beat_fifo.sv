@@ -3,11 +3,10 @@
 // core through a two-flop synchronizer. The read side reads one slot per core cycle while the FIFO is not empty,
 // and the stage-0 register captures the read data and the slot's sideband on the next lane clock edge.
 //
-// Each side is reset by its own synchronized copy of the same reset pins, so after a reset either side can run again
-// while its synchronizer still holds the other side's pointer from before the reset. Each side therefore waits after
-// its reset until the synchronized pointer of the other side reads 0: until then the read side sees the FIFO empty
-// and the write side sees it not full. The other side's pointer is 0 for at least two cycles of its clock around
-// its own reset, and no rx clock is faster than core_clk, so the wait ends (specification, section Resets).
+// Each side is reset by its own synchronized copy of the same reset pins, and each sends a registered "in reset"
+// flag to the other through a synchronizer. After its reset a side waits until it has seen the other side's flag
+// and then seen it fall. Until then the read side sees the FIFO empty and the write side sees it not full, so
+// neither acts on a pointer from before the other side's reset (specification, section Resets).
 module beat_fifo (
   input  logic         write_clk,
   input  logic         write_gated_clk,
@@ -37,6 +36,9 @@ module beat_fifo (
   logic [4:0]             write_gray_synced;
   logic                   discarding;
   logic                   write_waiting;
+  logic                   write_resetting;
+  logic                   read_resetting_synced;
+  logic                   write_saw_read_reset;
   logic                   full;
   logic                   write_beat;
   logic [DEPTH-1:0][9:0]  sideband;
@@ -45,6 +47,9 @@ module beat_fifo (
   logic [4:0]             read_gray;
   logic [4:0]             read_gray_synced;
   logic                   read_waiting;
+  logic                   read_resetting;
+  logic                   write_resetting_synced;
+  logic                   read_saw_write_reset;
   logic [3:0]             read_slot;
   logic [255:0]           read_data;
 
@@ -55,20 +60,32 @@ module beat_fifo (
     .data_out (read_gray_synced)
   );
 
-  assign full = !write_waiting & (write_gray == {~read_gray_synced[4:3], read_gray_synced[2:0]});
+  sync_cell u_sync_read_reset (
+    .clk      (write_clk),
+    .data_in  (read_resetting),
+    .data_out (read_resetting_synced)
+  );
+
+  assign full = (!write_waiting | (write_saw_read_reset & !read_resetting_synced))
+              & (write_gray == {~read_gray_synced[4:3], read_gray_synced[2:0]});
   assign write_beat = write_reset_n & captured_valid & !full & (captured_start | !discarding);
   assign write_pointer_next = write_pointer + 5'd1;
 
   // A beat dropped on full also drops the rest of its TLP
   always_ff @(posedge write_clk) begin
+    write_resetting <= !write_reset_n;
     if (!write_reset_n) begin
       write_pointer <= '0;
       write_gray <= '0;
       discarding <= 1'b1;
       write_waiting <= 1'b1;
+      write_saw_read_reset <= read_resetting_synced | (write_resetting & write_saw_read_reset);
     end else begin
-      if (read_gray_synced == '0) begin
-        write_waiting <= 1'b0;
+      if (write_waiting) begin
+        write_saw_read_reset <= write_saw_read_reset | read_resetting_synced;
+        if (write_saw_read_reset && !read_resetting_synced) begin
+          write_waiting <= 1'b0;
+        end
       end
       if (write_beat) begin
         write_pointer <= write_pointer_next;
@@ -110,23 +127,39 @@ module beat_fifo (
     .data_out (write_gray_synced)
   );
 
-  assign not_empty = !read_waiting & (write_gray_synced != read_gray);
+  sync_cell u_sync_write_reset (
+    .clk      (read_clk),
+    .data_in  (write_resetting),
+    .data_out (write_resetting_synced)
+  );
+
+  assign not_empty = (!read_waiting | read_saw_write_reset) & !write_resetting_synced & (write_gray_synced != read_gray);
   assign read_pointer_next = read_pointer + 5'd1;
 
+  // The read pointer also holds at 0 while the write side's reset is seen, so that both pointers restart together
   always_ff @(posedge read_clk) begin
-    if (!read_reset_n) begin
+    if (!read_reset_n || write_resetting_synced) begin
       read_pointer <= '0;
       read_gray <= '0;
+    end else if (not_empty) begin
+      read_pointer <= read_pointer_next;
+      read_gray <= read_pointer_next ^ (read_pointer_next >> 1);
+    end
+  end
+
+  always_ff @(posedge read_clk) begin
+    read_resetting <= !read_reset_n;
+    if (!read_reset_n) begin
       read_in_flight <= 1'b0;
       read_waiting <= 1'b1;
+      read_saw_write_reset <= write_resetting_synced | (read_resetting & read_saw_write_reset);
     end else begin
-      if (write_gray_synced == '0) begin
-        read_waiting <= 1'b0;
-      end
       read_in_flight <= not_empty;
-      if (not_empty) begin
-        read_pointer <= read_pointer_next;
-        read_gray <= read_pointer_next ^ (read_pointer_next >> 1);
+      if (read_waiting) begin
+        read_saw_write_reset <= read_saw_write_reset | write_resetting_synced;
+        if (read_saw_write_reset && !write_resetting_synced) begin
+          read_waiting <= 1'b0;
+        end
       end
     end
   end

@@ -52,7 +52,25 @@ read_sdc $::env(TIMING_SDC_FILE)
 # +10.1 ps.
 set port_hold_margin 4.0
 source [file join [file dirname [info script]] clock_report.tcl]
-foreach {clock ports} {rxa_clk tapa_* rxb_clk tapb_*} {
+set port_groups [dict create rxa_clk [get_ports tapa_*] rxb_clk [get_ports tapb_*]]
+
+# Scan inputs likewise, each with the clock of its chain. Without the margin,
+# scan_in[10] read +3.3 ps of hold in mode shift at FF in the release run of
+# 6f4f3da, where the ECO had put a hold buffer on its net and repaired to 8 ps.
+set scan_domain {}
+foreach clock {core_clk rxa_clk rxb_clk ring_clk} {
+  foreach register [all_registers -clock $clock -cells] {
+    dict set scan_domain [get_full_name $register] $clock
+  }
+}
+foreach port [get_ports scan_in*] {
+  set clock [scan_port_clock $port [get_fanout -from $port -endpoints_only -flat] $scan_domain]
+  if {$clock ne ""} {
+    dict lappend port_groups $clock $port
+  }
+}
+
+dict for {clock ports} $port_groups {
   set chosen [array names ::clock_arrival::chosen "$clock,*"]
   if {[llength $chosen] != 1} {
     utl::error FLW 1140 "No single reference register for $clock in the constraints ([llength $chosen] found)."
@@ -70,9 +88,9 @@ foreach {clock ports} {rxa_clk tapa_* rxb_clk tapb_*} {
   set signoff_pin [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
   set shift [expr {[sink_latency $flow_pin fast min] - [sink_latency $signoff_pin fast min]}]
   set budget [expr {-max($shift, 0.0) - $port_hold_margin}]
-  set_input_delay -clock $clock -reference_pin $flow_pin -min $budget [get_ports $ports]
-  utl::info FLW 1141 [format "%s: reference %s, sign-off's at FF %s, %.1f ps later; min input delay %.1f ps." \
-    $clock [sta::get_full_name $flow_pin] [sta::get_full_name $signoff_pin] $shift $budget]
+  set_input_delay -clock $clock -reference_pin $flow_pin -min $budget $ports
+  utl::info FLW 1141 [format "%s: reference %s, sign-off's at FF %s, %.1f ps later; min input delay %.1f ps on %d ports." \
+    $clock [sta::get_full_name $flow_pin] [sta::get_full_name $signoff_pin] $shift $budget [llength $ports]]
 }
 
 proc report_slack {label} {

@@ -71,21 +71,23 @@ module beat_fifo (
   assign write_beat = write_reset_n & captured_valid & !full & (captured_start | !discarding);
   assign write_pointer_next = write_pointer + 5'd1;
 
-  // A beat dropped on full also drops the rest of its TLP
+  // A beat dropped on full also drops the rest of its TLP. The core's copy can act and release before a slower rx
+  // copy acts, so a read-side reset seen while the write side runs is kept until the next wait takes it.
   always_ff @(posedge write_clk) begin
     write_resetting <= !write_reset_n;
+    if (read_resetting_synced) begin
+      write_saw_read_reset <= 1'b1;
+    end else if (write_reset_n && write_waiting) begin
+      write_saw_read_reset <= 1'b0;
+    end
     if (!write_reset_n) begin
       write_pointer <= '0;
       write_gray <= '0;
       discarding <= 1'b1;
       write_waiting <= 1'b1;
-      write_saw_read_reset <= read_resetting_synced | (write_resetting & write_saw_read_reset);
     end else begin
-      if (write_waiting) begin
-        write_saw_read_reset <= write_saw_read_reset | read_resetting_synced;
-        if (write_saw_read_reset && !read_resetting_synced) begin
-          write_waiting <= 1'b0;
-        end
+      if (write_saw_read_reset && !read_resetting_synced) begin
+        write_waiting <= 1'b0;
       end
       if (write_beat) begin
         write_pointer <= write_pointer_next;

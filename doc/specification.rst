@@ -258,11 +258,11 @@ asynchronous reset.
    * - ``ring_clk``
      - ``ring_rst_n``, ``core_rst_n``
 
-A synchronous reset needs clock edges. Every clock-gate enable, the tap-valid gates included, is therefore forced
-on while a reset of its domain is asserted, and the synchronizer holds its copy asserted for at least two edges
-after the pin rises, however short the pulse. The table gives the state that each reset clears and keeps when it is asserted alone. What the ports show
-during each reset, and the outcome of the first access after it, are given in the interface description, section
-Resets.
+A synchronous reset needs clock edges. Every clock-gate enable, the tap-valid gates included, is therefore forced on
+while a reset of its domain is asserted, and the synchronizer holds its copy asserted for at least two edges after
+the pin rises, however short the pulse. The table gives the state that each reset clears and keeps when it is
+asserted alone. What the ports show during each reset, and the outcome of the first access after it, are given in
+the interface description, section Resets.
 
 .. list-table::
    :header-rows: 1
@@ -288,38 +288,55 @@ Resets.
 
 The two sides of a FIFO are reset by different copies of the same pins: the write side by the rx domain's copies
 and the read side by the core's. Each copy takes effect at its own domain's edges, so after a short pulse one side
-can run again while its pointer synchronizer still holds the other side's pointer from before the reset. A read
-side that compares a stale write pointer of 20 with its own pointer of 0 reads on until its 5-bit pointer wraps,
-which replays 32 old slots, and a write side that compares its pointer of 0 with a stale read pointer of 16 sees
-the FIFO full and drops the first start beat with its TLP. Each side therefore waits after its reset until the
-synchronized pointer of the other side reads 0 (``read_waiting``, ``write_waiting`` in ``beat_fifo``). While the
-read side waits, the FIFO reads as empty, which also holds the register-file read enable and the lane gate's FIFO
-term at 0; while the write side waits, the FIFO reads as not full.
+can run again while its pointer synchronizer still holds the other side's pointer from before the reset, or before
+the other side's copy has acted at all. A read side that compares a stale write pointer with its own pointer of 0
+reads on until its 5-bit pointer wraps, which replays 32 old slots, and a write side that compares its pointer of 0
+with a stale read pointer of 16 sees the FIFO full and drops the first start beat with its TLP. The pointer value
+cannot tell the two apart, because a write pointer that stood at 0 modulo 32 before the reset also reads 0.
 
-The wait ends, and it delays no beat. The write pointer is 0 from the write side's first reset edge until the
-first beat written after release, which is no earlier than the sixth rx edge after the pin rises (capture at the
-fifth, write at the sixth): at least two rx cycles, ending more than five rx cycles after the rise. No rx clock is
-faster than ``core_clk``, so the last core edge in that interval is the fifth core edge after the rise or later.
-The synchronizer's second flop passes that sample to the read side two edges later, at the seventh edge or later,
-when the read side runs again (from the fifth edge, in silicon the sixth), and the wait ends there at the latest.
-The pointer of
-the first new beat is sampled after that edge, so the beat leaves the FIFO at the edges given in section Pipeline
-and latency. The read pointer is 0 from the read side's first reset edge and stays 0 while the read side waits and
-until the first new beat is read, well after the seventh core edge after the rise, which covers the rx edges at
-which the write side samples it after its own release. Neither flag is set in a running FIFO.
+Each side therefore tells the other when it is in reset. A flop on each side (``write_resetting``,
+``read_resetting``) registers that side's own reset and crosses to the other side through a two-flop synchronizer.
+After its own reset a side waits until it has seen the other side's flag high and then low (``read_waiting`` with
+``read_saw_write_reset``, ``write_waiting`` with ``write_saw_read_reset``). While the read side waits, the FIFO
+reads as empty, which also holds the register-file read enable and the lane gate's FIFO term at 0. While the write
+side waits, the FIFO reads as not full. The read side also holds its pointer at 0 and reads nothing while it sees
+the write side's flag, so that both pointers restart together whichever copy acts first.
 
-The testbench's ``resets`` run reaches the read side's wait: it ends with 0.2 ns pulses on each reset pin after
-writes that fired, and fails without the wait. It does not reach the write side's, because at the documented
-edges the read side's reset has cleared the write side's synchronizer before the first new beat is written.
-``make check_fifo_reset`` simulates ``beat_fifo`` alone with the read side's copy an edge late at both points, as
-silicon allows, so that the write side runs again while its synchronizer still shows a read pointer of 16; the
-start beat sent at the first possible edge must leave the FIFO, and without the write side's wait it is dropped.
+For example, take a write pointer at 0, a pulse from 0.4 to 0.5 ns, core edges at n + 0.6 and rx edges at n + 0.3.
+The core copy resets the read side at 2.6 and 3.6 and lets it run from 4.6. The rx copy comes an edge late and
+resets the write side at 4.3 and 5.3, and a beat written at 3.3 moves the write pointer to 1 and back to 0. The read
+side runs from 4.6 with its synchronizer still showing the 0 from before that beat, but its wait holds. The write
+side's flag reaches it after 5.6 and falls after 7.6, by which time the write pointer that it sees is the reset one,
+so the beat is dropped and nothing leaves the FIFO.
 
-What the wait does not cover: if the write pointer stood at 0 (a multiple of 32 beats) when the pin fell, the tap
-sent a beat in the rx cycle before the write side's copy took effect, and that copy came an edge late while the
-read side's did not, the read side could take the stale 0 for the new one, then read that beat and, after the write
-side's reset, the 31 slots behind it. This needs all three at once. It was found by reasoning on the RTL and no test
-covers it.
+The wait ends. A side's flag stays high from its first reset edge until the edge at which it runs again, the fifth
+edge after the pin rises or later, so it is high for at least two cycles. The other side samples it, because the rx
+clocks have ``core_clk``'s 1.0 ns period, longer only by their downspread. The read side's seen bit takes the flag's
+level at its first reset edge, the third or fourth core edge after the pin falls, and collects it from then on. The
+write side's flag of the same pulse falls no earlier than the fifth rx edge after the pin rises, so it is still to
+come or still high at that edge, and the read side catches it and no older one. A core copy can act and release
+before a slower rx copy acts, so the write side keeps a read-side flag that it sees while it runs, and its next wait
+takes it.
+
+The wait delays no beat. The write side's flag falls at its first running edge, and the first beat after the reset
+is written one rx edge later at the earliest (the tap capture runs again from the same edge). Its pointer thus
+reaches the read side no earlier than the flag's fall, and the read side's wait ends in the cycle in which the fall
+arrives, so the beat leaves the FIFO at the edges given in section Pipeline and latency. The write side's wait
+blocks no beat, because it only holds off the full flag, and the FIFO cannot fill in the few cycles until the read
+side's fall arrives. The read pointer then stands at 0 until the first new beat is read.
+
+The testbench's ``resets`` run pulses each reset pin for 0.2 ns after writes that fired, with both copies at their
+simulated edges. ``make check_fifo_reset`` simulates ``beat_fifo`` alone with one copy at a time an edge late, as
+silicon allows. With the read side's copy late, the start beat sent at the first possible edge must pass the write
+side. With the write side's copy late, the write pointer at 0 and at 32, and a beat written at the last rx edge
+before that copy acts, no beat may leave the FIFO, and a beat sent after the reset must leave it once. With the core
+copy acting and releasing before the rx copy acts, the beats in the FIFO must be dropped. After every case both
+waits must have ended, which the check reads from the two wait flags, since a write side that kept waiting would
+only show when the FIFO fills.
+
+Two pulses closer than about eight cycles, on one pin or on two pins that act on the same FIFO, were not analysed.
+One side's synchronizers can merge them while the other side's do not, and a flag from the first pulse can then
+still be high when the second pulse's reset starts.
 
 
 Memories
@@ -815,9 +832,9 @@ starting utilization gives with it: the die is now 411.572 by 105.893 um (43,583
 101.52 um. The die, the core and every pin's edge, layer and box, as the clean build of commit 94c25a8 placed
 them, are kept in a pin map, and the floorplan check fails a build whose outline or pins differ from it by one
 database unit. Global placement places every signal pin at its box in the pin map and holds it there, so that the
-I/O placer places none: placed by their region alone, the test ports on the south edge follow the cells that they
-reach, and the netlist of the FIFO reset wait (below) moved 52 of them by up to 17 um. A later change to the RTL needs a reason from a report, a review finding or a failing test, and is recorded with
-that reason.
+I/O placer places none, since the test ports on the south edge, placed by their region alone, follow the cells
+that they reach and move with any change of the netlist. A later change to the RTL needs a reason from a report, a
+review finding or a failing test, and is recorded with that reason.
 
 Changes after the freeze:
 
@@ -834,10 +851,14 @@ Changes after the freeze:
   A lane uses its fields only while its own access runs, so the behaviour at the ports is unchanged. The copy
   adds 45 flops, and the floorplan now sets the frozen outline directly instead of deriving it from the
   utilization, so the die stays 411.572 by 105.893 um.
-- FIFO reset wait (``read_waiting`` and ``write_waiting`` in ``beat_fifo``, see section Resets). Reason: the
-  testbench's ``resets`` run, whose last cases pulse ``rxa_rst_n``, ``rxb_rst_n`` and ``core_rst_n`` low for 0.2 ns
-  after 20 firing writes per lane have left both FIFOs, failed on the frozen RTL: about 10 core cycles after each
-  rx pulse ``trig_valid`` rose on four consecutive cycles with no beat sent (the read side had taken the write
-  pointer from before the reset as new and read 32 old slots), and after the core pulse BEATS_A and BEATS_B read
-  0x20 instead of 0. With the wait the run passes, and the other eleven runs still pass. The change adds two flops
-  and two gates per FIFO; the behaviour of a running FIFO and the crossing's edge count are unchanged.
+- FIFO reset handshake (``write_resetting``, ``read_resetting`` and the waits that they end in ``beat_fifo``, see
+  section Resets). Reason: the testbench's ``resets`` run, whose last cases pulse ``rxa_rst_n``, ``rxb_rst_n`` and
+  ``core_rst_n`` low for 0.2 ns after 20 firing writes per lane have left both FIFOs, failed on the frozen RTL:
+  about 10 core cycles after each rx pulse ``trig_valid`` rose on four consecutive cycles with no beat sent, and
+  after the core pulse BEATS_A and BEATS_B read 0x20 instead of 0, because the read side took the write pointer
+  from before the reset as new and read 32 old slots. A wait that ended when the other side's pointer read 0 passed
+  that run, but ``make check_fifo_reset`` fails on it with 32 beats out of the FIFO after a pulse whose rx copy acts
+  an edge late, with the write pointer at 0 or at 32 and a beat written at the last rx edge before that copy acts:
+  the read side took the stale pointer of 0 for the reset one, read that beat and then the 31 slots behind it. The
+  handshake adds eight flops and a few gates per FIFO, and the behaviour of a running FIFO and the crossing's edge
+  count are unchanged.

@@ -91,8 +91,9 @@ check_reset_x_fault:
 	  { echo "check_reset_x failed for another reason than trig_valid."; exit 1; }
 	@echo "check_reset_x rejects the unreset trig_valid, as it must."
 
-# FIFO reset wait of beat_fifo on its own (Icarus): a short pulse with the read side's copy an edge late, after
-# which the first start beat must still pass the write side. $(1) work folder, $(2) root of the RTL
+# FIFO reset handshake of beat_fifo on its own (Icarus): short pulses with one reset copy an edge late, and the core's
+# copy released before the rx copy acts. Bad inputs: each of the three patches in tests/faults/fifo_*.patch.
+# $(1) work folder, $(2) root of the RTL
 define fifo_reset_simulation
 	@mkdir -p $(1)
 	iverilog -g2012 -s fifo_reset_tb -o $(1)/simulation.vvp $(CHECKS_ROOT)/tests/fifo_reset_tb.sv \
@@ -106,8 +107,8 @@ check_fifo_reset:
 	@[ "$$(cat $(CHECKS_WORK)/fifo_reset/status)" = 0 ] && grep -q "^PASS:" $(CHECKS_WORK)/fifo_reset/simulation.log
 
 check_fifo_reset_fault:
-	@rm -rf $(CHECKS_WORK)/fifo_reset_fault
-	@mkdir -p $(CHECKS_WORK)/fifo_reset_fault
+	@rm -rf $(CHECKS_WORK)/fifo_reset_fault $(CHECKS_WORK)/fifo_read_fault
+	@mkdir -p $(CHECKS_WORK)/fifo_reset_fault $(CHECKS_WORK)/fifo_read_fault
 	cp -r $(CHECKS_ROOT)/rtl $(CHECKS_WORK)/fifo_reset_fault/
 	patch -p1 -s -d $(CHECKS_WORK)/fifo_reset_fault < $(CHECKS_ROOT)/tests/faults/fifo_write_wait.patch
 	$(call fifo_reset_simulation,$(CHECKS_WORK)/fifo_reset_fault,$(CHECKS_WORK)/fifo_reset_fault)
@@ -116,6 +117,24 @@ check_fifo_reset_fault:
 	@grep -q "0 beats left the FIFO after the pulse" $(CHECKS_WORK)/fifo_reset_fault/simulation.log || \
 	  { echo "check_fifo_reset failed for another reason than the dropped start beat."; exit 1; }
 	@echo "check_fifo_reset rejects the write side without its wait, as it must."
+	cp -r $(CHECKS_ROOT)/rtl $(CHECKS_WORK)/fifo_read_fault/
+	patch -p1 -s -d $(CHECKS_WORK)/fifo_read_fault < $(CHECKS_ROOT)/tests/faults/fifo_read_wait.patch
+	$(call fifo_reset_simulation,$(CHECKS_WORK)/fifo_read_fault,$(CHECKS_WORK)/fifo_read_fault)
+	@if [ "$$(cat $(CHECKS_WORK)/fifo_read_fault/status)" = 0 ]; then \
+	  echo "check_fifo_reset accepted the read side that ends its wait on a write pointer of 0."; exit 1; fi
+	@grep -q "case A (write pointer 0): 32 beats left the FIFO after the short pulse" $(CHECKS_WORK)/fifo_read_fault/simulation.log || \
+	  { echo "check_fifo_reset failed for another reason than the 32 replayed slots."; exit 1; }
+	@echo "check_fifo_reset rejects the read side that ends its wait on a write pointer of 0, as it must."
+	@rm -rf $(CHECKS_WORK)/fifo_forget_fault
+	@mkdir -p $(CHECKS_WORK)/fifo_forget_fault
+	cp -r $(CHECKS_ROOT)/rtl $(CHECKS_WORK)/fifo_forget_fault/
+	patch -p1 -s -d $(CHECKS_WORK)/fifo_forget_fault < $(CHECKS_ROOT)/tests/faults/fifo_write_forget.patch
+	$(call fifo_reset_simulation,$(CHECKS_WORK)/fifo_forget_fault,$(CHECKS_WORK)/fifo_forget_fault)
+	@if [ "$$(cat $(CHECKS_WORK)/fifo_forget_fault/status)" = 0 ]; then \
+	  echo "check_fifo_reset accepted the write side that forgets a read-side reset seen while running."; exit 1; fi
+	@grep -q "case D (rx copy after the core's release): the write side's wait has not ended" $(CHECKS_WORK)/fifo_forget_fault/simulation.log || \
+	  { echo "check_fifo_reset failed for another reason than the write side's wait in case D."; exit 1; }
+	@echo "check_fifo_reset rejects the write side that forgets a read-side reset seen while running, as it must."
 
 # Beat counters of both lanes past 2^24 beats from an arm, in a Verilator run of the RTL.
 # $(1) work folder, $(2) root of the RTL

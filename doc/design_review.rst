@@ -288,8 +288,8 @@ e959d7c), whose verdict was FAIL on the transition limit and the record, and who
      - The plan still said that the rx branches are balanced.
      - After the move the write-side registers come 16 to 27 ps later than the balance put them.
      - minor
-     - The specification says that the balance comes first and that the move then leaves the write-side registers
-       later, and the tap registers where they were.
+     - The specification says that the balance leaves the FIFO write gate to the move, and that the move leaves
+       the write-side registers later than the tap registers.
      - ``make route_judgment`` (rx regions)
      - closed: text changed
    * - K11

@@ -167,9 +167,9 @@ Scan
 Scan is full, with chains of at most 450 flops, each within one clock domain. ``scan_in`` and ``scan_out`` are
 ``SCAN_CHAINS`` bits wide, and chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Scan insertion stitches 25
 chains: 20 on ``core_clk``, two each on ``rxa_clk`` and ``rxb_clk``, and one on ``ring_clk``. The lengths below
-are those of the clean build of commit 6f4f3da (release 1.2). A later netlist can divide a clock's flops
-differently among its chains, and the table is then written again from that build; release 1.2's FIFO reset wait
-added a flop to each rx domain and two to core_clk, which moved one flop in ten chains.
+are those of the clean build of commit 6f4f3da (release 1.2). Insertion divides each clock's flops evenly among its
+chains, so any change in a clock's flop count can move flops between them, and the table is written from the
+released build.
 
 .. Table written by scripts/scan_chains.py --table from the build's scan_chains.txt
 

@@ -492,47 +492,47 @@ routing and the first routed sign-off), against the limit of 3%.
 Clocking
 ========
 
-``core_clk`` enters on the north edge at x = 211.788 um, 6.0 um east of the die's centre line (205.786 um), which
-is the east end of the window that the pin placement allows it (clean run of 94c25a8). A spine buffer on the
-centre line at mid-height drives a trunk that runs east and west to the centre of each lane. The three regional
-gates (lane A, lane B, configuration) are ``clock_gate`` instances, each an ``ICGx2_ASAP7_75t_R`` in the RTL,
-placed on the trunk and swapped to the SLVT flavor of the same cell in the layout. The lane gates sit straight on
-the trunk, without a buffer at the end of each arm. Below a lane gate a driver feeds one column driver at the
-centre of each column of the lane, and each column driver feeds the branch buffers of its column, one at the
-centre of each row. Each branch drives about ten leaf buffers of up to 30 sinks, and a flop more than 20 um from
-its leaf moves to a nearer leaf of the same gate. In the clean run of 94c25a8 each lane has 5 columns and 15
-branches over 146 leaf buffers. Each SRAM and register-file clock pin has a
-buffer of its own beside the pin, on the subtree of the gate or tap that clocks it. The macros' timing views ask
-50 ps of hold on every input, and a macro clocked beside its nearest leaf arrives 30 to 50 ps after the flops that
-write it, so every input path needed one to three hold buffers. Once the subtrees are balanced, the flow therefore
-measures, at FF on the placement estimate, the worst hold slack of the inputs that each macro clock pin times
-(every input of a pattern SRAM, the write or the read side of a register file). A pin short of 15 ps has its buffer
-fed from the branch or column net above its leaf instead, or from a tap buffer of its own beside the lane driver
-(a short stub on the driver's net, so that the lane's other sinks see only its input), at the latest level that
-meets the slack, with BUFx2 delay buffers ahead of it where that level is too early. A level is taken only if the
-macro's inputs keep 40 ps of setup, and no core_clk macro pin may come more than 10 ps before the domain's
-earliest register at SS and FF, which keeps the domain's spread within the limit. The climb stops below the lane
-drivers and gates, whose nets feed a whole lane, so that a stub there cannot slow the other sinks. The pattern
-SRAMs of the high halves are written by staging flops among the earliest core_clk registers, so the skew bound
-stops them short. The leaves of those flops are then clocked later by delay buffers ahead of their leaf buffers,
-no later than the domain's latest registers, and only while every flop on the leaf keeps the same setup floor.
-The FIFO register files' write clocks are set
-otherwise, in the step before. In each rx domain one gate clocks the register files' write ports and the FIFO's
-write-side registers, and the placer puts it at the centre of all its sinks. Left there, the register files' clock
-buffers hung at the far end of the gate's first net and arrived about 20 ps after the tap registers that write
-them, so each of the 284 write inputs of a lane that have a hold check (data, address and enable; the write masks
-are tied) took one to three hold buffers. The register files' clock buffers are therefore fed from the gate's
-output itself, and the gate moves to their centre, beside the rx clock port and the register files' clock pins,
-where the stage's detailed placement legalizes it. The gate's first buffer keeps the write-side registers over a
-longer wire, so they come later than the balance left them. The flow keeps the move only where the delay that hold
-repair would have to add at FF, summed over the write inputs and the write-side registers' inputs, falls. The
-rx domains have no skew limit of their own, and the tap registers, which capture the tap ports, are not below
-this gate and keep their place in the port-skew band. A second gate with the same enable for the register files
-alone would avoid slowing the write-side registers, but would add a cell that the RTL does not have. The
-tree stage's steps run in this order: the balance of the subtrees, the write clocks, the macro clocks, the leaf
-delays, the scan restitch, and the hold repair. The trunk and the two lane driver nets are routed at
-twice the spacing and the normal width. The configuration subtree and the taps of the ungated flops are smaller
-than the lane subtrees and are padded to their delay, and the branches of a lane to each other.
+``core_clk`` enters on the north edge at x = 211.788 um, 6.0 um east of the die's centre line (205.786 um), which is
+the east end of the window that the pin placement allows it (clean run of 94c25a8). A spine buffer on the centre
+line at mid-height drives a trunk that runs east and west to the centre of each lane. The three regional gates (lane
+A, lane B, configuration) are ``clock_gate`` instances, each an ``ICGx2_ASAP7_75t_R`` in the RTL, placed on the
+trunk and swapped to the SLVT flavor of the same cell in the layout. The lane gates sit straight on the trunk,
+without a buffer at the end of each arm. Below a lane gate a driver feeds one column driver at the centre of each
+column of the lane, and each column driver feeds the branch buffers of its column, one at the centre of each row.
+Each branch drives about ten leaf buffers of up to 30 sinks, and a flop more than 20 um from its leaf moves to a
+nearer leaf of the same gate. In the clean run of 94c25a8 each lane has 5 columns and 15 branches over 146 leaf
+buffers. Each SRAM and register-file clock pin has a buffer of its own beside the pin, on the subtree of the gate or
+tap that clocks it. The macros' timing views ask 50 ps of hold on every input, and a macro clocked beside its
+nearest leaf arrives 30 to 50 ps after the flops that write it, so every input path needed one to three hold
+buffers. Once the subtrees are balanced, the flow therefore measures, at FF on the placement estimate, the worst
+hold slack of the inputs that each macro clock pin times (every input of a pattern SRAM, the write or the read side
+of a register file). A pin short of 15 ps has its buffer fed from the branch or column net above its leaf instead,
+or from a tap buffer of its own beside the lane driver (a short stub on the driver's net, so that the lane's other
+sinks see only its input), at the latest level that meets the slack, with BUFx2 delay buffers ahead of it where that
+level is too early. A level is taken only if the macro's inputs keep 40 ps of setup, and no core_clk macro pin may
+come more than 10 ps before the domain's earliest register at SS and FF, which keeps the domain's spread within the
+limit. The climb stops below the lane drivers and gates, whose nets feed a whole lane, so that a stub there cannot
+slow the other sinks. The pattern SRAMs of the high halves are written by staging flops among the earliest core_clk
+registers, so the skew bound stops them short. The leaves of those flops are then clocked later by delay buffers
+ahead of their leaf buffers, no later than the domain's latest registers, and only while every flop on the leaf
+keeps the same setup floor. The FIFO register files' write clocks are set otherwise, in the step before. In each rx
+domain one gate clocks the register files' write ports and the FIFO's write-side registers, and the placer puts it
+at the centre of all its sinks. Left there, the register files' clock buffers hung at the far end of the gate's
+first net and arrived about 20 ps after the tap registers that write them, so each of the 284 write inputs of a lane
+that have a hold check (data, address and enable; the write masks are tied) took one to three hold buffers. The
+register files' clock buffers are therefore fed from the gate's output itself, and the gate moves to their centre,
+beside the rx clock port and the register files' clock pins, where the stage's detailed placement legalizes it. The
+balance of the subtrees leaves this gate out, since a delay buffer ahead of it would make the register files' write
+clocks later and undo the move. The gate's first buffer keeps the write-side registers over a longer wire, so they
+come later than the tap registers. The flow keeps the move only where the delay that hold repair would have to add
+at FF, summed over the write inputs and the write-side registers' inputs, falls. The rx domains have no skew limit
+of their own, and the tap registers, which capture the tap ports, are not below this gate and keep their place in
+the port-skew band. A second gate with the same enable for the register files alone would avoid slowing the
+write-side registers, but would add a cell that the RTL does not have. The tree stage's steps run in this order: the
+balance of the subtrees, the write clocks, the macro clocks, the leaf delays, the scan restitch, and the hold
+repair. The trunk and the two lane driver nets are routed at twice the spacing and the normal width. The
+configuration subtree and the taps of the ungated flops are smaller than the lane subtrees and are padded to their
+delay, and the branches of a lane to each other.
 
 .. list-table::
    :header-rows: 1
@@ -605,10 +605,9 @@ and configuration gates had +260.3, +311.3 and +387.3 ps of setup slack at SS.
 dword valids, start, end) sit behind a gate enabled by the tap's valid port or a reset of that domain, and the
 FIFO write port (register-file write clock and sideband flops) sits behind a gate enabled by the captured valid or
 a reset. The captured-valid flop and the write-pointer logic are ungated. Because each tap register is on a port
-path and must lie within the port-skew band, the gated and free branches of each rx tree are balanced. The FIFO
-write gate then moves to its register files' clock buffers (see above), which leaves the write-side registers later
-than the balance put them, and the tap registers where it put them. All gates
-take ``scan_en`` as their test enable.
+path and must lie within the port-skew band, the tap gate and the free branches of each rx tree are balanced. The
+FIFO write gate is left to the step that moves it to its register files' clock buffers (see above), which leaves
+the write-side registers later than the tap registers. All gates take ``scan_en`` as their test enable.
 
 Closure margins
 ---------------

@@ -106,35 +106,23 @@ check_fifo_reset:
 	$(call fifo_reset_simulation,$(CHECKS_WORK)/fifo_reset,$(CHECKS_ROOT))
 	@[ "$$(cat $(CHECKS_WORK)/fifo_reset/status)" = 0 ] && grep -q "^PASS:" $(CHECKS_WORK)/fifo_reset/simulation.log
 
+# One bad input: $(1) work folder, $(2) patch, $(3) what the patch breaks, $(4) the failure the check must report
+define fifo_reset_fault
+	@rm -rf $(1)
+	@mkdir -p $(1)
+	cp -r $(CHECKS_ROOT)/rtl $(1)/
+	patch -p1 -s -d $(1) < $(CHECKS_ROOT)/tests/faults/$(2)
+	$(call fifo_reset_simulation,$(1),$(1))
+	@if [ "$$(cat $(1)/status)" = 0 ]; then echo "check_fifo_reset accepted $(3)."; exit 1; fi
+	@grep -q "$(4)" $(1)/simulation.log || \
+	  { echo "check_fifo_reset failed for another reason than: $(4)."; exit 1; }
+	@echo "check_fifo_reset rejects $(3), as it must."
+endef
+
 check_fifo_reset_fault:
-	@rm -rf $(CHECKS_WORK)/fifo_reset_fault $(CHECKS_WORK)/fifo_read_fault
-	@mkdir -p $(CHECKS_WORK)/fifo_reset_fault $(CHECKS_WORK)/fifo_read_fault
-	cp -r $(CHECKS_ROOT)/rtl $(CHECKS_WORK)/fifo_reset_fault/
-	patch -p1 -s -d $(CHECKS_WORK)/fifo_reset_fault < $(CHECKS_ROOT)/tests/faults/fifo_write_wait.patch
-	$(call fifo_reset_simulation,$(CHECKS_WORK)/fifo_reset_fault,$(CHECKS_WORK)/fifo_reset_fault)
-	@if [ "$$(cat $(CHECKS_WORK)/fifo_reset_fault/status)" = 0 ]; then \
-	  echo "check_fifo_reset accepted the write side without its wait."; exit 1; fi
-	@grep -q "0 beats left the FIFO after the pulse" $(CHECKS_WORK)/fifo_reset_fault/simulation.log || \
-	  { echo "check_fifo_reset failed for another reason than the dropped start beat."; exit 1; }
-	@echo "check_fifo_reset rejects the write side without its wait, as it must."
-	cp -r $(CHECKS_ROOT)/rtl $(CHECKS_WORK)/fifo_read_fault/
-	patch -p1 -s -d $(CHECKS_WORK)/fifo_read_fault < $(CHECKS_ROOT)/tests/faults/fifo_read_wait.patch
-	$(call fifo_reset_simulation,$(CHECKS_WORK)/fifo_read_fault,$(CHECKS_WORK)/fifo_read_fault)
-	@if [ "$$(cat $(CHECKS_WORK)/fifo_read_fault/status)" = 0 ]; then \
-	  echo "check_fifo_reset accepted the read side that ends its wait on a write pointer of 0."; exit 1; fi
-	@grep -q "case A (write pointer 0): 32 beats left the FIFO after the short pulse" $(CHECKS_WORK)/fifo_read_fault/simulation.log || \
-	  { echo "check_fifo_reset failed for another reason than the 32 replayed slots."; exit 1; }
-	@echo "check_fifo_reset rejects the read side that ends its wait on a write pointer of 0, as it must."
-	@rm -rf $(CHECKS_WORK)/fifo_forget_fault
-	@mkdir -p $(CHECKS_WORK)/fifo_forget_fault
-	cp -r $(CHECKS_ROOT)/rtl $(CHECKS_WORK)/fifo_forget_fault/
-	patch -p1 -s -d $(CHECKS_WORK)/fifo_forget_fault < $(CHECKS_ROOT)/tests/faults/fifo_write_forget.patch
-	$(call fifo_reset_simulation,$(CHECKS_WORK)/fifo_forget_fault,$(CHECKS_WORK)/fifo_forget_fault)
-	@if [ "$$(cat $(CHECKS_WORK)/fifo_forget_fault/status)" = 0 ]; then \
-	  echo "check_fifo_reset accepted the write side that forgets a read-side reset seen while running."; exit 1; fi
-	@grep -q "case D (rx copy after the core's release): the write side's wait has not ended" $(CHECKS_WORK)/fifo_forget_fault/simulation.log || \
-	  { echo "check_fifo_reset failed for another reason than the write side's wait in case D."; exit 1; }
-	@echo "check_fifo_reset rejects the write side that forgets a read-side reset seen while running, as it must."
+	$(call fifo_reset_fault,$(CHECKS_WORK)/fifo_reset_fault,fifo_write_wait.patch,the write side without its wait,0 beats left the FIFO after the pulse)
+	$(call fifo_reset_fault,$(CHECKS_WORK)/fifo_read_fault,fifo_read_wait.patch,the read side that ends its wait on a write pointer of 0,case A (write pointer 0): 32 beats left the FIFO after the short pulse)
+	$(call fifo_reset_fault,$(CHECKS_WORK)/fifo_forget_fault,fifo_write_forget.patch,the write side that forgets a read-side reset seen while running,case D (rx copy after the core's release): the write side's wait has not ended)
 
 # Beat counters of both lanes past 2^24 beats from an arm, in a Verilator run of the RTL.
 # $(1) work folder, $(2) root of the RTL

@@ -126,6 +126,83 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 
+# Lane branches that the routing made late. The subtree balance works on the
+# placement estimate, and in the clean run of c527110 lane B's branch 15 came
+# 44 ps later once routed than the estimate (up to 330.3 ps at SS), because its
+# BUFx2 balance buffer drove a routed net of 13 fF at 76 ps of slew, and the
+# core_clk spread rose to 101.1 ps, over its 80 ps target. A branch whose latest
+# sink at SS lies further than the target less 8 ps from the domain's earliest
+# sink has its balance buffers swapped for BUFx6f before hold repair. Removing
+# the buffer instead loaded the column net, and the branch beside it came later.
+proc core_clk_latency {pin} {
+  set found {}
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\S+ slow \S+ core_clk \^ \(clock prop\)} [$path tag]]} {
+      lappend found [expr {[$path arrival] * 1e12}]
+    }
+  }
+  $paths finish
+  return [expr {[llength $found] ? [tcl::mathfunc::max {*}$found] : ""}]
+}
+set clock_sinks [all_registers -clock core_clk -clock_pins]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend clock_sinks {*}[get_pins -of_objects [get_cells [$inst getName]] -filter "direction==input && is_clock==1"]
+  }
+}
+proc branch_of {pin} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    if {[string match clock_lane_?_branch_* [$inst getName]]} {
+      return $inst
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+set branch_latest {}
+set earliest ""
+foreach pin $clock_sinks {
+  set latency [core_clk_latency $pin]
+  if {$latency eq ""} {
+    continue
+  }
+  if {$earliest eq "" || $latency < $earliest} {
+    set earliest $latency
+  }
+  set branch [branch_of $pin]
+  if {$branch ne "" && (![dict exists $branch_latest $branch] || [dict get $branch_latest $branch] < $latency)} {
+    dict set branch_latest $branch $latency
+  }
+}
+set spread_bound [expr {$earliest + 80.0 - 8.0}]
+set unbalanced {}
+dict for {branch latest} $branch_latest {
+  if {$latest <= $spread_bound} {
+    continue
+  }
+  set delays {}
+  set net [[$branch findITerm A] getNet]
+  while {[set driver [$net getFirstOutput]] ne "NULL" && [string match clock_delay_* [[$driver getInst] getName]]} {
+    lappend delays [[$driver getInst] getName]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  foreach name $delays {
+    [$block findInst $name] swapMaster [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
+  }
+  utl::info FLW 1134 [format "%s: latest sink %.1f ps at SS, bound %.1f ps; balance buffers %s swapped for BUFx6f." \
+    [$branch getName] $latest $spread_bound [expr {[llength $delays] ? [join $delays ", "] : "none"}]]
+  lappend unbalanced {*}$delays
+}
+utl::info FLW 1135 [format "core_clk earliest sink %.1f ps at SS; %d balance buffers swapped." $earliest [llength $unbalanced]]
+
 # Setup and slew are repaired by sizing, and only the few long nets that sizing
 # cannot fix get a buffer, halfway along (below). On the flow of 5619aba, repair_design and repair_timing's buffering
 # here added 779 cells and read setup +46.1 ps on their estimates, and -173.1 ps

@@ -167,7 +167,7 @@ Scan
 Scan is full, with chains of at most 450 flops, each within one clock domain. ``scan_in`` and ``scan_out`` are
 ``SCAN_CHAINS`` bits wide, and chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Scan insertion stitches 25
 chains: 20 on ``core_clk``, two each on ``rxa_clk`` and ``rxb_clk``, and one on ``ring_clk``. The lengths below
-are those of the clean build of commit 6f4f3da (release 1.2). Insertion divides each clock's flops evenly among its
+are those of the clean build of commit c527110. Insertion divides each clock's flops evenly among its
 chains, so any change in a clock's flop count can move flops between them, and the table is written from the
 released build.
 
@@ -177,29 +177,29 @@ released build.
 Chain  Clock         Flops  Scan input       Scan output
 =====  ============  =====  ===============  ================
 0      ``core_clk``  438    ``scan_in[0]``   ``scan_out[0]``
-1      ``core_clk``  438    ``scan_in[1]``   ``scan_out[1]``
+1      ``core_clk``  439    ``scan_in[1]``   ``scan_out[1]``
 2      ``core_clk``  439    ``scan_in[2]``   ``scan_out[2]``
-3      ``core_clk``  438    ``scan_in[3]``   ``scan_out[3]``
+3      ``core_clk``  439    ``scan_in[3]``   ``scan_out[3]``
 4      ``core_clk``  438    ``scan_in[4]``   ``scan_out[4]``
 5      ``core_clk``  439    ``scan_in[5]``   ``scan_out[5]``
-6      ``core_clk``  438    ``scan_in[6]``   ``scan_out[6]``
-7      ``core_clk``  438    ``scan_in[7]``   ``scan_out[7]``
-8      ``core_clk``  439    ``scan_in[8]``   ``scan_out[8]``
-9      ``core_clk``  438    ``scan_in[9]``   ``scan_out[9]``
-10     ``core_clk``  438    ``scan_in[10]``  ``scan_out[10]``
+6      ``core_clk``  439    ``scan_in[6]``   ``scan_out[6]``
+7      ``core_clk``  439    ``scan_in[7]``   ``scan_out[7]``
+8      ``core_clk``  438    ``scan_in[8]``   ``scan_out[8]``
+9      ``core_clk``  439    ``scan_in[9]``   ``scan_out[9]``
+10     ``core_clk``  439    ``scan_in[10]``  ``scan_out[10]``
 11     ``core_clk``  439    ``scan_in[11]``  ``scan_out[11]``
 12     ``core_clk``  438    ``scan_in[12]``  ``scan_out[12]``
-13     ``core_clk``  438    ``scan_in[13]``  ``scan_out[13]``
+13     ``core_clk``  439    ``scan_in[13]``  ``scan_out[13]``
 14     ``core_clk``  439    ``scan_in[14]``  ``scan_out[14]``
-15     ``core_clk``  438    ``scan_in[15]``  ``scan_out[15]``
+15     ``core_clk``  439    ``scan_in[15]``  ``scan_out[15]``
 16     ``core_clk``  438    ``scan_in[16]``  ``scan_out[16]``
 17     ``core_clk``  439    ``scan_in[17]``  ``scan_out[17]``
-18     ``core_clk``  438    ``scan_in[18]``  ``scan_out[18]``
+18     ``core_clk``  439    ``scan_in[18]``  ``scan_out[18]``
 19     ``core_clk``  439    ``scan_in[19]``  ``scan_out[19]``
-20     ``rxa_clk``   226    ``scan_in[20]``  ``scan_out[20]``
-21     ``rxa_clk``   226    ``scan_in[21]``  ``scan_out[21]``
-22     ``rxb_clk``   226    ``scan_in[22]``  ``scan_out[22]``
-23     ``rxb_clk``   226    ``scan_in[23]``  ``scan_out[23]``
+20     ``rxa_clk``   228    ``scan_in[20]``  ``scan_out[20]``
+21     ``rxa_clk``   228    ``scan_in[21]``  ``scan_out[21]``
+22     ``rxb_clk``   228    ``scan_in[22]``  ``scan_out[22]``
+23     ``rxb_clk``   228    ``scan_in[23]``  ``scan_out[23]``
 24     ``ring_clk``  89     ``scan_in[24]``  ``scan_out[24]``
 =====  ============  =====  ===============  ================
 

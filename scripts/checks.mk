@@ -92,7 +92,7 @@ check_reset_x_fault:
 	@echo "check_reset_x rejects the unreset trig_valid, as it must."
 
 # FIFO reset handshake of beat_fifo on its own (Icarus): short pulses with one reset copy an edge late, and the core's
-# copy released before the rx copy acts. Bad inputs: each of the three patches in tests/faults/fifo_*.patch.
+# copy released before the rx copy acts. Bad inputs: each of the four patches in tests/faults/fifo_*.patch.
 # $(1) work folder, $(2) root of the RTL
 define fifo_reset_simulation
 	@mkdir -p $(1)
@@ -123,6 +123,7 @@ check_fifo_reset_fault:
 	$(call fifo_reset_fault,$(CHECKS_WORK)/fifo_reset_fault,fifo_write_wait.patch,the write side without its wait,0 beats left the FIFO after the pulse)
 	$(call fifo_reset_fault,$(CHECKS_WORK)/fifo_read_fault,fifo_read_wait.patch,the read side that ends its wait on a write pointer of 0,case A (write pointer 0): 32 beats left the FIFO after the short pulse)
 	$(call fifo_reset_fault,$(CHECKS_WORK)/fifo_forget_fault,fifo_write_forget.patch,the write side that forgets a read-side reset seen while running,case D (rx copy after the core's release): the write side's wait has not ended)
+	$(call fifo_reset_fault,$(CHECKS_WORK)/fifo_flag_fault,fifo_read_flag.patch,the inverted read-side reset flag,the write side's wait has not ended)
 
 # Beat counters of both lanes past 2^24 beats from an arm, in a Verilator run of the RTL.
 # $(1) work folder, $(2) root of the RTL

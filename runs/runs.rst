@@ -258,3 +258,23 @@ functional mode, in ps. Hold, overflow and DRC stay empty until a run reaches th
      - 2 markers after pass 10, 0 after pass 16
      - 62,216
      - 8,783.8
+   * - Layout of the FIFO reset handshake: make signoff from a fresh clone of c527110 (r16)
+     - Layout of the FIFO reset handshake
+     - through sign-off, own checks and hand-off; record renewed; core_clk spread at SS missed
+     - +17.8 (sign-off)
+     - 0
+     - +7.3 (FF, func and shift, sign-off)
+     - 0
+     - 0 markers after pass 7
+     - 59,386
+     - 8,551.0
+   * - Timing ECO with the balance-buffer swap: the ECO stage of 39f3d16 on r16's routed database (r17)
+     - Layout of the FIFO reset handshake, section Spread
+     - stopped in the timing ECO's first session (EST-0104)
+     -
+     -
+     -
+     -
+     -
+     -
+     -

@@ -68,7 +68,8 @@ The run's own ``signoff run`` read ``SIGNOFF FAIL blanding_atr (not signed off):
 the cell area (8,551 um2 against 8,783.8), the exceptions (76 against 60) and excepted endpoints (1,882 against
 1,834), which the new synchronizers' bounds add, and setup at SS (+17.8 ps against +74.3 ps) out of the record.
 The record was renewed on that database (``signoff run --only placement,exceptions,slack --record``, f41ab75), and
-``signoff run --release`` at f41ab75 ran on the same database.
+``signoff run --release`` at f41ab75 on the same database read ``SIGNOFF PASS blanding_atr: 29 passed``. The
+own checks below decide that the layout is still not signed off.
 
 Setup at SS is +17.8 ps, from ``u_bridge/lane_cfg_address[16]`` to lane B's pattern store
 ``access_read_data[25]``. The launch is on the configuration gate's leaf at 252 ps, the capture on lane B's

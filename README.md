@@ -20,7 +20,7 @@ short reset pulse whose rx copy acts an edge late, and the RTL now replaces that
 between the two sides of each FIFO (see Status). The layout of that RTL, one `make signoff` from a fresh clone of
 `c527110` with `build/` on an empty folder and 8 threads, is not signed off. `signoff run` passed every check
 there except the record, which the change moved and which was renewed on its final database (`f41ab75`), and
-`signoff run --release` at `f41ab75` ran on the same database (its verdict is in the run record). Of the own checks, the core_clk
+`signoff run --release` at `f41ab75` on the same database read SIGNOFF PASS, 29 passed. Of the own checks, the core_clk
 spread at SS failed (101.1 ps against 80 ps), and the integration notes' chain table was written again from this
 build, after which the chain check passed. Setup at SS (+17.8 ps) also misses release 1.1's target of +50 ps. Both
 misses stand in `signoff/pending`. The run record is Layout of the FIFO reset handshake, and the figures below come from that

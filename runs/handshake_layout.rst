@@ -136,8 +136,14 @@ first session stopped at its first ``repair_timing``::
    [ERROR EST-0104] inconsistent parasitics state
 
 An ``odb`` master swap ahead of the repairs leaves the estimator's state behind, as the ECO's own slew step already
-notes for its swaps after them. The change was taken out again (653c88d), and the spread stays open in
-``signoff/pending``. A swap made through the resizer, or stronger balance buffers in the tree stage, is next.
+notes for its swaps after them; setting the parasitics up again after the swap (``estimate_parasitics
+-global_routing`` and the SPEF read again) did not help in a scratch session. The change was taken out again
+(653c88d), and the spread stays open in ``signoff/pending``. A third scratch session measured and swapped on the
+extracted routing before the estimator's set-up, cleared the constraints' reference registers and then ran the
+stage's own set-up and first repair: the setup repair ran (``Repairing 7 out of 7``) without EST-0104, and the
+session read setup -7.5 ps at SS and hold -7.3 ps at FF before its repairs. That order, put into the timing ECO,
+is the next change, and it needs one more layout; it was not run through the rest of the ECO, detailed route or
+sign-off in this round.
 
 
 Before and after

@@ -119,8 +119,9 @@ Open and known weaknesses:
   13 fF at 76 ps of slew; FIFO B's register-file read clock below it is the latest sink, and lane B's pattern SRAM
   clock at 229.2 ps the earliest. On that route stage's database a scratch session that swapped the balance buffer
   for BUFx6f brought the branch to 303.5 ps on its estimate, but as a step ahead of the timing ECO's repairs the
-  swap left the estimator inconsistent (EST-0104), so it is not in the flow and no layout has it. Stronger balance
-  buffers in the tree stage, or the swap made through the resizer, is the next change. Listed in `signoff/pending`.
+  swap left the estimator inconsistent (EST-0104), so it is not in the flow and no layout has it. Made before the
+  estimator's set-up, the swap let the stage's setup repair run in a scratch session; that order, or stronger
+  balance buffers in the tree stage, is the next change, with one more layout. Listed in `signoff/pending`.
 - Setup at SS is +17.8 ps, under release 1.1's target of +50 ps (1.2: +69.8 ps), from the bridge's
   `lane_cfg_address[16]` to lane B's pattern store `access_read_data[25]` through the word select's buffer tree
   (a BUFx2 at 0.15 ns of slew on 23 loads), with the capture leaf 28 ps ahead of the launch; in 1.2 a launch-leaf

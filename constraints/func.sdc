@@ -83,8 +83,8 @@ set_false_path -hold -from [get_clocks rxa_clk] -to $write_pointer_sync ;# no ho
 # A slot's sideband is written with the pointer move and read three core edges after the pointer's first sample
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks rxa_clk] -to $sideband_capture
 set_false_path -hold -from [get_clocks rxa_clk] -to $sideband_capture ;# stable whenever the core samples it
-# Each side's reset flag is high for at least two cycles of its clock. Bounded like the pointers, so that
-# a flag's fall is sampled no later than the pointer move that follows it
+# The write side's reset flag is high for at least two rx cycles. Bounded like the pointers, so that its fall
+# is sampled no later than the pointer move that follows it
 set write_reset_sync [get_cells u_fifo_a*u_sync_write_reset*sync_first*]
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks rxa_clk] -to $write_reset_sync
 set_false_path -hold -from [get_clocks rxa_clk] -to $write_reset_sync ;# no hold relation between asynchronous clocks
@@ -94,9 +94,6 @@ set read_pointer_sync [get_cells u_fifo_a*u_sync_read_pointer*sync_first*]
 # The Gray read pointer moves one bit a beat, so with 1000 ps a sample sees at most one bit in flight
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks core_clk] -to $read_pointer_sync
 set_false_path -hold -from [get_clocks core_clk] -to $read_pointer_sync ;# no hold relation between asynchronous clocks
-set read_reset_sync [get_cells u_fifo_a*u_sync_read_reset*sync_first*]
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks core_clk] -to $read_reset_sync
-set_false_path -hold -from [get_clocks core_clk] -to $read_reset_sync ;# no hold relation between asynchronous clocks
 
 # rxb_clk to core_clk: FIFO B
 set write_pointer_sync [get_cells u_fifo_b*u_sync_write_pointer*sync_first*]
@@ -107,8 +104,8 @@ set_false_path -hold -from [get_clocks rxb_clk] -to $write_pointer_sync ;# no ho
 # A slot's sideband is written with the pointer move and read three core edges after the pointer's first sample
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks rxb_clk] -to $sideband_capture
 set_false_path -hold -from [get_clocks rxb_clk] -to $sideband_capture ;# stable whenever the core samples it
-# Each side's reset flag is high for at least two cycles of its clock. Bounded like the pointers, so that
-# a flag's fall is sampled no later than the pointer move that follows it
+# The write side's reset flag is high for at least two rx cycles. Bounded like the pointers, so that its fall
+# is sampled no later than the pointer move that follows it
 set write_reset_sync [get_cells u_fifo_b*u_sync_write_reset*sync_first*]
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks rxb_clk] -to $write_reset_sync
 set_false_path -hold -from [get_clocks rxb_clk] -to $write_reset_sync ;# no hold relation between asynchronous clocks
@@ -118,9 +115,6 @@ set read_pointer_sync [get_cells u_fifo_b*u_sync_read_pointer*sync_first*]
 # The Gray read pointer moves one bit a beat, so with 1000 ps a sample sees at most one bit in flight
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks core_clk] -to $read_pointer_sync
 set_false_path -hold -from [get_clocks core_clk] -to $read_pointer_sync ;# no hold relation between asynchronous clocks
-set read_reset_sync [get_cells u_fifo_b*u_sync_read_reset*sync_first*]
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks core_clk] -to $read_reset_sync
-set_false_path -hold -from [get_clocks core_clk] -to $read_reset_sync ;# no hold relation between asynchronous clocks
 
 # ring_clk to core_clk: register ring request
 set request_sync [get_cells u_bridge*u_sync_request*sync_first*]

@@ -294,36 +294,52 @@ reads on until its 5-bit pointer wraps, which replays 32 old slots, and a write 
 with a stale read pointer of 16 sees the FIFO full and drops the first start beat with its TLP. The pointer value
 cannot tell the two apart, because a write pointer that stood at 0 modulo 32 before the reset also reads 0.
 
-Each side therefore tells the other when it is in reset. A flop on each side (``write_resetting``,
-``read_resetting``) registers that side's own reset and crosses to the other side through a two-flop synchronizer.
-After its own reset a side waits until it has seen the other side's flag high and then low (``read_waiting`` with
-``read_saw_write_reset``, ``write_waiting`` with ``write_saw_read_reset``). While the read side waits, the FIFO
-reads as empty, which also holds the register-file read enable and the lane gate's FIFO term at 0. While the write
-side waits, the FIFO reads as not full. The read side also holds its pointer at 0 and reads nothing while it sees
-the write side's flag, so that both pointers restart together whichever copy acts first.
+The write side therefore tells the read side when it is in reset. A flop (``write_resetting``) registers the
+write side's reset and crosses to the read side through a two-flop synchronizer. While the read side sees the flag,
+it holds its pointer at 0 and reads nothing, so that both pointers restart together whichever copy acts first. A
+beat that the read side read in the cycle before the flag arrived was read after the write side's copy acted, so
+the stage-0 register drops it like the beats still in the FIFO.
+
+After its own reset the read side waits (``read_waiting``) until it has seen the write side's flag high at one of
+its own running edges (``read_saw_write_reset``) and then low at two edges in a row. While it waits, the FIFO reads
+as empty, which also holds the register-file read enable and the lane gate's FIFO term at 0. The write side needs
+no flag in return. The only stale read pointer that it can see is the read side's pointer from before the hold,
+and the hold comes from the write side's own flag. After its reset the write side therefore ignores the full flag
+for eight rx edges (``write_wait_count``). The flag reaches the read side within three rx cycles of the write
+side's first reset edge and the pointer of 0 comes back within three more, one edge later for each synchronizer
+that takes its change late, so eight edges after the release cover the round trip with two to spare. Fewer than
+eight beats can be written in that time, so the FIFO cannot fill.
 
 For example, take a write pointer at 0, a pulse from 0.4 to 0.5 ns, core edges at n + 0.6 and rx edges at n + 0.3.
 The core copy resets the read side at 2.6 and 3.6 and lets it run from 4.6. The rx copy comes an edge late and
 resets the write side at 4.3 and 5.3, and a beat written at 3.3 moves the write pointer to 1 and back to 0. The read
 side runs from 4.6 with its synchronizer still showing the 0 from before that beat, but its wait holds. The write
-side's flag reaches it after 5.6 and falls after 7.6, by which time the write pointer that it sees is the reset one,
-so the beat is dropped and nothing leaves the FIFO.
+side's flag reaches it at 6.6 and falls at 8.6, by which time the write pointer that it sees is the reset one, so
+the beat is dropped and nothing leaves the FIFO.
 
-The wait ends. A side's flag stays high from its first reset edge until the edge at which it runs again, the fifth
-edge after the pin rises or later, so it is high for at least two cycles. The other side samples it, because the rx
-clocks have ``core_clk``'s 1.0 ns period, longer only by their downspread. The read side's seen bit takes the flag's
-level at its first reset edge, the third or fourth core edge after the pin falls, and collects it from then on. The
-write side's flag of the same pulse falls no earlier than the fifth rx edge after the pin rises, so it is still to
-come or still high at that edge, and the read side catches it and no older one. A core copy can act and release
-before a slower rx copy acts, so the write side keeps a read-side flag that it sees while it runs, and its next wait
-takes it.
+The read side's wait takes the flag of its own pulse, for any spacing of pulses on one pin or on two. Take the
+latest pulse whose copy reset the read side. The read side runs again at the fifth or sixth core edge after that
+pulse rises. The write side's copy of the same pulse lets its side run again at the fifth rx edge after the rise or
+later, where the flag falls, and the fall reaches the read side two core edges after the next core edge. Because
+the rx clocks have ``core_clk``'s 1.0 ns period, longer only by their downspread, that is the seventh core edge
+after the rise or later. The flag is therefore high at a running edge of the read side or still to come, and the
+wait cannot hang. An older flag that the write side's copies kept apart from the newer one fell at the edge at which
+the write side ran again, and the write side's reset for the newer pulse begins no later than the fourth rx edge
+after that pulse falls. If the write side ran for two edges or more in between, the older flag's fall reaches the
+read side no later than its first running edge, so the seen bit never takes it. If the write side ran for one
+edge, the read side sees the flag low for one edge only, which does not end the wait.
+
+In silicon a synchronizer can take a change an edge late. If that happens to both the older flag's fall and the
+newer flag's rise, the wait can end on the older flag when the write side ran for two edges between the pulses.
+The one beat that the write side can write in those edges is then read in the cycle before the newer flag arrives,
+and the stage-0 register drops it.
 
 The wait delays no beat. The write side's flag falls at its first running edge, and the first beat after the reset
 is written one rx edge later at the earliest (the tap capture runs again from the same edge). Its pointer thus
-reaches the read side no earlier than the flag's fall, and the read side's wait ends in the cycle in which the fall
-arrives, so the beat leaves the FIFO at the edges given in section Pipeline and latency. The write side's wait
-blocks no beat, because it only holds off the full flag, and the FIFO cannot fill in the few cycles until the read
-side's fall arrives. The read pointer then stands at 0 until the first new beat is read.
+reaches the read side one core edge after the flag's fall at the earliest, which is the edge at which the wait
+ends, so the beat leaves the FIFO at the edges given in section Pipeline and latency. A synchronizer that takes the
+flag's fall an edge late delays that first beat by the same edge. The write side's wait blocks no beat, because it
+only holds off the full flag. The read pointer then stands at 0 until the first new beat is read.
 
 The testbench's ``resets`` run pulses each reset pin for 0.2 ns after writes that fired, with both copies at their
 simulated edges. ``make check_fifo_reset`` simulates ``beat_fifo`` alone with one copy at a time an edge late, as
@@ -333,11 +349,6 @@ before that copy acts, no beat may leave the FIFO, and a beat sent after the res
 copy acting and releasing before the rx copy acts, the beats in the FIFO must be dropped. After every case both
 waits must have ended, which the check reads from the two wait flags, since a write side that kept waiting would
 only show when the FIFO fills.
-
-Two pulses closer than about eight cycles, on one pin or on two pins that act on the same FIFO, were not analysed.
-One side's synchronizers can merge them while the other side's do not, and a flag from the first pulse can then
-still be high when the second pulse's reset starts.
-
 
 Memories
 ========
@@ -850,8 +861,8 @@ Changes after the freeze:
   A lane uses its fields only while its own access runs, so the behaviour at the ports is unchanged. The copy
   adds 45 flops, and the floorplan now sets the frozen outline directly instead of deriving it from the
   utilization, so the die stays 411.572 by 105.893 um.
-- FIFO reset handshake (``write_resetting``, ``read_resetting`` and the waits that they end in ``beat_fifo``, see
-  section Resets). Reason: the testbench's ``resets`` run, whose last cases pulse ``rxa_rst_n``, ``rxb_rst_n`` and
+- FIFO reset handshake (a registered reset flag on each side of ``beat_fifo`` and the waits that they end).
+  Reason: the testbench's ``resets`` run, whose last cases pulse ``rxa_rst_n``, ``rxb_rst_n`` and
   ``core_rst_n`` low for 0.2 ns after 20 firing writes per lane have left both FIFOs, failed on the frozen RTL:
   about 10 core cycles after each rx pulse ``trig_valid`` rose on four consecutive cycles with no beat sent, and
   after the core pulse BEATS_A and BEATS_B read 0x20 instead of 0, because the read side took the write pointer
@@ -861,3 +872,14 @@ Changes after the freeze:
   the read side took the stale pointer of 0 for the reset one, read that beat and then the 31 slots behind it. The
   handshake adds eight flops and a few gates per FIFO, and the behaviour of a running FIFO and the crossing's edge
   count are unchanged.
+- FIFO reset wait without a read-side flag (``write_wait_count`` in place of ``read_resetting`` and
+  ``write_saw_read_reset``, the read side's seen bit taken at its running edges only and a fall counted after two
+  low edges, and the beat in flight dropped when the write side's flag arrives, see section Resets). Reason:
+  in ``make check_fifo_reset`` the FIFO refused the start beat of the first TLP after a short pulse as full. Two pulses on
+  ``rxa_rst_n`` whose falls were 3.25 ns apart, both copies at their simulated edges, ended the write side's second
+  wait on the first pulse's read-side flag and then left its seen bit set by the second pulse's flag. Sixteen beats
+  later, with both pointers at 16, a third pulse whose core copy acted an edge late ended the next wait at once,
+  and the write side compared its pointer of 0 with the read pointer of 16 from before the read side's reset. The
+  read side's seen bit, which took the flag's level at its first reset edge, could likewise take an older pulse's
+  flag. The change leaves the flop count of each FIFO as it was and removes one synchronizer, and the behaviour of a
+  running FIFO and the crossing's edge count are unchanged.

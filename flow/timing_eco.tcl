@@ -24,6 +24,100 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 source [file join [file dirname [info script]] route_layers.tcl]
 
+# Lane branches that the routing made late. The subtree balance works on the
+# placement estimate, and in the clean run of c527110 lane B's branch 15 came
+# 44 ps later once routed (330.3 ps at SS), because its BUFx2 balance buffer
+# drove a routed net of 13 fF at 76 ps of slew, and the core_clk spread rose to
+# 101.1 ps against its 80 ps target. A branch whose latest sink at SS lies
+# further than the target less 8 ps from the domain's earliest sink gets BUFx6f
+# balance buffers. They are measured and swapped on the extracted routing before
+# the estimator is set up: swapped after it, on that run's database, the setup
+# repair stopped with EST-0104.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_route_base.spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(TIMING_SDC_FILE)
+
+proc core_clk_latency {pin} {
+  set found {}
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\S+ slow \S+ core_clk \^ \(clock prop\)} [$path tag]]} {
+      lappend found [expr {[$path arrival] * 1e12}]
+    }
+  }
+  $paths finish
+  return [expr {[llength $found] ? [tcl::mathfunc::max {*}$found] : ""}]
+}
+
+proc branch_of {pin} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    if {[string match clock_lane_?_branch_* [$inst getName]]} {
+      return $inst
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+sta::worst_slack_cmd max
+set clock_sinks [all_registers -clock core_clk -clock_pins]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend clock_sinks {*}[get_pins -of_objects [get_cells [$inst getName]] -filter "direction==input && is_clock==1"]
+  }
+}
+set branch_latest {}
+set earliest ""
+foreach pin $clock_sinks {
+  set latency [core_clk_latency $pin]
+  if {$latency eq ""} {
+    continue
+  }
+  if {$earliest eq "" || $latency < $earliest} {
+    set earliest $latency
+  }
+  set branch [branch_of $pin]
+  if {$branch ne "" && (![dict exists $branch_latest $branch] || [dict get $branch_latest $branch] < $latency)} {
+    dict set branch_latest $branch $latency
+  }
+}
+if {$earliest eq ""} {
+  utl::error FLW 1136 "No core_clk sink has a propagated arrival at SS."
+}
+
+set spread_bound [expr {$earliest + 80.0 - 8.0}]
+set swapped {}
+dict for {branch latest} $branch_latest {
+  if {$latest <= $spread_bound} {
+    continue
+  }
+  set delays {}
+  set net [[$branch findITerm A] getNet]
+  while {[set driver [$net getFirstOutput]] ne "NULL" && [string match clock_delay_* [[$driver getInst] getName]]} {
+    lappend delays [$driver getInst]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  foreach inst $delays {
+    dict set swapped [$inst getName] [[$inst getMaster] getName]
+    $inst swapMaster [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
+  }
+  utl::info FLW 1134 [format "%s: latest sink %.1f ps at SS, bound %.1f ps; balance buffers %s swapped for BUFx6f." \
+    [$branch getName] $latest $spread_bound [expr {[llength $delays] ? [join [lmap inst $delays {$inst getName}] ", "] : "none"}]]
+}
+utl::info FLW 1135 [format "core_clk earliest sink %.1f ps at SS; %d balance buffers swapped." $earliest [dict size $swapped]]
+
+# The stage's set-up below reads the SDC again, which must find one reference register a clock
+array unset ::clock_arrival::chosen
+
 # The repairs estimate the nets that they change from the routing guides, so
 # those estimates are set up before the extracted parasitics of the routed
 # nets are read: without them, repair_timing stops with RSZ-0074 on this version
@@ -116,6 +210,9 @@ proc inst_place {inst} {
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [inst_place $inst]
+}
+dict for {name master} $swapped {
+  dict set before $name [lreplace [dict get $before $name] 0 0 $master]
 }
 set pins_before {}
 foreach net [$block getNets] {

@@ -3,10 +3,10 @@
 // core through a two-flop synchronizer. The read side reads one slot per core cycle while the FIFO is not empty,
 // and the stage-0 register captures the read data and the slot's sideband on the next lane clock edge.
 //
-// Each side is reset by its own synchronized copy of the same reset pins, and each sends a registered "in reset"
-// flag to the other through a synchronizer. After its reset a side waits until it has seen the other side's flag
-// and then seen it fall. Until then the read side sees the FIFO empty and the write side sees it not full, so
-// neither acts on a pointer from before the other side's reset (specification, section Resets).
+// Each side is reset by its own synchronized copy of the same reset pins. The write side sends a registered "in
+// reset" flag to the read side, which holds its pointer at 0 while it sees the flag. After its own reset the read
+// side waits until it has seen the flag high at a running edge and then low, and the write side ignores the full
+// flag for the few cycles that its flag takes to come back as a read pointer of 0 (specification, section Resets).
 module beat_fifo (
   input  logic         write_clk,
   input  logic         write_gated_clk,
@@ -29,16 +29,16 @@ module beat_fifo (
 );
 
   localparam int DEPTH = 16;
+  localparam int WRITE_WAIT_EDGES = 8;
 
   logic [4:0]             write_pointer;
   logic [4:0]             write_pointer_next;
   logic [4:0]             write_gray;
   logic [4:0]             write_gray_synced;
   logic                   discarding;
+  logic [3:0]             write_wait_count;
   logic                   write_waiting;
   logic                   write_resetting;
-  logic                   read_resetting_synced;
-  logic                   write_saw_read_reset;
   logic                   full;
   logic                   write_beat;
   logic [DEPTH-1:0][9:0]  sideband;
@@ -47,47 +47,38 @@ module beat_fifo (
   logic [4:0]             read_gray;
   logic [4:0]             read_gray_synced;
   logic                   read_waiting;
-  logic                   read_resetting;
+  logic                   read_wait_ends;
   logic                   write_resetting_synced;
+  logic                   write_resetting_before;
   logic                   read_saw_write_reset;
   logic [3:0]             read_slot;
   logic [255:0]           read_data;
 
-  // Write pointer and discard flag
+  // Write pointer, discard flag and reset wait
   sync_cell #(.WIDTH(5)) u_sync_read_pointer (
     .clk      (write_clk),
     .data_in  (read_gray),
     .data_out (read_gray_synced)
   );
 
-  sync_cell u_sync_read_reset (
-    .clk      (write_clk),
-    .data_in  (read_resetting),
-    .data_out (read_resetting_synced)
-  );
-
-  assign full = (!write_waiting | (write_saw_read_reset & !read_resetting_synced))
-              & (write_gray == {~read_gray_synced[4:3], read_gray_synced[2:0]});
+  assign write_waiting = write_wait_count != 4'(WRITE_WAIT_EDGES);
+  assign full = !write_waiting & (write_gray == {~read_gray_synced[4:3], read_gray_synced[2:0]});
   assign write_beat = write_reset_n & captured_valid & !full & (captured_start | !discarding);
   assign write_pointer_next = write_pointer + 5'd1;
 
-  // A beat dropped on full also drops the rest of its TLP. The core's copy can act and release before a slower rx
-  // copy acts, so a read-side reset seen while the write side runs is kept until the next wait takes it.
+  // The read pointer that this side sees is the read side's own until the read side has seen this side's flag and
+  // the pointer of 0 that it then holds has come back, up to six rx edges after the release. The wait covers that
+  // with margin and only holds off the full flag, which cannot rise in so few beats.
   always_ff @(posedge write_clk) begin
     write_resetting <= !write_reset_n;
-    if (read_resetting_synced) begin
-      write_saw_read_reset <= 1'b1;
-    end else if (write_reset_n && write_waiting) begin
-      write_saw_read_reset <= 1'b0;
-    end
     if (!write_reset_n) begin
       write_pointer <= '0;
       write_gray <= '0;
       discarding <= 1'b1;
-      write_waiting <= 1'b1;
+      write_wait_count <= '0;
     end else begin
-      if (write_saw_read_reset && !read_resetting_synced) begin
-        write_waiting <= 1'b0;
+      if (write_waiting) begin
+        write_wait_count <= write_wait_count + 4'd1;
       end
       if (write_beat) begin
         write_pointer <= write_pointer_next;
@@ -135,7 +126,8 @@ module beat_fifo (
     .data_out (write_resetting_synced)
   );
 
-  assign not_empty = (!read_waiting | read_saw_write_reset) & !write_resetting_synced & (write_gray_synced != read_gray);
+  assign read_wait_ends = read_saw_write_reset & !write_resetting_before & !write_resetting_synced;
+  assign not_empty = (!read_waiting | read_wait_ends) & !write_resetting_synced & (write_gray_synced != read_gray);
   assign read_pointer_next = read_pointer + 5'd1;
 
   // The read pointer also holds at 0 while the write side's reset is seen, so that both pointers restart together
@@ -149,17 +141,20 @@ module beat_fifo (
     end
   end
 
+  // The write side's flag of the same pulse is still high at the first running edge or comes later, while an older
+  // one has fallen by then, so the wait takes only flags seen while running. A fall counts once the flag has been
+  // low for two edges, because a write side that ran for one edge between two pulses shows a gap of one.
   always_ff @(posedge read_clk) begin
-    read_resetting <= !read_reset_n;
+    write_resetting_before <= write_resetting_synced;
     if (!read_reset_n) begin
       read_in_flight <= 1'b0;
       read_waiting <= 1'b1;
-      read_saw_write_reset <= write_resetting_synced | (read_resetting & read_saw_write_reset);
+      read_saw_write_reset <= 1'b0;
     end else begin
       read_in_flight <= not_empty;
       if (read_waiting) begin
         read_saw_write_reset <= read_saw_write_reset | write_resetting_synced;
-        if (read_saw_write_reset && !write_resetting_synced) begin
+        if (read_wait_ends) begin
           read_waiting <= 1'b0;
         end
       end
@@ -173,12 +168,13 @@ module beat_fifo (
     end
   end
 
-  // Stage-0 register
+  // Stage-0 register. A beat read in the cycle before the write side's flag arrives was read after that side's
+  // reset acted, so it is dropped like the beats still in the FIFO.
   always_ff @(posedge lane_clk) begin
     if (!read_reset_n) begin
       beat_valid <= 1'b0;
     end else begin
-      beat_valid <= read_in_flight;
+      beat_valid <= read_in_flight & !write_resetting_synced;
     end
   end
 

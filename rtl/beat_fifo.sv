@@ -36,9 +36,11 @@ module beat_fifo (
   logic [4:0]             write_gray;
   logic [4:0]             write_gray_synced;
   logic                   discarding;
+  logic                   write_in_reset;
   logic [3:0]             write_wait_count;
   logic                   write_waiting;
   logic                   write_resetting;
+  logic                   write_resetting_before;
   logic                   full;
   logic                   write_beat;
   logic [DEPTH-1:0][9:0]  sideband;
@@ -49,7 +51,7 @@ module beat_fifo (
   logic                   read_waiting;
   logic                   read_wait_ends;
   logic                   write_resetting_synced;
-  logic                   write_resetting_before;
+  logic                   write_resetting_synced_before;
   logic                   read_saw_write_reset;
   logic [3:0]             read_slot;
   logic [255:0]           read_data;
@@ -61,17 +63,22 @@ module beat_fifo (
     .data_out (read_gray_synced)
   );
 
+  // A copy that asserts an edge late and releases on time gives a reset of one edge, whose flag the read side's
+  // synchronizer can miss. The write side then stays in reset for a second edge, which loses no beat because the
+  // tap capture, reset by the same copy, has none for it.
+  assign write_in_reset = !write_reset_n | (write_resetting & !write_resetting_before);
   assign write_waiting = write_wait_count != 4'(WRITE_WAIT_EDGES);
   assign full = !write_waiting & (write_gray == {~read_gray_synced[4:3], read_gray_synced[2:0]});
-  assign write_beat = write_reset_n & captured_valid & !full & (captured_start | !discarding);
+  assign write_beat = !write_in_reset & captured_valid & !full & (captured_start | !discarding);
   assign write_pointer_next = write_pointer + 5'd1;
 
   // The read pointer that this side sees is the read side's own until the read side has seen this side's flag and
   // the pointer of 0 that it then holds has come back, up to six rx edges after the release. The wait covers that
   // with margin and only holds off the full flag, which cannot rise in so few beats.
   always_ff @(posedge write_clk) begin
-    write_resetting <= !write_reset_n;
-    if (!write_reset_n) begin
+    write_resetting <= write_in_reset;
+    write_resetting_before <= write_resetting;
+    if (write_in_reset) begin
       write_pointer <= '0;
       write_gray <= '0;
       discarding <= 1'b1;
@@ -126,7 +133,7 @@ module beat_fifo (
     .data_out (write_resetting_synced)
   );
 
-  assign read_wait_ends = read_saw_write_reset & !write_resetting_before & !write_resetting_synced;
+  assign read_wait_ends = read_saw_write_reset & !write_resetting_synced_before & !write_resetting_synced;
   assign not_empty = (!read_waiting | read_wait_ends) & !write_resetting_synced & (write_gray_synced != read_gray);
   assign read_pointer_next = read_pointer + 5'd1;
 
@@ -145,7 +152,7 @@ module beat_fifo (
   // one has fallen by then, so the wait takes only flags seen while running. A fall counts once the flag has been
   // low for two edges, because a write side that ran for one edge between two pulses shows a gap of one.
   always_ff @(posedge read_clk) begin
-    write_resetting_before <= write_resetting_synced;
+    write_resetting_synced_before <= write_resetting_synced;
     if (!read_reset_n) begin
       read_in_flight <= 1'b0;
       read_waiting <= 1'b1;

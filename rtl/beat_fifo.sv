@@ -5,8 +5,9 @@
 //
 // Each side is reset by its own synchronized copy of the same reset pins. The write side sends a registered "in
 // reset" flag to the read side, which holds its pointer at 0 while it sees the flag. After its own reset the read
-// side waits until it has seen the flag high at a running edge and then low, and the write side ignores the full
-// flag for the few cycles that its flag takes to come back as a read pointer of 0 (specification, section Resets).
+// side waits until it has seen the flag high at a running edge and then low for two edges, and the write side
+// ignores the full flag for the few cycles that its flag takes to come back as a read pointer of 0 (specification,
+// section Resets).
 module beat_fifo (
   input  logic         write_clk,
   input  logic         write_gated_clk,
@@ -64,17 +65,19 @@ module beat_fifo (
   );
 
   // A copy that asserts an edge late and releases on time gives a reset of one edge, whose flag the read side's
-  // synchronizer can miss. The write side then stays in reset for a second edge, which loses no beat because the
-  // tap capture, reset by the same copy, has none for it.
+  // synchronizer can miss. The write side then stays in reset for a second edge and, as after any reset, takes no
+  // beat at its first running edge, so that it acts as after a copy that also released late. The flag is then high
+  // for two cycles and still falls an edge before the first beat is written.
   assign write_in_reset = !write_reset_n | (write_resetting & !write_resetting_before);
   assign write_waiting = write_wait_count != 4'(WRITE_WAIT_EDGES);
   assign full = !write_waiting & (write_gray == {~read_gray_synced[4:3], read_gray_synced[2:0]});
-  assign write_beat = !write_in_reset & captured_valid & !full & (captured_start | !discarding);
+  assign write_beat = !write_in_reset & !write_resetting & captured_valid & !full & (captured_start | !discarding);
   assign write_pointer_next = write_pointer + 5'd1;
 
-  // The read pointer that this side sees is the read side's own until the read side has seen this side's flag and
-  // the pointer of 0 that it then holds has come back, up to six rx edges after the release. The wait covers that
-  // with margin and only holds off the full flag, which cannot rise in so few beats.
+  // The read pointer that this side sees can be the read side's from before the hold until this side's flag has
+  // reached the read side and the pointer of 0 that it then holds has come back, at most eight rx edges after the
+  // first reset edge. The wait of eight edges from the release covers that and only holds off the full flag, which
+  // cannot rise in so few beats.
   always_ff @(posedge write_clk) begin
     write_resetting <= write_in_reset;
     write_resetting_before <= write_resetting;
@@ -91,7 +94,7 @@ module beat_fifo (
         write_pointer <= write_pointer_next;
         write_gray <= write_pointer_next ^ (write_pointer_next >> 1);
       end
-      if (captured_valid) begin
+      if (captured_valid && !write_resetting) begin
         discarding <= full | (discarding & !captured_start);
       end
     end
@@ -175,13 +178,12 @@ module beat_fifo (
     end
   end
 
-  // Stage-0 register. A beat read in the cycle before the write side's flag arrives was read after that side's
-  // reset acted, so it is dropped like the beats still in the FIFO.
+  // Stage-0 register
   always_ff @(posedge lane_clk) begin
     if (!read_reset_n) begin
       beat_valid <= 1'b0;
     end else begin
-      beat_valid <= read_in_flight & !write_resetting_synced;
+      beat_valid <= read_in_flight;
     end
   end
 

@@ -260,7 +260,8 @@ asynchronous reset.
 
 A synchronous reset needs clock edges. Every clock-gate enable, the tap-valid gates included, is therefore forced on
 while a reset of its domain is asserted, and the synchronizer holds its copy asserted for at least two edges after
-the pin rises, however short the pulse. The table gives the state that each reset clears and keeps when it is
+the pin rises, however short the pulse. In silicon a copy that asserts an edge late and releases on time acts at
+one edge, which still resets every flop of its domain. The table gives the state that each reset clears and keeps when it is
 asserted alone. What the ports show during each reset, and the outcome of the first access after it, are given in
 the interface description, section Resets.
 
@@ -296,9 +297,12 @@ cannot tell the two apart, because a write pointer that stood at 0 modulo 32 bef
 
 The write side therefore tells the read side when it is in reset. A flop (``write_resetting``) registers the
 write side's reset and crosses to the read side through a two-flop synchronizer. While the read side sees the flag,
-it holds its pointer at 0 and reads nothing, so that both pointers restart together whichever copy acts first. A
-beat that the read side read in the cycle before the flag arrived was read after the write side's copy acted, so
-the stage-0 register drops it like the beats still in the FIFO.
+it holds its pointer at 0 and reads nothing, so that both pointers restart together whichever copy acts first.
+The flag is high from the write side's first reset edge until the edge at which it runs again, so for at least two
+cycles. A copy that asserts an edge late and releases on time can reset the write side at a single edge, and a
+synchronizer could miss the one-cycle flag of that reset. The write side then stays in reset for a second edge
+and, as after every reset, takes no beat at its first running edge, so that it acts as after a copy that released
+an edge late as well.
 
 After its own reset the read side waits (``read_waiting``) until it has seen the write side's flag high at one of
 its own running edges (``read_saw_write_reset``) and then low at two edges in a row. While it waits, the FIFO reads
@@ -329,10 +333,10 @@ after that pulse falls. If the write side ran for two edges or more in between, 
 read side no later than its first running edge, so the seen bit never takes it. If the write side ran for one
 edge, the read side sees the flag low for one edge only, which does not end the wait.
 
-In silicon a synchronizer can take a change an edge late. If that happens to both the older flag's fall and the
-newer flag's rise, the wait can end on the older flag when the write side ran for two edges between the pulses.
-The one beat that the write side can write in those edges is then read in the cycle before the newer flag arrives,
-and the stage-0 register drops it.
+In silicon a synchronizer can take a change an edge late. If it takes the older flag's fall late, the read side
+can see that flag at its first running edge when the write side ran for two edges between the pulses. The one
+beat that the write side can write in those edges shows at the read side for one edge, while the flag is low
+between the two pulses' flags, and the rule of two low edges keeps the wait from ending there.
 
 The wait delays no beat. The write side's flag falls at its first running edge, and the first beat after the reset
 is written one rx edge later at the earliest (the tap capture runs again from the same edge). Its pointer thus
@@ -342,13 +346,20 @@ flag's fall an edge late delays that first beat by the same edge. The write side
 only holds off the full flag. The read pointer then stands at 0 until the first new beat is read.
 
 The testbench's ``resets`` run pulses each reset pin for 0.2 ns after writes that fired, with both copies at their
-simulated edges. ``make check_fifo_reset`` simulates ``beat_fifo`` alone with one copy at a time an edge late, as
-silicon allows. With the read side's copy late, the start beat sent at the first possible edge must pass the write
-side. With the write side's copy late, the write pointer at 0 and at 32, and a beat written at the last rx edge
-before that copy acts, no beat may leave the FIFO, and a beat sent after the reset must leave it once. With the core
-copy acting and releasing before the rx copy acts, the beats in the FIFO must be dropped. After every case both
-waits must have ended, which the check reads from the two wait flags, since a write side that kept waiting would
-only show when the FIFO fills.
+simulated edges. ``make check_fifo_reset`` simulates ``beat_fifo`` alone, first with its resets driven as the
+copies would change and then through ``reset_sync`` copies of ``rxa_rst_n`` and ``core_rst_n`` in both domains,
+each of which can assert and release an edge late. With the read side's copy late, the start beat sent at the
+first possible edge must pass the write side. With the write side's copy late, the write pointer at 0 and at 32,
+and a beat written at the last rx edge before that copy acts, no beat may leave the FIFO, and a beat sent after
+the reset must leave it once. With the core copy acting and releasing before the rx copy acts, the beats in the
+FIFO must be dropped. Two pulses 3.25 ns apart followed by a third with the core copy late must let the first start
+beat after the third pulse pass. A sweep takes pairs of pulses 1 to 9 ns apart on one pin and on two, 0.1 and
+0.75 ns wide, under 16 combinations of late copies, each followed by a third pulse with one copy late, and in
+part with the flag's rise taken late. Two directed cases give a reset of one edge whose flag's rise is taken
+late, and two pulses between which the write side ran for two edges with both flag changes taken late. In every
+case no beat may be refused, repeated, replayed or left after a reset that acted after its write, every beat
+written after the last reset must leave, and both waits must end, which the check reads from the two wait flags,
+since a write side that kept waiting would only show when the FIFO fills.
 
 Memories
 ========
@@ -874,12 +885,13 @@ Changes after the freeze:
   count are unchanged.
 - FIFO reset wait without a read-side flag (``write_wait_count`` in place of ``read_resetting`` and
   ``write_saw_read_reset``, the read side's seen bit taken at its running edges only and a fall counted after two
-  low edges, and the beat in flight dropped when the write side's flag arrives, see section Resets). Reason:
+  low edges, and a write-side reset of one edge held for a second, see section Resets). Reason:
   in ``make check_fifo_reset`` the FIFO refused the start beat of the first TLP after a short pulse as full. Two pulses on
   ``rxa_rst_n`` whose falls were 3.25 ns apart, both copies at their simulated edges, ended the write side's second
   wait on the first pulse's read-side flag and then left its seen bit set by the second pulse's flag. Sixteen beats
   later, with both pointers at 16, a third pulse whose core copy acted an edge late ended the next wait at once,
   and the write side compared its pointer of 0 with the read pointer of 16 from before the read side's reset. The
   read side's seen bit, which took the flag's level at its first reset edge, could likewise take an older pulse's
-  flag. The change leaves the flop count of each FIFO as it was and removes one synchronizer, and the behaviour of a
-  running FIFO and the crossing's edge count are unchanged.
+  flag. A reset of one edge, from a copy that asserts late and releases on time, gave a flag of one cycle, and with
+  its rise taken late the read side waited for ever and the FIFO filled. The change adds one flop to each FIFO and
+  removes one synchronizer, and the behaviour of a running FIFO and the crossing's edge count are unchanged.

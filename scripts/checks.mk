@@ -91,13 +91,15 @@ check_reset_x_fault:
 	  { echo "check_reset_x failed for another reason than trig_valid."; exit 1; }
 	@echo "check_reset_x rejects the unreset trig_valid, as it must."
 
-# FIFO reset handshake of beat_fifo on its own (Icarus): short pulses with one reset copy an edge late, and the core's
-# copy released before the rx copy acts. Bad inputs: each of the four patches in tests/faults/fifo_*.patch.
+# FIFO reset handshake of beat_fifo on its own (Icarus): short pulses with one reset copy an edge late, the core's
+# copy released before the rx copy acts, and close pulses through reset_sync copies of both pins, each of which can
+# act an edge late. Bad inputs: each of the five patches in tests/faults/fifo_*.patch.
 # $(1) work folder, $(2) root of the RTL
 define fifo_reset_simulation
 	@mkdir -p $(1)
 	iverilog -g2012 -s fifo_reset_tb -o $(1)/simulation.vvp $(CHECKS_ROOT)/tests/fifo_reset_tb.sv \
-	  $(2)/rtl/memories/*.sv $(2)/rtl/sync_cell.sv $(2)/rtl/regfile_64x64_2c.sv $(2)/rtl/beat_fifo.sv \
+	  $(2)/rtl/memories/*.sv $(2)/rtl/sync_cell.sv $(2)/rtl/regfile_64x64_2c.sv $(2)/rtl/reset_sync.sv \
+	  $(2)/rtl/beat_fifo.sv \
 	  > $(1)/compile.log 2>&1 || { cat $(1)/compile.log; exit 1; }
 	@timeout 120 vvp -n $(1)/simulation.vvp > $(1)/simulation.log 2>&1; echo $$? > $(1)/status; cat $(1)/simulation.log
 endef
@@ -119,11 +121,18 @@ define fifo_reset_fault
 	@echo "check_fifo_reset rejects $(3), as it must."
 endef
 
+# Failures with commas or unpaired parentheses, which a call argument cannot hold
+FIFO_SHORT_WAIT_FAILURE = 0 beats left the FIFO after the pulse, 1 expected (the start beat sent at release)
+FIFO_SEEN_IN_RESET_FAILURE = left the FIFO at core edge base + [0-9.]*, after the read side's reset acted
+FIFO_SINGLE_EDGE_FAILURE = case G (write side reset at one rx edge, its flag taken an edge late): the read side's wait has not ended
+FIFO_ONE_LOW_FAILURE = case H (write side ran two edges between pulses, both flag changes taken late): beat [0-9a-f]*, written at rx edge base + 11.3 before the second reset acted, left the FIFO
+
 check_fifo_reset_fault:
-	$(call fifo_reset_fault,$(CHECKS_WORK)/fifo_reset_fault,fifo_write_wait.patch,the write side without its wait,0 beats left the FIFO after the pulse)
-	$(call fifo_reset_fault,$(CHECKS_WORK)/fifo_read_fault,fifo_read_wait.patch,the read side that ends its wait on a write pointer of 0,case A (write pointer 0): 32 beats left the FIFO after the short pulse)
-	$(call fifo_reset_fault,$(CHECKS_WORK)/fifo_forget_fault,fifo_write_forget.patch,the write side that forgets a read-side reset seen while running,case D (rx copy after the core's release): the write side's wait has not ended)
-	$(call fifo_reset_fault,$(CHECKS_WORK)/fifo_flag_fault,fifo_read_flag.patch,the inverted read-side reset flag,the write side's wait has not ended)
+	$(call fifo_reset_fault,$(CHECKS_WORK)/fifo_reset_fault,fifo_write_wait.patch,the write side without its wait,case E (two close pulses and a third with the core copy late): the first start beat after the last pulse was refused as full)
+	$(call fifo_reset_fault,$(CHECKS_WORK)/fifo_short_fault,fifo_write_wait_short.patch,the write side's wait of one edge,$(FIFO_SHORT_WAIT_FAILURE))
+	$(call fifo_reset_fault,$(CHECKS_WORK)/fifo_seen_fault,fifo_read_seen_in_reset.patch,the read side's seen bit taken in reset,$(FIFO_SEEN_IN_RESET_FAILURE))
+	$(call fifo_reset_fault,$(CHECKS_WORK)/fifo_single_edge_fault,fifo_write_single_edge.patch,the write side's reset of one edge not held,$(FIFO_SINGLE_EDGE_FAILURE))
+	$(call fifo_reset_fault,$(CHECKS_WORK)/fifo_one_low_fault,fifo_read_one_low.patch,the read side's wait ending at one low edge,$(FIFO_ONE_LOW_FAILURE))
 
 # Beat counters of both lanes past 2^24 beats from an arm, in a Verilator run of the RTL.
 # $(1) work folder, $(2) root of the RTL

@@ -16,17 +16,21 @@ lane's north corner, and lane B mirroring lane A. The colours give the placement
 ## Targets and results
 
 Release 1.2 (`e50ff1a`) is the latest signed-off release. Its FIFO reset wait could replay 32 old slots after a
-short reset pulse whose rx copy acts an edge late, and the RTL now replaces that wait with a reset handshake
-between the two sides of each FIFO (see Status). The layout of that RTL, one `make signoff` from a fresh clone of
-`c527110` with `build/` on an empty folder and 8 threads, is not signed off. `signoff run` passed every check
-there except the record, which the change moved and which was renewed on its final database (`f41ab75`), and
-`signoff run --release` at `f41ab75` on the same database read SIGNOFF PASS, 29 passed. Of the own checks, the core_clk
-spread at SS failed (101.1 ps against 80 ps), and the integration notes' chain table was written again from this
-build, after which the chain check passed. Setup at SS (+17.8 ps) also misses release 1.1's target of +50 ps. Both
-misses stand in `signoff/pending`. The run record is Layout of the FIFO reset handshake, and the figures below come from that
-run's committed excerpts (`runs/layout_signoff_c527110_excerpts.txt`, `runs/layout_checks_c527110_excerpts.txt`,
-`runs/clock_regions_c527110.txt`). Every figure on a path through a macro rests on the macros' typical-only timing
-view and is an estimate, and so are power and IR drop.
+short reset pulse whose rx copy acts an edge late. The RTL of `c527110` replaced that wait with a reset handshake
+between the two sides of each FIFO, and the RTL of `3dd5004` replaces the handshake's write-side half, which could
+keep a read-side flag that it had already answered after two close pulses and then refuse the first start beat
+after a third (see Status). The timing ECO of `4551e64` also gives late lane branches stronger balance buffers.
+No layout of `3dd5004` has finished yet, so the figures below are still those of the layout of `c527110`, one
+`make signoff` from a fresh clone with `build/` on an empty folder and 8 threads, which is not signed off.
+`signoff run` passed every check there except the record, which the change moved and which was renewed on its
+final database (`f41ab75`), and `signoff run --release` at `f41ab75` on the same database read SIGNOFF PASS, 29
+passed. Of the own checks, the core_clk spread at SS failed (101.1 ps against 80 ps). Setup at SS (+17.8 ps) also
+misses release 1.1's target of +50 ps. Both misses stand in `signoff/pending`. The run record is Layout of the FIFO
+reset handshake, and the figures below come from that run's committed excerpts
+(`runs/layout_signoff_c527110_excerpts.txt`, `runs/layout_checks_c527110_excerpts.txt`,
+`runs/clock_regions_c527110.txt`), except the bench rows, whose mutant and coverage figures come from a
+`signoff run --only lock,design,bench,coverage,mutants` on the RTL of `3dd5004`. Every figure on a path through a
+macro rests on the macros' typical-only timing view and is an estimate, and so are power and IR drop.
 
 | Target | Limit | Measured | Corners, run |
 |---|---|---|---|
@@ -50,8 +54,8 @@ view and is an estimate, and so are power and IR drop.
 | Regional gate coverage of core_clk flops | at least 85% | 98.6% (8,655 of 8,781) | `make check_gate_coverage` |
 | Idle standard-cell power | at most 18% of full load | 5.9% (2.183 of 37.068 mW), estimate | `make check_idle_power` |
 | Timing views against flat timing | within 8 ps, or a listed bound with its reason | 4,408 port checks at SS and FF: 4,366 within 8 ps, 42 within their bounds (largest 17.0 ps) | `make check_views_timing` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | sign-off |
-| RTL coverage | 90% of lines and branches | 98.8% lines, 98.2% branches | sign-off |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 (RTL of `3dd5004`) | sign-off's bench |
+| RTL coverage | 90% of lines and branches | 98.8% lines, 98.1% branches (RTL of `3dd5004`) | sign-off's bench |
 
 ### Layout of c527110 against release 1.1's targets
 
@@ -102,14 +106,20 @@ fill and GDS, sign-off of release 1.2 (`signoff run --release`, record renewed),
 GDS, LEF, Liberty models of mode func at SS, TT and FF and of mode shift at SS, netlists, SPEF, SDC of each mode
 and the clock report, each read back by an installed tool. The outline and every pin are fixed at RTL freeze and
 checked in CI against the pin map, and global placement places every signal pin from that map. RTL freeze is
-declared (see the specification's RTL freeze section), with three changes since, recorded there with their
-reasons. The third is the FIFO reset handshake. Each side of a FIFO sends a registered in-reset flag to the other
-through a synchronizer and, after its own reset, waits until it has seen that flag high and then low, because a
-pointer that stood at 0 modulo 32 reads 0 whether it is stale or reset. `make check_fifo_reset` simulates
-`beat_fifo` alone with either reset copy an edge late and with the core copy released before a slower rx copy
-acts; on release 1.2's wait it fails with 32 beats out of an empty FIFO, and it rejects four bad inputs. The tree
-stage's subtree balance leaves the FIFO write gates to the write-gate step, which now keeps both moves again
-(2,294 hold buffers against 1.2's 4,043), and the timing ECO gives the scan inputs the tap ports' hold budget.
+declared (see the specification's RTL freeze section), with four changes since, recorded there with their
+reasons. The third is the FIFO reset handshake, and the fourth its change to a wait without a read-side flag. The
+write side sends a registered in-reset flag to the read side, which holds its pointer at 0 while it sees it and,
+after its own reset, waits until it has seen that flag high at a running edge and then low for two edges. The
+write side ignores the full flag for eight rx edges after its release, which covers the way of its flag to the
+read side and of the read pointer of 0 back, and it holds a reset of one edge for a second edge. `make
+check_fifo_reset` simulates `beat_fifo` alone: with either reset copy an edge late, with the core copy released
+before a slower rx copy acts, and through `reset_sync` copies of both pins in a sweep of 12,672 pulse pairs 1 to
+9 ns apart, each followed by a third pulse, with some synchronizer changes taken an edge late. It rejects five bad
+inputs, and on the RTL of `c527110` it refuses the first start beat after the close-pulse case. The tree stage's
+subtree balance leaves the FIFO write gates to the write-gate step (2,294 hold buffers in the layout of `c527110`
+against 1.2's 4,043), the timing ECO gives the scan inputs the tap ports' hold budget, and it now swaps the balance
+buffers of a lane branch that the routing made late for BUFx6f, measured on the extracted routing before its
+repairs.
 
 Open and known weaknesses:
 
@@ -117,23 +127,19 @@ Open and known weaknesses:
   (`make check_clock_targets` and `make clock_regions`). Lane B's branch 15 reads 308.7 to 330.3 ps at SS once
   routed, against 276.4 ps on the tree stage's estimate, because its BUFx2 balance buffer drives a routed net of
   13 fF at 76 ps of slew; FIFO B's register-file read clock below it is the latest sink, and lane B's pattern SRAM
-  clock at 229.2 ps the earliest. On that route stage's database a scratch session that swapped the balance buffer
-  for BUFx6f brought the branch to 303.5 ps on its estimate, but as a step ahead of the timing ECO's repairs the
-  swap left the estimator inconsistent (EST-0104), so it is not in the flow and no layout has it. Made before the
-  estimator's set-up, the swap let the stage's setup repair run in a scratch session; that order, or stronger
-  balance buffers in the tree stage, is the next change, with one more layout. Listed in `signoff/pending`.
+  clock at 229.2 ps the earliest. The timing ECO now measures the branches on the extracted routing and swaps the
+  balance buffers of one whose latest sink lies more than 72 ps after the earliest for BUFx6f. On that route
+  stage's database this swapped `clock_delay_25` (330.3 ps against a bound of 301.1 ps) and the session's setup and
+  hold repairs ran; no finished layout has it yet. Listed in `signoff/pending`.
 - Setup at SS is +17.8 ps, under release 1.1's target of +50 ps (1.2: +69.8 ps), from the bridge's
   `lane_cfg_address[16]` to lane B's pattern store `access_read_data[25]` through the word select's buffer tree
   (a BUFx2 at 0.15 ns of slew on 23 loads), with the capture leaf 28 ps ahead of the launch; in 1.2 a launch-leaf
   delay on that capture leaf gave 24 ps back. A registered one-hot word select is still the next change. Listed
   in `signoff/pending`.
-- The FIFO handshake is argued for single pulses. Two pulses closer than about eight cycles, on one pin or on two
-  pins that act on the same FIFO, were not analysed, since one side's synchronizers can merge them while the
-  other side's do not (specification, section Resets).
-- Sign-off's mutant of FIFO B's read-reset synchronizer (first stage inverted) survives the bench: it keeps the
-  write side waiting, so the FIFO never reads full, which the ports cannot show because no rx clock is faster
-  than core_clk and the reader never stalls. `make check_fifo_reset` rejects the same fault in `beat_fifo`
-  (`tests/faults/fifo_read_flag.patch`).
+- A synchronizer that takes the write side's flag fall an edge late delays the first beat after a reset by that
+  edge, and a write-side reset of one edge acts like a copy that released an edge late, so a beat that the tap
+  capture took at its first edge after such a reset is dropped. Both are within the interface's allowance of one
+  edge for either reset point; the testbench at the ports cannot show them, because in simulation no copy acts late.
 - The flow's LEF and Liberty views of this layout were written, one corner a session, and read back, and they match
   the flat timing (`make check_views_timing`). The hand-off itself (`make handoff`) was not built, because it needs
   `make clock_regions` to pass, and the integration notes' pin, clock and power tables are still release 1.2's.
@@ -159,7 +165,8 @@ Release 1.0 is built again with `git checkout v1.0` in a fresh clone and `make s
 folder. Its flow differs from 1.1's in the tree stage and the timing ECO. Releases 1.1 and 1.2 are built the same
 way from `v1.1` and `v1.2`; 1.2 differs from 1.1 in the FIFO RTL and in the pins placed from the pin map. The
 layout of `c527110`, which is not a release, differs from 1.2 in the FIFO reset handshake, the subtree balance and
-the timing ECO's scan-input budgets. No ECO or metal-change script is left that this layout does not use.
+the timing ECO's scan-input budgets, and the current RTL and flow differ from that layout in the FIFO reset wait
+and the timing ECO's balance-buffer swap. No ECO or metal-change script is left that the flow does not use.
 
 ## Tools
 

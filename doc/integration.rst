@@ -167,7 +167,7 @@ Scan
 Scan is full, with chains of at most 450 flops, each within one clock domain. ``scan_in`` and ``scan_out`` are
 ``SCAN_CHAINS`` bits wide, and chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Scan insertion stitches 25
 chains: 20 on ``core_clk``, two each on ``rxa_clk`` and ``rxb_clk``, and one on ``ring_clk``. The lengths below
-are those of the clean build of commit c527110. Insertion divides each clock's flops evenly among its
+are those of the clean build of commit 3dd5004. Insertion divides each clock's flops evenly among its
 chains, so any change in a clock's flop count can move flops between them, and the table is written from the
 released build.
 
@@ -197,9 +197,9 @@ Chain  Clock         Flops  Scan input       Scan output
 18     ``core_clk``  439    ``scan_in[18]``  ``scan_out[18]``
 19     ``core_clk``  439    ``scan_in[19]``  ``scan_out[19]``
 20     ``rxa_clk``   228    ``scan_in[20]``  ``scan_out[20]``
-21     ``rxa_clk``   228    ``scan_in[21]``  ``scan_out[21]``
+21     ``rxa_clk``   229    ``scan_in[21]``  ``scan_out[21]``
 22     ``rxb_clk``   228    ``scan_in[22]``  ``scan_out[22]``
-23     ``rxb_clk``   228    ``scan_in[23]``  ``scan_out[23]``
+23     ``rxb_clk``   229    ``scan_in[23]``  ``scan_out[23]``
 24     ``ring_clk``  89     ``scan_in[24]``  ``scan_out[24]``
 =====  ============  =====  ===============  ================
 

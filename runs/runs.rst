@@ -278,3 +278,13 @@ functional mode, in ps. Hold, overflow and DRC stay empty until a run reaches th
      -
      -
      -
+   * - Layout of the FIFO reset wait: make signoff from a fresh clone of 3dd5004 (r18)
+     - Layout of the FIFO reset wait
+     - through sign-off, own checks and hand-off; record renewed; release 1.3
+     - +84.8 (sign-off)
+     - 0
+     - +7.6 (FF, func and shift, sign-off)
+     - 0
+     - 0 markers after pass 8
+     - 59,300
+     - 8,557.4

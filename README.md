@@ -15,65 +15,66 @@ lane's north corner, and lane B mirroring lane A. The colours give the placement
 
 ## Targets and results
 
-Release 1.2 (`e50ff1a`) is the latest signed-off release. Its FIFO reset wait could replay 32 old slots after a
-short reset pulse whose rx copy acts an edge late. The RTL of `c527110` replaced that wait with a reset handshake
-between the two sides of each FIFO, and the RTL of `3dd5004` replaces the handshake's write-side half, which could
-keep a read-side flag that it had already answered after two close pulses and then refuse the first start beat
-after a third (see Status). The timing ECO of `4551e64` also gives late lane branches stronger balance buffers.
-No layout of `3dd5004` has finished yet, so the figures below are still those of the layout of `c527110`, one
-`make signoff` from a fresh clone with `build/` on an empty folder and 8 threads, which is not signed off.
-`signoff run` passed every check there except the record, which the change moved and which was renewed on its
-final database (`f41ab75`), and `signoff run --release` at `f41ab75` on the same database read SIGNOFF PASS, 29
-passed. Of the own checks, the core_clk spread at SS failed (101.1 ps against 80 ps). Setup at SS (+17.8 ps) also
-misses release 1.1's target of +50 ps. Both misses stand in `signoff/pending`. The run record is Layout of the FIFO
-reset handshake, and the figures below come from that run's committed excerpts
-(`runs/layout_signoff_c527110_excerpts.txt`, `runs/layout_checks_c527110_excerpts.txt`,
-`runs/clock_regions_c527110.txt`), except the bench rows, whose mutant and coverage figures come from a
-`signoff run --only lock,design,bench,coverage,mutants` on the RTL of `3dd5004`. Every figure on a path through a
-macro rests on the macros' typical-only timing view and is an estimate, and so are power and IR drop.
+Release 1.3 (`671df8a`) is the latest signed-off release. It mends the FIFO reset wait twice over release 1.2:
+release 1.2's wait could replay 32 old slots after a short pulse whose rx copy acts an edge late, and the handshake
+that replaced it in `c527110` could keep a read-side flag that it had already answered after two close pulses and
+refuse the first start beat after a third. The write side now needs no flag from the read side (see Status). The
+figures below come from one `make signoff` from a fresh clone of `3dd5004` with `build/` on an empty folder and 8
+threads (build r18). Its `signoff run` passed every check except the record, which the change moved and which was
+renewed on its final database (`c36f293`), and `signoff run --release` at `671df8a` on the same database read
+SIGNOFF PASS, 29 passed. Every own check and bad input of the run passed except two, whose files came after the
+run's commit: the chain check, which found the integration notes' chain table at the lengths of `c527110`'s build,
+and `check_fifo_reset_fault`, whose bad inputs at `3dd5004` no longer applied to its RTL. The table was written
+again from this build (`c36f293`), and `make check_scan_chains check_fifo_reset check_fifo_reset_fault` at
+`c36f293` on the same build passed, the extended FIFO check and its five bad inputs included. Of release 1.1's own
+targets, only the timing ECO's first-attempt detailed route is missed (see below and `signoff/pending`). The run
+record is Layout of the FIFO reset wait, and the figures come from that run's committed excerpts
+(`runs/layout_signoff_3dd5004_excerpts.txt`, `runs/layout_checks_3dd5004_excerpts.txt`,
+`runs/clock_regions_3dd5004.txt`). Every figure on a path through a macro rests on the macros' typical-only timing
+view and is an estimate, and so are power and IR drop.
 
 | Target | Limit | Measured | Corners, run |
 |---|---|---|---|
 | Throughput | at least 32.0 GB/s | 32.0 GB/s | bench `workload` in sign-off |
 | Trigger latency after the FIFO | at most 12 core cycles | 8 | bench, all runs, in sign-off |
-| Cells | about 50,000; sign-off's size check: at most 75,000 after synthesis (1.5 times 50,000) | 55,533 after synthesis, of which sign-off's size check counts 51,246 (buffers and ties aside; passed), 59,386 placed in the final database | sign-off |
+| Cells | about 50,000; sign-off's size check: at most 75,000 after synthesis (1.5 times 50,000) | 55,571 after synthesis, of which sign-off's size check counts 51,280 (buffers and ties aside; passed), 59,300 placed in the final database | sign-off |
 | Die | fixed at RTL freeze, at most 43,600 um2 | 411.572 x 105.893 um, 43,583 um2 | sign-off |
 | Utilization | 53% at the floorplan | 56.6% in the final database | sign-off |
-| Setup, 1.0 GHz | slack at least 0 | +17.8 ps at SS, +264.1 ps at TT, +366.1 ps at FF (func); shift +717.7 ps at SS | sign-off, each corner and mode |
-| Hold | slack at least 0 | +7.3 ps at FF, +15.7 ps at TT, +31.0 ps at SS (func); shift the same | sign-off, each corner and mode |
-| Max transition | 0.32 ns | 0.286 ns at SS, 0.265 ns at TT, 0.257 ns at FF | sign-off, each corner |
-| Clock-pin transition | 60 ps | 38.5 ps | sign-off, at TT only |
-| Clock skew | | 67.7 ps | sign-off |
+| Setup, 1.0 GHz | slack at least 0 | +84.8 ps at SS, +311.1 ps at TT, +393.6 ps at FF (func); shift +747.5 ps at SS | sign-off, each corner and mode |
+| Hold | slack at least 0 | +7.6 ps at FF, +16.4 ps at TT, +29.6 ps at SS (func); shift +7.6, +16.4, +23.1 ps | sign-off, each corner and mode |
+| Max transition | 0.32 ns | 0.294 ns at SS, 0.290 ns at TT, 0.300 ns at FF | sign-off, each corner |
+| Clock-pin transition | 60 ps | 34.5 ps | sign-off, at TT only |
+| Clock skew | | 53.4 ps | sign-off |
 | Static IR drop | at most 3% per rail | 2.45% (estimate) | sign-off |
 | Final netlist against the RTL | every register and output matches | met | sign-off |
-| Detailed route | no marker | 0 markers after the route stage and after the ECO | sign-off |
-| core_clk latency at every corner | at most 350 ps to every sink | latest sink 330.3, 260.9, 225.2 ps at SS, TT, FF | `make clock_regions`, extracted per corner |
-| core_clk skew at every corner | at most 80 ps | 101.1, 76.3, 73.1 ps at SS, TT, FF (missed at SS) | `make clock_regions`, extracted per corner |
-| SLVT share | at most 35% | 24.9% of 59,386 cells | `make check_vt_share` |
+| Detailed route | no marker | 0 markers after the route stage (from pass 8) and after the ECO | sign-off |
+| core_clk latency at every corner | at most 350 ps to every sink | latest sink 288.4, 234.2, 207.7 ps at SS, TT, FF | `make clock_regions`, extracted per corner |
+| core_clk skew at every corner | at most 80 ps | 75.1, 67.9, 66.7 ps at SS, TT, FF | `make clock_regions`, extracted per corner |
+| SLVT share | at most 35% | 25.0% of 59,300 cells | `make check_vt_share` |
 | Scan chains | at most 500 flops each | 25 chains, longest 439, each shifts a pattern through the final netlist | `make check_scan_shift`, `make check_scan_chains` |
 | Regional gate coverage of core_clk flops | at least 85% | 98.6% (8,655 of 8,781) | `make check_gate_coverage` |
-| Idle standard-cell power | at most 18% of full load | 5.9% (2.183 of 37.068 mW), estimate | `make check_idle_power` |
-| Timing views against flat timing | within 8 ps, or a listed bound with its reason | 4,408 port checks at SS and FF: 4,366 within 8 ps, 42 within their bounds (largest 17.0 ps) | `make check_views_timing` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 (RTL of `3dd5004`) | sign-off's bench |
-| RTL coverage | 90% of lines and branches | 98.8% lines, 98.1% branches (RTL of `3dd5004`) | sign-off's bench |
+| Idle standard-cell power | at most 18% of full load | 6.0% (2.219 of 37.231 mW), estimate | `make check_idle_power` |
+| Timing views against flat timing | within 8 ps, or a listed bound with its reason | 4,408 port checks at SS and FF: 4,360 within 8 ps, 48 within their bounds (largest 23.9 ps) | `make check_views_timing` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | sign-off |
+| RTL coverage | 90% of lines and branches | 98.8% lines, 98.1% branches | sign-off |
 
-### Layout of c527110 against release 1.1's targets
+### Release 1.3 against release 1.1's targets
 
 Release 1.1's own targets, which release 1.2 missed in part, against the clean run of each (1.1: `make signoff` of
-`a85b2b8`; 1.2: of `6f4f3da`; this layout: of `c527110`).
+`a85b2b8`; 1.2: of `6f4f3da`; the layout of `c527110`; 1.3: of `3dd5004`).
 
-| Figure | 1.1 target | 1.1 | 1.2 | c527110 |
-|---|---|---|---|---|
-| Hold buffers in the final database | at most 2,913 | 2,149 | 4,043 | 2,294 (FIFO write side 1,154, tap ports 779) |
-| Cells in the final database | at most 61,000 | 60,149 | 62,216 | 59,386 |
-| Standard-cell power at full load | below 37.543 mW | 37.118 mW | 38.032 mW | 37.068 mW (estimate) |
-| Idle standard-cell power | at most 18% of full load | 5.6% | 6.0% | 5.9% |
-| Detailed-route markers after pass 10 | none | 3 | 2 | none (0 after pass 7) |
-| Detailed-route wall time, 8 threads | given | 2 h 08 min and 2 h 19 min | 1 h 11 min | 1 h 03 min |
-| Hold at FF, func and shift | at least +7.0 ps | +8.1 ps, +8.1 ps | +8.0 ps, +3.3 ps | +7.3 ps, +7.3 ps |
-| Setup at SS | at least +50 ps | +88.7 ps | +69.8 ps | +17.8 ps (missed) |
-| core_clk skew at SS | at most 80 ps | 78.7 ps | 74.8 ps | 101.1 ps (missed) |
-| ECO's first detailed route | routes at the first attempt | first attempt in both runs | retry acted once | first attempt |
+| Figure | 1.1 target | 1.1 | 1.2 | c527110 | 1.3 |
+|---|---|---|---|---|---|
+| Hold buffers in the final database | at most 2,913 | 2,149 | 4,043 | 2,294 | 2,213 (FIFO write side 1,222, tap ports 817) |
+| Cells in the final database | at most 61,000 | 60,149 | 62,216 | 59,386 | 59,300 |
+| Standard-cell power at full load | below 37.543 mW | 37.118 mW | 38.032 mW | 37.068 mW | 37.231 mW (estimate) |
+| Idle standard-cell power | at most 18% of full load | 5.6% | 6.0% | 5.9% | 6.0% |
+| Detailed-route markers after pass 10 | none | 3 | 2 | none (0 after pass 7) | none (0 after pass 8) |
+| Detailed-route wall time, 8 threads | given | 2 h 08 min and 2 h 19 min | 1 h 11 min | 1 h 03 min | 1 h 09 min |
+| Hold at FF, func and shift | at least +7.0 ps | +8.1 ps, +8.1 ps | +8.0 ps, +3.3 ps | +7.3 ps, +7.3 ps | +7.6 ps, +7.6 ps |
+| Setup at SS | at least +50 ps | +88.7 ps | +69.8 ps | +17.8 ps | +84.8 ps |
+| core_clk skew at SS | at most 80 ps | 78.7 ps | 74.8 ps | 101.1 ps | 75.1 ps |
+| ECO's first detailed route | routes at the first attempt | first attempt in both runs | retry acted once | first attempt | retry acted once (missed) |
 
 ### Release 1.1 against 1.0
 
@@ -85,7 +86,7 @@ except where the run record gives another source.
 | Hold buffers in the final database | at most half of 1.0's | 5,827 (5,775 at global route, 52 from the ECO) | 2,149 (2,033 at global route, 116 from the ECO) |
 | Cells in the final database | at most 61,000 | 63,671 | 60,149 |
 | Standard-cell power at full load | below 1.0's | 37.543 mW | 37.118 mW |
-| Idle standard-cell power | at most 18% of full load | 5.8% | 5.6% |
+| Idle standard-cell power | at most 18% of full load | 6.0% (2.219 of 37.231 mW), estimate | `make check_idle_power` |
 | Detailed-route markers after pass 10 | none | 12 after pass 20, none after pass 35 | 3 after pass 10, 1 from pass 13 to 52, none after pass 53 (missed) |
 | Detailed-route wall time, 8 threads | given | 2 h 20 min to 2 h 55 min | 2 h 08 min and 2 h 19 min in the two release runs |
 | Hold at FF, func and shift | at least +7.0 ps | +7.0 ps, +7.0 ps | +8.1 ps, +8.1 ps |
@@ -95,55 +96,46 @@ except where the run record gives another source.
 
 ![Routed design: signal and clock wiring](runs/routed.png)
 
-The final database of the layout of `c527110`, supplies hidden; `runs/routed_clock.png` shows the clock nets alone.
+The final database of release 1.3 (the clean `make signoff` of `3dd5004`), supplies hidden; `runs/routed_clock.png`
+shows the clock nets alone.
 
 ## Status
 
 Closed: the specification and interface description, the reference model, the RTL at full size (ENTRIES = 12),
 the testbench with its twelve runs, mutants and coverage (checked in CI), the constraints for both modes, the
 flow from synthesis through scan, the planned clock trunk and tree, global and detailed routing, the timing ECO,
-fill and GDS, sign-off of release 1.2 (`signoff run --release`, record renewed), and the hand-off of release 1.2:
+fill and GDS, sign-off of release 1.3 (`signoff run --release`, record renewed), and the hand-off of release 1.3:
 GDS, LEF, Liberty models of mode func at SS, TT and FF and of mode shift at SS, netlists, SPEF, SDC of each mode
-and the clock report, each read back by an installed tool. The outline and every pin are fixed at RTL freeze and
-checked in CI against the pin map, and global placement places every signal pin from that map. RTL freeze is
-declared (see the specification's RTL freeze section), with four changes since, recorded there with their
-reasons. The third is the FIFO reset handshake, and the fourth its change to a wait without a read-side flag. The
-write side sends a registered in-reset flag to the read side, which holds its pointer at 0 while it sees it and,
-after its own reset, waits until it has seen that flag high at a running edge and then low for two edges. The
-write side ignores the full flag for eight rx edges after its release, which covers the way of its flag to the
-read side and of the read pointer of 0 back, and it holds a reset of one edge for a second edge. `make
-check_fifo_reset` simulates `beat_fifo` alone: with either reset copy an edge late, with the core copy released
-before a slower rx copy acts, and through `reset_sync` copies of both pins in a sweep of 12,672 pulse pairs 1 to
-9 ns apart, each followed by a third pulse, with some synchronizer changes taken an edge late. It rejects five bad
-inputs, and on the RTL of `c527110` it refuses the first start beat after the close-pulse case. The tree stage's
-subtree balance leaves the FIFO write gates to the write-gate step (2,294 hold buffers in the layout of `c527110`
-against 1.2's 4,043), the timing ECO gives the scan inputs the tap ports' hold budget, and it now swaps the balance
-buffers of a lane branch that the routing made late for BUFx6f, measured on the extracted routing before its
-repairs.
+and the clock report, each read back by an installed tool. The
+outline and every pin are fixed at RTL freeze and checked in CI against the pin map, and global placement places
+every signal pin from that map. RTL freeze is declared (see the specification's RTL freeze section), with four
+changes since, recorded there with their reasons. The third is the FIFO reset handshake, and the fourth its change
+to a wait without a read-side flag. The write side sends a registered in-reset flag to the read side, which holds
+its pointer at 0 while it sees it and, after its own reset, waits until it has seen that flag high at a running
+edge and then low for two edges. The write side ignores the full flag for eight rx edges after its release, which
+covers the way of its flag to the read side and of the read pointer of 0 back, and it holds a reset of one edge
+for a second edge. `make check_fifo_reset` simulates `beat_fifo` alone: with either reset copy an edge late, with
+the core copy released before a slower rx copy acts, and through `reset_sync` copies of both pins in a sweep of
+12,672 pulse pairs 1 to 9 ns apart, each followed by a third pulse, with some synchronizer changes taken an edge
+late. It rejects five bad inputs, and on the RTL of `c527110` it refuses the first start beat after the
+close-pulse case. The tree stage's subtree balance leaves the FIFO write gates to the write-gate step, the timing
+ECO gives the scan inputs the tap ports' hold budget, and it swaps the balance buffers of a lane branch that the
+routing made late for BUFx6f, measured on the extracted routing before its repairs (two in release 1.3).
 
 Open and known weaknesses:
 
-- The layout of `c527110` misses the core_clk spread target at SS: 101.1 ps against at most 80 ps
-  (`make check_clock_targets` and `make clock_regions`). Lane B's branch 15 reads 308.7 to 330.3 ps at SS once
-  routed, against 276.4 ps on the tree stage's estimate, because its BUFx2 balance buffer drives a routed net of
-  13 fF at 76 ps of slew; FIFO B's register-file read clock below it is the latest sink, and lane B's pattern SRAM
-  clock at 229.2 ps the earliest. The timing ECO now measures the branches on the extracted routing and swaps the
-  balance buffers of one whose latest sink lies more than 72 ps after the earliest for BUFx6f. On that route
-  stage's database this swapped `clock_delay_25` (330.3 ps against a bound of 301.1 ps) and the session's setup and
-  hold repairs ran; no finished layout has it yet. Listed in `signoff/pending`.
-- Setup at SS is +17.8 ps, under release 1.1's target of +50 ps (1.2: +69.8 ps), from the bridge's
-  `lane_cfg_address[16]` to lane B's pattern store `access_read_data[25]` through the word select's buffer tree
-  (a BUFx2 at 0.15 ns of slew on 23 loads), with the capture leaf 28 ps ahead of the launch; in 1.2 a launch-leaf
-  delay on that capture leaf gave 24 ps back. A registered one-hot word select is still the next change. Listed
-  in `signoff/pending`.
+- The timing ECO's detailed route of release 1.3 routed at the second attempt, against release 1.1's target of
+  the first. The first attempt stopped on DRT-1231, a pin without access point (the SE pin of
+  `u_lane_a/u_dword_rotator/stage3_data[192]`, on a net that the ECO had not changed), and the flow's retry
+  destroyed that net's wires and routed it with no marker. Listed in `signoff/pending`.
 - A synchronizer that takes the write side's flag fall an edge late delays the first beat after a reset by that
   edge, and a write-side reset of one edge acts like a copy that released an edge late, so a beat that the tap
   capture took at its first edge after such a reset is dropped. Both are within the interface's allowance of one
   edge for either reset point; the testbench at the ports cannot show them, because in simulation no copy acts late.
-- The flow's LEF and Liberty views of this layout were written, one corner a session, and read back, and they match
-  the flat timing (`make check_views_timing`). The hand-off itself (`make handoff`) was not built, because it needs
-  `make clock_regions` to pass, and the integration notes' pin, clock and power tables are still release 1.2's.
-- The timing views differ from flat timing by up to 17.0 ps on 42 port checks, each within a bound listed with its
+- The latest core_clk sink at SS (288.4 ps, in lane A's gate region) lies 75.1 ps after the earliest, 4.9 ps
+  inside the spread target. Lane A's branch 10, which the timing ECO found late on its estimate (288.3 ps), has no
+  balance buffer to swap.
+- The timing views differ from flat timing by up to 23.9 ps on 48 port checks, each within a bound listed with its
   reason in `tests/views_timing/waivers.txt` (ideal clock and data edges in the characterization). No top level
   has used the views yet.
 - Three mutants survive sign-off's bench because they only change the top byte of a beat counter, which the
@@ -160,13 +152,15 @@ Open and known weaknesses:
 | 1.0 | `59abc35` | SIGNOFF PASS on the final database of the clean `make signoff` of `851a0f6`, record check passing | Clean sign-off runs, section Release 1.0 |
 | 1.1 | `d2db2e3` | SIGNOFF PASS on the final database of the clean `make signoff` of `a85b2b8` (same database sums as the trial build's, on which it ran), record renewed | Release 1.1 |
 | 1.2 | `e50ff1a` | SIGNOFF PASS on the final database of the clean `make signoff` of `6f4f3da`, record renewed on that database | Release 1.2 |
+| 1.3 | `671df8a` | SIGNOFF PASS on the final database of the clean `make signoff` of `3dd5004`, record renewed on that database | Layout of the FIFO reset wait |
 
 Release 1.0 is built again with `git checkout v1.0` in a fresh clone and `make signoff`, with `build/` on an empty
-folder. Its flow differs from 1.1's in the tree stage and the timing ECO. Releases 1.1 and 1.2 are built the same
-way from `v1.1` and `v1.2`; 1.2 differs from 1.1 in the FIFO RTL and in the pins placed from the pin map. The
-layout of `c527110`, which is not a release, differs from 1.2 in the FIFO reset handshake, the subtree balance and
-the timing ECO's scan-input budgets, and the current RTL and flow differ from that layout in the FIFO reset wait
-and the timing ECO's balance-buffer swap. No ECO or metal-change script is left that the flow does not use.
+folder. Its flow differs from 1.1's in the tree stage and the timing ECO. Releases 1.1, 1.2 and 1.3 are built the
+same way from `v1.1`, `v1.2` and `v1.3`; 1.2 differs from 1.1 in the FIFO RTL and in the pins placed from the pin
+map, and 1.3 differs from 1.2 in the FIFO reset wait, the subtree balance and the timing ECO's scan-input budgets
+and balance-buffer swap. The commits after `3dd5004` up to `671df8a` change only tests, documents, the record and
+the pending list, so `v1.3` rebuilds the same database. No ECO or metal-change script is left that the flow does
+not use.
 
 ## Tools
 

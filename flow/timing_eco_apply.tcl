@@ -201,6 +201,65 @@ global_connect
 global_route -end_incremental -allow_congestion
 utl::info FLW 976 "[llength $eco_removed] cells removed, $added added, $changed resized or moved, $deleted nets deleted, $count nets to route again."
 
+# Every DRT-1231 that this design's ECO routes have met (seven pins in five runs
+# of the run record) named the SE or SI pin of a scan flop that the ECO had not
+# changed, on a net that kept its wires while rerouted nets passed by; each of
+# those nets routed once its wires were gone. So before the route, every net
+# on a scan flop's SE or SI pin that lies within scan_pin_reach (2 um) of a
+# guide of a net routed again loses its wires too and is routed afresh from its
+# guides.
+set scan_pin_reach 2000
+set bin_size 10000
+set guide_bins {}
+foreach name [lsort -unique $rerouted] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    for {set x [expr {([$box xMin] - $scan_pin_reach) / $bin_size}]} {$x <= ([$box xMax] + $scan_pin_reach) / $bin_size} {incr x} {
+      for {set y [expr {([$box yMin] - $scan_pin_reach) / $bin_size}]} {$y <= ([$box yMax] + $scan_pin_reach) / $bin_size} {incr y} {
+        dict lappend guide_bins $x,$y [list [expr {[$box xMin] - $scan_pin_reach}] [expr {[$box yMin] - $scan_pin_reach}] \
+          [expr {[$box xMax] + $scan_pin_reach}] [expr {[$box yMax] + $scan_pin_reach}]]
+      }
+    }
+  }
+}
+set scan_nets {}
+set scan_pins 0
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach pin {SE SI} {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set px [expr {([$box xMin] + [$box xMax]) / 2}]
+    set py [expr {([$box yMin] + [$box yMax]) / 2}]
+    set key [expr {$px / $bin_size}],[expr {$py / $bin_size}]
+    if {![dict exists $guide_bins $key]} {
+      continue
+    }
+    foreach reach [dict get $guide_bins $key] {
+      lassign $reach x0 y0 x1 y1
+      if {$px >= $x0 && $px <= $x1 && $py >= $y0 && $py <= $y1} {
+        dict set scan_nets [$net getName] $net
+        incr scan_pins
+        break
+      }
+    }
+  }
+}
+foreach net [dict values $scan_nets] {
+  odb::dbWire_destroy [$net getWire]
+}
+utl::info FLW 988 "$scan_pins scan pins lie near the guides of nets routed again; their [dict size $scan_nets] nets are routed afresh."
+
 # On this version an ECO's detailed route can stop with DRT-1231 (a pin without
 # an access point) on a net that the ECO did not touch. The pins are read from
 # this session's log (the error carries only its number), their nets are added

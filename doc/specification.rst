@@ -695,6 +695,15 @@ ECO's detailed route rerouted the port net of ``tapb_end`` past a new hold buffe
 that input. Sign-off then read +0.7 ps there. The ECO therefore moves each tap's min input delay by the difference
 between its reference and the register that sign-off would choose at FF, and by 4 ps more for rerouted port nets.
 
+The ECO's detailed route keeps the wires of the nets that it does not change, and routes again the changed nets,
+the nets of the cells that abut a changed cell, and any net that the route stage's last marker report names. Every
+time that such a route stopped with DRT-1231 (a pin without access point: seven pins in five runs of the run
+record), the pin was the SE or SI pin of a scan flop that the ECO had not changed, on a net that had kept its wires,
+and wherever a session ran again with those nets' wires gone, they routed. Before its route the ECO therefore also takes the wires off
+every net on a scan flop's SE or SI pin within 2 um of a guide of a net that it routes again, so that the router
+routes them afresh from their guides. Should the route still stop on DRT-1231, the stage runs its session again
+with the named pin's net added to those routed again, at most four times.
+
 
 Power
 =====

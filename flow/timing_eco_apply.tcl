@@ -203,8 +203,8 @@ utl::info FLW 976 "[llength $eco_removed] cells removed, $added added, $changed 
 
 # Every DRT-1231 that this design's ECO routes have met (seven pins in five runs
 # of the run record) named the SE or SI pin of a scan flop that the ECO had not
-# changed, on a net that kept its wires while rerouted nets passed by; each of
-# those nets routed once its wires were gone. So before the route, every net
+# changed, on a net that kept its wires while rerouted nets passed by; wherever
+# a session ran again with those nets' wires gone, they routed. So before the route, every net
 # on a scan flop's SE or SI pin that lies within scan_pin_reach (2 um) of a
 # guide of a net routed again loses its wires too and is routed afresh from its
 # guides.

@@ -172,7 +172,7 @@ Python 3.
 
 | Command | What it does |
 |---|---|
-| `make test` | the continuous-integration checks: lock, design description, bench, coverage and mutants; the four-state reset simulation and its bad-input case; the FIFO reset-handshake simulation and its four bad inputs; the flow through global placement; `signoff run --early` on the placed database; the floorplan and scan check and its two bad-input cases (a flipped macro, a wider die with core_clk one track east) |
+| `make test` | the continuous-integration checks: lock, design description, bench, coverage and mutants; the four-state reset simulation and its bad-input case; the FIFO reset simulation and its five bad inputs; the flow through global placement; `signoff run --early` on the placed database; the floorplan and scan check and its two bad-input cases (a flipped macro, a wider die with core_clk one track east) |
 | `make bench` | lock, design description, bench, coverage and mutants on the RTL |
 | `make coverage` | line and branch coverage of the RTL by the bench |
 | `make proofs` | the equivalence proofs of the two header-decoder mutants that sign-off's draw leaves as survivors, with their controls |

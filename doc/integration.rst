@@ -167,7 +167,7 @@ Scan
 Scan is full, with chains of at most 450 flops, each within one clock domain. ``scan_in`` and ``scan_out`` are
 ``SCAN_CHAINS`` bits wide, and chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Scan insertion stitches 25
 chains: 20 on ``core_clk``, two each on ``rxa_clk`` and ``rxb_clk``, and one on ``ring_clk``. The lengths below
-are those of the clean build of commit 3dd5004. Insertion divides each clock's flops evenly among its
+are those of the clean build of commit 2359248. Insertion divides each clock's flops evenly among its
 chains, so any change in a clock's flop count can move flops between them, and the table is written from the
 released build.
 

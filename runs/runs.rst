@@ -288,3 +288,23 @@ functional mode, in ps. Hold, overflow and DRC stay empty until a run reaches th
      - 0 markers after pass 8
      - 59,300
      - 8,557.4
+   * - Timing ECO with the scan-net reroute: the apply session of 2359248 on r18's routed database and edits (scratch)
+     - Layout of the ECO's scan-net reroute, section The change
+     - timing ECO, routed at the first attempt
+     - +86.6 (flow's extraction)
+     - 0
+     - +7.4 (FF, flow's extraction)
+     -
+     - 0 markers after pass 7
+     -
+     -
+   * - Layout of the ECO's scan-net reroute: make signoff from a fresh clone of 2359248 (r19)
+     - Layout of the ECO's scan-net reroute
+     - through sign-off, own checks and hand-off; record unchanged; release 1.4
+     - +86.6 (sign-off)
+     - 0
+     - +7.4 (FF, func and shift, sign-off)
+     - 0
+     - 0 markers after pass 8
+     - 59,300
+     - 8,557.4

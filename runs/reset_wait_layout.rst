@@ -16,7 +16,7 @@ The write side no longer takes a flag from the read side. The only stale read po
 side's from before the hold, and the hold comes from the write side's own flag, so it ignores the full flag for
 eight rx edges after its release. The read side takes the write side's flag only at its own running edges and
 counts a fall after two low edges. The first RTL of the change (4551e64) still failed a case of the new unit
-testbench that a helper's sweep found: a copy that asserts an edge late and releases on time resets the write side
+testbench that its sweep found: a copy that asserts an edge late and releases on time resets the write side
 at one edge, and with the one-cycle flag's rise taken late by the synchronizer no beat left the FIFO::
 
    FAIL: ... case G (write side reset at one rx edge, its flag taken an edge late): the first start beat after the last pulse did not leave the FIFO (01086964 at rx edge base + 5.3)
@@ -30,7 +30,7 @@ added, since no case, the directed one with every change taken late included, ne
 two low edges. The specification's Resets section gives the argument for any spacing of pulses.
 
 ``make check_fifo_reset`` now drives ``beat_fifo`` through ``reset_sync`` copies of ``rxa_rst_n`` and ``core_rst_n``.
-On the RTL of c527110 the issue's case fails as asked, and 721 of the sweep's 12,672 cases fail::
+On the RTL of c527110 the close-pulse case E fails, and 721 of the sweep's 12,672 cases fail::
 
    FAIL: at 918.000 ns: case E (two close pulses and a third with the core copy late): the first start beat after the last pulse was refused as full (01000010 at rx edge base + 6.3)
 
